@@ -1,0 +1,472 @@
+.. ==========================================================================
+.. interface.rst : ports, registers and protocols of Piapiac-SDE
+.. ==========================================================================
+
+=====================================
+Piapiac-SDE interfaces and registers
+=====================================
+
+This document gives every port, register and protocol of the two levels of
+Piapiac-SDE, sde_top and sde_partition, fully enough to verify the block
+from its ports. The architecture, pipeline and floorplan are in the
+Piapiac-SDE specification.
+
+1 Conventions
+=============
+
+Signals are active high unless the name ends in ``_n``. A "cycle" without
+a clock name is a clk_core cycle. Every output of both levels is driven
+from a flip-flop. Every input of both levels is captured in a flip-flop
+before any logic, except clocks, resets, scan_en and test_mode.
+
+The following table gives the constants used below.
+
+============================  =======  ==========================================
+Name                          Value    Meaning
+============================  =======  ==========================================
+ROW_DEPTH                     16       events kept per row and camera (8 to 16)
+LOCAL_ROWS                    62       rows per partition: 60 owned, 2 border
+TIME_ROW                      63       local row code of a time-only entry
+FIFO_DEPTH                    32       entries per event FIFO
+SLOT_CYCLES                   3        core cycles per event slot
+SCRUB_EVERY                   16       the scrub owns at least one slot in 16
+GRANT_TO_ACCEPT               2        cycles from acc_gnt to the acceptance
+MATCH_LATENCY                 15       acceptance to match_valid at the partition
+MAP_BOUND                     24       acceptance to the latest map write
+CONFIG_HOLD                   20       cycles an old configuration set stays intact
+AGE_LIMIT                     16384    dt at or above this scores 0
+============================  =======  ==========================================
+
+2 Top-level ports (sde_top)
+===========================
+
+2.1 Clocks and resets
+---------------------
+
+The following table lists the clock and reset pins.
+
+=============  =====  ==========================================================
+Port           Dir    Description
+=============  =====  ==========================================================
+clk_core       in     core clock, 1.44 GHz (694.4 ps)
+rst_core_n     in     core reset, asserted asynchronously
+clk_evl        in     left link clock, 360 MHz, forwarded with evl_data
+rst_evl_n      in     left link reset, asserted asynchronously
+clk_evr        in     right link clock, 360 MHz, forwarded with evr_data
+rst_evr_n      in     right link reset, asserted asynchronously
+clk_fab        in     AHB-Lite clock, 400 MHz
+rst_fab_n      in     AHB-Lite bus reset (HRESETn), asserted and released
+                      synchronously to clk_fab
+=============  =====  ==========================================================
+
+2.2 Event links
+---------------
+
+Each link carries one 32-bit word per link clock cycle in which valid is 1.
+There is no back-pressure. Data is sampled on the rising edge of the link
+clock.
+
+=============  =====  ==========================================================
+Port           Dir    Description
+=============  =====  ==========================================================
+evl_valid      in     left word valid
+evl_data[31:0] in     left word
+evr_valid      in     right word valid
+evr_data[31:0] in     right word
+=============  =====  ==========================================================
+
+The word format is given in the following table.
+
+=========  ===============================  ================================
+Bits       Change-detection event (kind 00)  Time-high word (kind 01)
+=========  ===============================  ================================
+[31:30]    2'b00                            2'b01
+[29]       polarity                         reserved, 0
+[28:27]    edge orientation                 reserved, 0
+[26:18]    column x, 0 to 319               reserved, 0
+[17:10]    row y, 0 to 239                  reserved, 0
+[9:0]      timestamp bits [9:0]             [5:0]: timestamp bits [15:10]
+=========  ===============================  ================================
+
+Decoding rules, per link:
+
+* A time-high word sets the link's timestamp bits [15:10] and marks the
+  time as known. It is also sent to all four partitions as a time-only
+  entry (section 3.3). Reserved bits are ignored.
+* A change-detection event with x > 319 or y > 239 is dropped and counted
+  in LINK_DROPPED. A word of kind 10 or 11 is dropped and counted in
+  LINK_DROPPED.
+* A change-detection event that arrives while the time is not known is
+  dropped and counted in LINK_NOTIME. The time is not known after the
+  link's reset until the first time-high word.
+* The event's timestamp is {time-high bits, word bits [9:0]}.
+* The sensor must send a time-high word every time bits [15:10] change,
+  so at least once every 1024 ticks. Two time-high words that change the
+  time must be at least 256 link cycles apart, which lets the scrub visit
+  every row while a stored slot is between 2^14 and 2^15 ticks old.
+  Timestamps of both links share one time base and compare modulo 2^16.
+
+2.3 AHB-Lite subordinate
+------------------------
+
+The subordinate follows AMBA 3 AHB-Lite in clk_fab. It has no wait states
+(ahb_hreadyout is always 1 outside reset) and always answers OKAY.
+
+===================  =====  ====================================================
+Port                 Dir    Description
+===================  =====  ====================================================
+ahb_hsel             in     subordinate select
+ahb_haddr[11:0]      in     byte address
+ahb_htrans[1:0]      in     transfer type; NONSEQ and SEQ start a transfer
+ahb_hwrite           in     write
+ahb_hsize[2:0]       in     size: byte, halfword or word
+ahb_hwdata[31:0]     in     write data, in the data phase
+ahb_hready           in     previous transfer complete
+ahb_hreadyout        out    1: transfer complete
+ahb_hresp            out    always 0 (OKAY)
+ahb_hrdata[31:0]     out    read data, in the data phase
+===================  =====  ====================================================
+
+A transfer is taken in the address phase when ahb_hsel, ahb_hready and
+ahb_htrans[1] are 1. Byte and halfword writes update only the addressed
+bytes (little endian). Reads return the whole word. A read of an unmapped
+address returns 0, and a write to one is ignored. A transfer is accepted
+in the first clk_fab cycle after rst_fab_n is released.
+
+2.4 Map stream
+--------------
+
+=================  =====  =====================================================
+Port               Dir    Description
+=================  =====  =====================================================
+map_valid          out    beat valid
+map_ready          in     consumer accepts the beat
+map_data[127:0]    out    16 pixels; pixel k in bits [8k+7:8k]
+map_last           out    1 on the last beat of a frame
+=================  =====  =====================================================
+
+A beat is transferred in a cycle where map_valid and map_ready are both 1.
+While map_valid is 1 and map_ready is 0, map_data and map_last hold. A
+pixel is {age[1:0], disparity[5:0]}. Beats run in raster order, row 0 to
+239, and 20 beats a row; beat b of a row holds columns 16b to 16b+15.
+
+2.5 Test
+--------
+
+===================  =====  ====================================================
+Port                 Dir    Description
+===================  =====  ====================================================
+scan_clk             in     scan shift clock, 100 MHz
+scan_en              in     1: scan shift
+test_mode            in     1: every functional clock is scan_clk, every
+                            reset synchronizer output is inactive
+scan_in[19:0]        in     chain inputs; chains 4p to 4p+3 pass through
+                            partition p, chains 16 to 19 are the top's own
+scan_out[19:0]       out    chain outputs; driven 0 until the chains are
+                            stitched
+===================  =====  ====================================================
+
+In functional operation scan_en and test_mode are 0.
+
+3 Partition ports (sde_partition)
+=================================
+
+All partition ports sit on one edge. The partition takes the raw reset
+pins and synchronizes them itself.
+
+3.1 Clocks, resets and test
+---------------------------
+
+=============  =====  ==========================================================
+Port           Dir    Description
+=============  =====  ==========================================================
+clk_core       in     core clock
+clk_evl        in     left link clock
+clk_evr        in     right link clock
+rst_core_n     in     raw core reset
+rst_evl_n      in     raw left link reset
+rst_evr_n      in     raw right link reset
+scan_en        in     scan shift enable
+test_mode      in     test mode
+scan_in[3:0]   in     chain inputs
+scan_out[3:0]  out    chain outputs; 0 until stitched
+=============  =====  ==========================================================
+
+3.2 Event inputs
+----------------
+
+There is one group per camera, in that camera's link clock. The payload is
+shared by the four partitions, and valid, store_only and row are the
+partition's own.
+
+===================  =====  ===================================================
+Port                 Dir    Description
+===================  =====  ===================================================
+evl_valid            in     left entry valid (clk_evl)
+evl_store_only       in     store the event, do not match it
+evl_row[5:0]         in     local row 0 to 61, or 63 for a time-only entry
+evl_event[27:0]      in     {col[8:0], ts[15:0], polarity, orientation[1:0]}
+evr_valid            in     right entry valid (clk_evr)
+evr_store_only       in     as evl_store_only
+evr_row[5:0]         in     as evl_row
+evr_event[27:0]      in     as evl_event
+===================  =====  ===================================================
+
+3.3 Steering and entry kinds
+----------------------------
+
+For a decoded event at image row y and column x, the owner partition is
+p = y / 60, and its local row is y - 60p + 1 (1 to 60). The event is also
+sent as store-only:
+
+* to partition p-1 as local row 61 when y = 60p and p > 0;
+* to partition p+1 as local row 0 when y = 60p + 59 and p < 3.
+
+A time-high word is sent to all four partitions as a time-only entry:
+valid 1, store_only 0, row 63, and evl_event = {9'd0, ts, 3'd0} with
+ts = {time-high bits, 10'd0}.
+
+The kinds of entry are given in the following table.
+
+=============  =========================================  =====================
+Kind           Encoding                                   Action
+=============  =========================================  =====================
+owner          store_only 0, row 1 to 60                  insert and match
+store-only     store_only 1, row 0 or 61                  insert only
+time-only      row 63                                     advance the scrub's
+                                                          time only
+=============  =========================================  =====================
+
+3.4 Configuration inputs
+------------------------
+
+Every configuration input is in clk_core and comes from a flip-flop of the
+top. The partition registers them once at its boundary.
+
+======================  =====  ================================================
+Port                    Dir    Description
+======================  =====  ================================================
+cfg_run                 in     1: the partition may accept entries
+cfg_set                 in     configuration set in force (0 or 1)
+cfg_time_shift0[3:0]    in     set 0: time shift
+cfg_min_score0[13:0]    in     set 0: minimum best sum
+cfg_ratio0[7:0]         in     set 0: ratio, Q4.4
+cfg_time_shift1[3:0]    in     set 1: time shift
+cfg_min_score1[13:0]    in     set 1: minimum best sum
+cfg_ratio1[7:0]         in     set 1: ratio, Q4.4
+======================  =====  ================================================
+
+Each owner event is tagged with cfg_set (as registered at the boundary) at
+its acceptance, and every later step of that event reads only the tagged
+set. The top never changes a set that is not in force while an event
+tagged with it can still read it (section 5.3).
+
+3.5 Acceptance grant
+--------------------
+
+An owner event is accepted only with a grant from the top, so that owner
+acceptances of all four partitions are at least two cycles apart and no
+map bank receives more than one match every two cycles.
+
+=============  =====  ==========================================================
+Port           Dir    Description
+=============  =====  ==========================================================
+acc_req        out    1: an owner event can be accepted GRANT_TO_ACCEPT cycles
+                      after a grant in the next cycle
+acc_gnt        in     one-cycle grant pulse
+=============  =====  ==========================================================
+
+Rules:
+
+* The top asserts acc_gnt of partition p in cycle t only if acc_req of p
+  was 1 in cycle t-1, only to one partition in a cycle, and never in two
+  consecutive cycles.
+* A partition that sees acc_gnt = 1 in cycle t accepts an owner event in
+  cycle t + GRANT_TO_ACCEPT exactly, unless the FIFO that holds it was
+  reset in between, in which case the slot stays empty.
+* acc_req is 0 in the cycle after a grant. While acc_req is 1, the
+  partition starts no other slot that would overlap the acceptance.
+* Store-only and time-only entries and scrub slots need no grant.
+
+3.6 Outputs
+-----------
+
+======================  =====  ================================================
+Port                    Dir    Description
+======================  =====  ================================================
+match_valid             out    one-cycle match pulse (clk_core)
+match_row[5:0]          out    local row, 1 to 60
+match_col[8:0]          out    map column, 0 to 319
+match_disparity[5:0]    out    disparity, 0 to 63
+stat_busy               out    1 while either event FIFO holds an entry
+                               (clk_core)
+stat_evl_full           out    pulse: left entry dropped, FIFO full (clk_evl)
+stat_evl_reset          out    pulse: left entry dropped, FIFO in reset
+                               (clk_evl)
+stat_evr_full           out    as stat_evl_full (clk_evr)
+stat_evr_reset          out    as stat_evl_reset (clk_evr)
+======================  =====  ================================================
+
+match_valid rises exactly MATCH_LATENCY cycles after the owner event's
+acceptance. A match whose map column is above 319 is not sent.
+
+4 Matching rules
+================
+
+A partition keeps, for each camera and local row, the ROW_DEPTH latest
+events. An insert replaces the slot after the one last written (round
+robin per row and camera). Every slot starts invalid after a core reset.
+
+For an owner event E of camera c at local row r, the candidates are the
+valid stored events of the other camera in rows r-1, r and r+1, as they are
+after every entry accepted before E has been inserted. E is inserted into
+its own camera's row r after the match reads; E is never its own candidate.
+
+For a left event at column xe and a right candidate at xc, d = xe - xc.
+For a right event, d = xc - xe. A candidate counts when 0 <= d <= 63 and
+the polarities are equal. Its score is:
+
+* dt = |ts_E - ts_C|, with the difference taken as a signed 16-bit value
+  (so dt is 0 to 32768);
+* score = 0 if dt >= AGE_LIMIT, else 255 - min(255, dt >> time_shift);
+* halved (shift right by one) if the orientations differ;
+* halved again if the candidate's row is r-1 or r+1.
+
+Bin b is the sum of the scores of the candidates with d = b (14 bits).
+The best bin b1 has the largest sum S1, lowest index on ties. S2 is the
+largest sum among bins outside b1-1 to b1+1 (0 if there is none). The match
+is kept when S1 > 0, S1 >= min_score and 16 * S1 > ratio * S2, with the
+event's tagged set. The disparity is b1. The map column is xe for a left
+event and xe + b1 for a right event, and the match is dropped if the
+column is above 319.
+
+Because of the scoring limit at AGE_LIMIT, the background scrub has no
+visible effect on matches. The scrub clears every stored slot whose
+timestamp is between 2^14 and 2^15 - 1 ticks older than the partition's
+newest time (the timestamp of the latest accepted entry of any kind), and
+owns at least one slot in every SCRUB_EVERY slots.
+
+At a partition border, the owner and the border copy of one event can be
+processed in a different order in the two partitions, so a pair of events
+across a border can match in neither. This is a limit of the partitioning.
+
+5 Top-level behaviour
+=====================
+
+5.1 Map and update rule
+-----------------------
+
+The map holds 320 x 240 pixels {age[1:0], disparity[5:0]}. A match at
+image row y = 60p + match_row - 1 and column x writes {0, disparity} when
+the stored age is 3 or the stored and new disparities differ by at most 1.
+Otherwise it leaves the pixel unchanged. A match that cannot be written by
+cycle MAP_BOUND after its acceptance is dropped and counted in
+MAP_DROPPED. After a core reset every pixel is {3, 0}.
+
+5.2 Read-out and aging
+----------------------
+
+While CTRL.STREAM_EN is 1, the read-out streams frame after frame. Clearing
+STREAM_EN stops the stream at the end of the current frame. A core reset
+restarts it at row 0 without map_last. When CTRL.AGE_PERIOD = N is not 0,
+every N-th frame (frames N-1, 2N-1, ... counted from 0 after a core reset)
+is an aging frame: each word is streamed as read and then written back with
+every age incremented, saturating at 3. A match to a word between its
+aging read and write-back is kept and its age is not incremented.
+
+5.3 Configuration transfer
+--------------------------
+
+Software writes MATCH_CFG and MIN_SCORE, then writes COMMIT. The values are
+captured in clk_fab and loaded into the set not in force. cfg_set then
+switches. STATUS.CFG_BUSY stays 1 until the core side acknowledges, which
+it does CONFIG_HOLD cycles after the switch, so a later transfer cannot
+overwrite a set that in-flight events still read. A COMMIT while
+CFG_BUSY is 1 is ignored.
+
+After a core reset, or a fab reset, ends, the core side requests a
+transfer of the current register values. A fab reset does not stop
+matching: the set in force stays in use until that transfer switches.
+
+cfg_run becomes 1 once, after a core reset, when the map sweep (256 cycles)
+has ended and the first transfer has loaded, and stays 1 until the next
+core reset. A partition also waits for its own 64-word row-store sweep.
+
+6 Registers
+===========
+
+The registers are 32 bits wide at word addresses, in clk_fab. Reset values
+apply after rst_fab_n.
+
+========  ============  ====  ========================================================
+Address   Name          Type  Fields
+========  ============  ====  ========================================================
+0x000     ID            RO    0x5DE0_0001
+0x004     CTRL          RW    [0] STREAM_EN (1); [15:8] AGE_PERIOD (1)
+0x008     MATCH_CFG     RW    [3:0] TIME_SHIFT (6); [15:8] RATIO, Q4.4 (0x18)
+0x00C     MIN_SCORE     RW    [13:0] MIN_SCORE (128)
+0x010     COMMIT        WO    write 1 to bit 0: start a configuration transfer
+0x014     STATUS        RO    [0] CFG_BUSY; [1] RUN; [2] SNAP_BUSY; [3] SET
+0x018     SNAP          WO    write 1 to bit 0: snapshot every counter
+0x100     counters      RO    partition p at 0x100 + 0x20 p, then link and map
+========  ============  ====  ========================================================
+
+Unused bits read 0. STATUS.RUN is cfg_run and STATUS.SET is cfg_set, each
+through a synchronizer.
+
+The counters are 32 bits, wrap, and are cleared by the reset of the domain
+that counts them. They are read from a snapshot: a write to SNAP copies
+every counter in its own clock, and SNAP_BUSY is 1 until every domain has
+done so. A domain in reset finishes its copy after its reset ends.
+
+========================  =========  ===========================================
+Address                   Domain     Counts
+========================  =========  ===========================================
+0x100 + 0x20 p            clk_core   ACCEPTED: owner events accepted (grants)
+0x104 + 0x20 p            clk_core   BUSY: cycles with stat_busy = 1
+0x108 + 0x20 p            clk_core   MATCHES: match_valid pulses
+0x10C + 0x20 p            clk_evl    EVL_FULL: stat_evl_full pulses
+0x110 + 0x20 p            clk_evl    EVL_RESET: stat_evl_reset pulses
+0x114 + 0x20 p            clk_evr    EVR_FULL: stat_evr_full pulses
+0x118 + 0x20 p            clk_evr    EVR_RESET: stat_evr_reset pulses
+0x180                     clk_evl    LINK_L_DROPPED
+0x184                     clk_evl    LINK_L_NOTIME
+0x188                     clk_evr    LINK_R_DROPPED
+0x18C                     clk_evr    LINK_R_NOTIME
+0x190                     clk_core   MAP_WRITTEN: matches written
+0x194                     clk_core   MAP_REJECTED: matches refused by the rule
+0x198                     clk_core   MAP_DROPPED: matches dropped at MAP_BOUND
+0x19C                     clk_core   FRAMES: frames streamed (map_last beats)
+========================  =========  ===========================================
+
+7 Resets
+========
+
+Each reset clears its own domain. rst_core_n, rst_evl_n and rst_evr_n are
+released through a synchronizer in each level. Where a reset enters
+another domain, both its assertion and its release pass a two-flop
+synchronizer of that domain.
+
+=============  ==============  =============================================
+Reset          Minimum length  Effect
+=============  ==============  =============================================
+rst_core_n     50 ns           core logic of both levels, both sides of all
+                               eight event FIFOs, the configuration
+                               synchronizer; then the sweeps and a reload
+rst_evl_n      50 ns           left decoder and steering, both sides of the
+                               four left FIFOs
+rst_evr_n      50 ns           as rst_evl_n, right
+rst_fab_n      16 clk_fab      registers, snapshot, the configuration
+                               synchronizer; then a reload
+=============  ==============  =============================================
+
+Every clock runs during a reset. An event FIFO treats itself as empty, on
+both sides, while either side is in reset, and neither pointer is cleared
+until the other side is known to be in reset. Entries written before a
+reset are lost uncounted. Entries that arrive while the write side is in
+reset are dropped and counted in stat_*_reset.
+
+Ports accept transfers as follows: AHB-Lite in the first clk_fab cycle
+after rst_fab_n; a link word in the first link cycle after the link's
+synchronizer releases (2 link cycles after rst_*_n rises), subject to the
+time-high rule; the map stream once cfg_run is 1.
