@@ -17,14 +17,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.6944, "target_ns": 0.6944},
-    {"port": "clk_evl", "period_ns": 2.7778, "target_ns": 2.7778},
-    {"port": "clk_evr", "period_ns": 2.7778, "target_ns": 2.7778}
+    {
+      "port": "clk_core",
+      "period_ns": 0.6944,
+      "target_ns": 0.6944
+    },
+    {
+      "port": "clk_evl",
+      "period_ns": 2.7778,
+      "target_ns": 2.7778
+    },
+    {
+      "port": "clk_evr",
+      "period_ns": 2.7778,
+      "target_ns": 2.7778
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_evl_n", "active": "low", "sync": false},
-    {"port": "rst_evr_n", "active": "low", "sync": false}
+    {
+      "port": "rst_evl_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_evr_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sde_tb",
@@ -39,6 +63,8 @@
       "rtl/sde_map_stream.sv",
       "rtl/sde_config_sync.sv",
       "rtl/sde_ahb_regs.sv",
+      "rtl/sde_accept_grant.sv",
+      "rtl/sde_counter_snapshot.sv",
       "rtl/sde_top.sv",
       "model/sde_model_pkg.sv",
       "tb/sde_tb.sv"
@@ -64,9 +90,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/sde_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sde_partition/config.mk", "sdc": ["constraints/sde_partition_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sde_partition/config.mk",
+    "sdc": [
+      "constraints/sde_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -23,25 +23,66 @@
     "rtl/sde_map_stream.sv",
     "rtl/sde_config_sync.sv",
     "rtl/sde_ahb_regs.sv",
+    "rtl/sde_accept_grant.sv",
+    "rtl/sde_counter_snapshot.sv",
     "rtl/sde_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.6944, "target_ns": 0.6944},
-    {"port": "clk_evl", "period_ns": 2.7778, "target_ns": 2.7778},
-    {"port": "clk_evr", "period_ns": 2.7778, "target_ns": 2.7778},
-    {"port": "clk_fab", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.6944,
+      "target_ns": 0.6944
+    },
+    {
+      "port": "clk_evl",
+      "period_ns": 2.7778,
+      "target_ns": 2.7778
+    },
+    {
+      "port": "clk_evr",
+      "period_ns": 2.7778,
+      "target_ns": 2.7778
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_evl_n", "active": "low", "sync": false},
-    {"port": "rst_evr_n", "active": "low", "sync": false},
-    {"port": "rst_fab_n", "active": "low", "sync": true}
+    {
+      "port": "rst_evl_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_evr_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "sde_tb",
-    "files": ["model/sde_model_pkg.sv", "tb/sde_tb.sv"],
+    "files": [
+      "model/sde_model_pkg.sv",
+      "tb/sde_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -63,9 +104,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/sde_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x256",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sde_top/config.mk", "sdc": ["constraints/sde_top_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sde_top/config.mk",
+    "sdc": [
+      "constraints/sde_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -25,7 +25,7 @@ The following table gives the constants used below.
 Name                          Value    Meaning
 ============================  =======  ==========================================
 ROW_DEPTH                     16       events kept per row and camera (8 to 16)
-LOCAL_ROWS                    62       rows per partition: 60 owned, 2 border
+LOCAL_ROWS                    62       rows per partition (60 owned, 2 border)
 TIME_ROW                      63       local row code of a time-only entry
 FIFO_DEPTH                    32       entries per event FIFO
 SLOT_CYCLES                   3        core cycles per event slot
@@ -64,29 +64,30 @@ rst_fab_n      in     AHB-Lite bus reset (HRESETn), asserted and released
 
 Each link carries one 32-bit word per link clock cycle in which valid is 1.
 There is no back-pressure. Data is sampled on the rising edge of the link
-clock.
+clock. The link ports are given in the following table.
 
-=============  =====  ==========================================================
-Port           Dir    Description
-=============  =====  ==========================================================
-evl_valid      in     left word valid
-evl_data[31:0] in     left word
-evr_valid      in     right word valid
-evr_data[31:0] in     right word
-=============  =====  ==========================================================
+==============  =====  =========================================================
+Port            Dir    Description
+==============  =====  =========================================================
+evl_valid       in     left word valid
+evl_data[31:0]  in     left word
+evr_valid       in     right word valid
+evr_data[31:0]  in     right word
+==============  =====  =========================================================
 
 The word format is given in the following table.
 
-=========  ===============================  ================================
+=========  ================================  ================================
 Bits       Change-detection event (kind 00)  Time-high word (kind 01)
-=========  ===============================  ================================
-[31:30]    2'b00                            2'b01
-[29]       polarity                         reserved, 0
-[28:27]    edge orientation                 reserved, 0
-[26:18]    column x, 0 to 319               reserved, 0
-[17:10]    row y, 0 to 239                  reserved, 0
-[9:0]      timestamp bits [9:0]             [5:0]: timestamp bits [15:10]
-=========  ===============================  ================================
+=========  ================================  ================================
+[31:30]    2'b00                             2'b01
+[29]       polarity                          reserved, 0
+[28:27]    edge orientation                  reserved, 0
+[26:18]    column x, 0 to 319                reserved, 0
+[17:10]    row y, 0 to 239                   reserved, 0
+[9:0]      timestamp bits [9:0]              [5:0] timestamp bits [15:10],
+                                             [9:6] reserved, 0
+=========  ================================  ================================
 
 Decoding rules, per link:
 
@@ -94,11 +95,11 @@ Decoding rules, per link:
   time as known. It is also sent to all four partitions as a time-only
   entry (section 3.3). Reserved bits are ignored.
 * A change-detection event with x > 319 or y > 239 is dropped and counted
-  in LINK_DROPPED. A word of kind 10 or 11 is dropped and counted in
-  LINK_DROPPED.
+  in LINK_L_DROPPED or LINK_R_DROPPED. A word of kind 10 or 11 is dropped
+  and counted in the same counter.
 * A change-detection event that arrives while the time is not known is
-  dropped and counted in LINK_NOTIME. The time is not known after the
-  link's reset until the first time-high word.
+  dropped and counted in LINK_L_NOTIME or LINK_R_NOTIME. The time is not
+  known after the link's reset until the first time-high word.
 * The event's timestamp is {time-high bits, word bits [9:0]}.
 * The sensor must send a time-high word every time bits [15:10] change,
   so at least once every 1024 ticks. Two time-high words that change the
@@ -110,14 +111,15 @@ Decoding rules, per link:
 ------------------------
 
 The subordinate follows AMBA 3 AHB-Lite in clk_fab. It has no wait states
-(ahb_hreadyout is always 1 outside reset) and always answers OKAY.
+(ahb_hreadyout is always 1 outside reset) and always answers OKAY. Its
+ports are given in the following table.
 
 ===================  =====  ====================================================
 Port                 Dir    Description
 ===================  =====  ====================================================
 ahb_hsel             in     subordinate select
 ahb_haddr[11:0]      in     byte address
-ahb_htrans[1:0]      in     transfer type; NONSEQ and SEQ start a transfer
+ahb_htrans[1:0]      in     transfer type (NONSEQ and SEQ start a transfer)
 ahb_hwrite           in     write
 ahb_hsize[2:0]       in     size: byte, halfword or word
 ahb_hwdata[31:0]     in     write data, in the data phase
@@ -130,28 +132,35 @@ ahb_hrdata[31:0]     out    read data, in the data phase
 A transfer is taken in the address phase when ahb_hsel, ahb_hready and
 ahb_htrans[1] are 1. Byte and halfword writes update only the addressed
 bytes (little endian). Reads return the whole word. A read of an unmapped
-address returns 0, and a write to one is ignored. A transfer is accepted
-in the first clk_fab cycle after rst_fab_n is released.
+address returns 0, and a write to one is ignored. A read that directly
+follows a write to the same register returns the written value. A
+transfer is accepted in the first clk_fab cycle after rst_fab_n is
+released.
 
 2.4 Map stream
 --------------
+
+The map stream ports are given in the following table. They are in
+clk_core.
 
 =================  =====  =====================================================
 Port               Dir    Description
 =================  =====  =====================================================
 map_valid          out    beat valid
 map_ready          in     consumer accepts the beat
-map_data[127:0]    out    16 pixels; pixel k in bits [8k+7:8k]
+map_data[127:0]    out    16 pixels, pixel k in bits [8k+7:8k]
 map_last           out    1 on the last beat of a frame
 =================  =====  =====================================================
 
 A beat is transferred in a cycle where map_valid and map_ready are both 1.
 While map_valid is 1 and map_ready is 0, map_data and map_last hold. A
 pixel is {age[1:0], disparity[5:0]}. Beats run in raster order, row 0 to
-239, and 20 beats a row; beat b of a row holds columns 16b to 16b+15.
+239, with 20 beats a row. Beat b of a row holds columns 16b to 16b+15.
 
 2.5 Test
 --------
+
+The test ports are given in the following table.
 
 ===================  =====  ====================================================
 Port                 Dir    Description
@@ -160,9 +169,9 @@ scan_clk             in     scan shift clock, 100 MHz
 scan_en              in     1: scan shift
 test_mode            in     1: every functional clock is scan_clk, every
                             reset synchronizer output is inactive
-scan_in[19:0]        in     chain inputs; chains 4p to 4p+3 pass through
-                            partition p, chains 16 to 19 are the top's own
-scan_out[19:0]       out    chain outputs; driven 0 until the chains are
+scan_in[19:0]        in     chain inputs (chains 4p to 4p+3 pass through
+                            partition p, chains 16 to 19 are the top's own)
+scan_out[19:0]       out    chain outputs, driven 0 until the chains are
                             stitched
 ===================  =====  ====================================================
 
@@ -177,6 +186,9 @@ pins and synchronizes them itself.
 3.1 Clocks, resets and test
 ---------------------------
 
+The clock, reset and test ports of the partition are given in the
+following table.
+
 =============  =====  ==========================================================
 Port           Dir    Description
 =============  =====  ==========================================================
@@ -189,7 +201,7 @@ rst_evr_n      in     raw right link reset
 scan_en        in     scan shift enable
 test_mode      in     test mode
 scan_in[3:0]   in     chain inputs
-scan_out[3:0]  out    chain outputs; 0 until stitched
+scan_out[3:0]  out    chain outputs, 0 until stitched
 =============  =====  ==========================================================
 
 3.2 Event inputs
@@ -197,7 +209,7 @@ scan_out[3:0]  out    chain outputs; 0 until stitched
 
 There is one group per camera, in that camera's link clock. The payload is
 shared by the four partitions, and valid, store_only and row are the
-partition's own.
+partition's own. The event inputs are given in the following table.
 
 ===================  =====  ===================================================
 Port                 Dir    Description
@@ -219,7 +231,7 @@ For a decoded event at image row y and column x, the owner partition is
 p = y / 60, and its local row is y - 60p + 1 (1 to 60). The event is also
 sent as store-only:
 
-* to partition p-1 as local row 61 when y = 60p and p > 0;
+* to partition p-1 as local row 61 when y = 60p and p > 0,
 * to partition p+1 as local row 0 when y = 60p + 59 and p < 3.
 
 A time-high word is sent to all four partitions as a time-only entry:
@@ -241,7 +253,8 @@ time-only      row 63                                     advance the scrub's
 ------------------------
 
 Every configuration input is in clk_core and comes from a flip-flop of the
-top. The partition registers them once at its boundary.
+top. The partition registers them once at its boundary. The configuration
+inputs are given in the following table.
 
 ======================  =====  ================================================
 Port                    Dir    Description
@@ -266,7 +279,8 @@ tagged with it can still read it (section 5.3).
 
 An owner event is accepted only with a grant from the top, so that owner
 acceptances of all four partitions are at least two cycles apart and no
-map bank receives more than one match every two cycles.
+map bank receives more than one match every two cycles. The grant ports
+are given in the following table.
 
 =============  =====  ==========================================================
 Port           Dir    Description
@@ -281,6 +295,9 @@ Rules:
 * The top asserts acc_gnt of partition p in cycle t only if acc_req of p
   was 1 in cycle t-1, only to one partition in a cycle, and never in two
   consecutive cycles.
+* The top grants the requesting partitions in round-robin order. The order
+  can move the cycle of a match, never its result, because the partitions
+  write different map rows.
 * A partition that sees acc_gnt = 1 in cycle t accepts an owner event in
   cycle t + GRANT_TO_ACCEPT exactly, unless the FIFO that holds it was
   reset in between, in which case the slot stays empty.
@@ -290,6 +307,8 @@ Rules:
 
 3.6 Outputs
 -----------
+
+The outputs of the partition are given in the following table.
 
 ======================  =====  ================================================
 Port                    Dir    Description
@@ -324,13 +343,13 @@ its own camera's row r after the match reads; E is never its own candidate.
 
 For a left event at column xe and a right candidate at xc, d = xe - xc.
 For a right event, d = xc - xe. A candidate counts when 0 <= d <= 63 and
-the polarities are equal. Its score is:
+the polarities are equal. Its score is formed as follows.
 
-* dt = |ts_E - ts_C|, with the difference taken as a signed 16-bit value
-  (so dt is 0 to 32768);
-* score = 0 if dt >= AGE_LIMIT, else 255 - min(255, dt >> time_shift);
-* halved (shift right by one) if the orientations differ;
-* halved again if the candidate's row is r-1 or r+1.
+* dt is the magnitude of ts_E - ts_C, with the difference taken as a
+  signed 16-bit value (so dt is 0 to 32768).
+* The score is 0 if dt >= AGE_LIMIT, else 255 - min(255, dt >> time_shift).
+* It is halved (shift right by one) if the orientations differ.
+* It is halved again if the candidate's row is r-1 or r+1.
 
 Bin b is the sum of the scores of the candidates with d = b (14 bits).
 The best bin b1 has the largest sum S1, lowest index on ties. S2 is the
@@ -363,6 +382,11 @@ Otherwise it leaves the pixel unchanged. A match that cannot be written by
 cycle MAP_BOUND after its acceptance is dropped and counted in
 MAP_DROPPED. After a core reset every pixel is {3, 0}.
 
+Matches to one map word are applied in the order of their acceptance, each
+to the result of the one before. A match and a read-out read of one word in
+the same cycle are served match first, so the read returns the updated
+word.
+
 5.2 Read-out and aging
 ----------------------
 
@@ -370,9 +394,10 @@ While CTRL.STREAM_EN is 1, the read-out streams frame after frame. Clearing
 STREAM_EN stops the stream at the end of the current frame. A core reset
 restarts it at row 0 without map_last. When CTRL.AGE_PERIOD = N is not 0,
 every N-th frame (frames N-1, 2N-1, ... counted from 0 after a core reset)
-is an aging frame: each word is streamed as read and then written back with
-every age incremented, saturating at 3. A match to a word between its
-aging read and write-back is kept and its age is not incremented.
+is an aging frame. In an aging frame each word is streamed as read and then
+written back with every age incremented, saturating at 3. A match to a word
+between its aging read and write-back is kept and its age is not
+incremented.
 
 5.3 Configuration transfer
 --------------------------
@@ -396,28 +421,41 @@ core reset. A partition also waits for its own 64-word row-store sweep.
 ===========
 
 The registers are 32 bits wide at word addresses, in clk_fab. Reset values
-apply after rst_fab_n.
+apply after rst_fab_n. The registers and their fields are given in the
+following table.
 
-========  ============  ====  ========================================================
-Address   Name          Type  Fields
-========  ============  ====  ========================================================
-0x000     ID            RO    0x5DE0_0001
-0x004     CTRL          RW    [0] STREAM_EN (1); [15:8] AGE_PERIOD (1)
-0x008     MATCH_CFG     RW    [3:0] TIME_SHIFT (6); [15:8] RATIO, Q4.4 (0x18)
-0x00C     MIN_SCORE     RW    [13:0] MIN_SCORE (128)
-0x010     COMMIT        WO    write 1 to bit 0: start a configuration transfer
-0x014     STATUS        RO    [0] CFG_BUSY; [1] RUN; [2] SNAP_BUSY; [3] SET
-0x018     SNAP          WO    write 1 to bit 0: snapshot every counter
-0x100     counters      RO    partition p at 0x100 + 0x20 p, then link and map
-========  ============  ====  ========================================================
+=============  =========  ====  ======  ==========  ===========  ==================================
+Address        Register   Type  Bits    Field       Reset        Description
+=============  =========  ====  ======  ==========  ===========  ==================================
+0x000          ID         RO    [31:0]  ID          0x5DE0_0001  block identifier
+0x004          CTRL       RW    [0]     STREAM_EN   1            1: the read-out streams frames
+0x004          CTRL       RW    [15:8]  AGE_PERIOD  1            aging frame every N frames, 0: no
+                                                                 aging (section 5.2)
+0x008          MATCH_CFG  RW    [3:0]   TIME_SHIFT  6            time shift of the score
+0x008          MATCH_CFG  RW    [15:8]  RATIO       0x18         ratio, Q4.4
+0x00C          MIN_SCORE  RW    [13:0]  MIN_SCORE   128          minimum best sum
+0x010          COMMIT     WO    [0]     COMMIT                   write 1 to start a configuration
+                                                                 transfer
+0x014          STATUS     RO    [0]     CFG_BUSY                 1 until the core side
+                                                                 acknowledges a transfer
+0x014          STATUS     RO    [1]     RUN                      cfg_run, through a synchronizer
+0x014          STATUS     RO    [2]     SNAP_BUSY                1 until every domain has copied
+                                                                 its counters
+0x014          STATUS     RO    [3]     SET                      cfg_set, through a synchronizer
+0x018          SNAP       WO    [0]     SNAP                     write 1 to snapshot every counter
+0x100 - 0x19C  counters   RO    [31:0]                           partition p at 0x100 + 0x20 p,
+                                                                 then link and map (table below)
+=============  =========  ====  ======  ==========  ===========  ==================================
 
-Unused bits read 0. STATUS.RUN is cfg_run and STATUS.SET is cfg_set, each
-through a synchronizer.
+Unused bits read 0.
 
 The counters are 32 bits, wrap, and are cleared by the reset of the domain
-that counts them. They are read from a snapshot: a write to SNAP copies
+that counts them. They are read from a snapshot. A write to SNAP copies
 every counter in its own clock, and SNAP_BUSY is 1 until every domain has
-done so. A domain in reset finishes its copy after its reset ends.
+done so. A domain in reset finishes its copy after its reset ends. A write
+to SNAP while SNAP_BUSY is 1 is ignored. A pulse in the cycle in which its
+domain makes the copy can fall on either side of the snapshot (the order
+is free). The counters are given in the following table.
 
 ========================  =========  ===========================================
 Address                   Domain     Counts
@@ -445,19 +483,23 @@ Address                   Domain     Counts
 Each reset clears its own domain. rst_core_n, rst_evl_n and rst_evr_n are
 released through a synchronizer in each level. Where a reset enters
 another domain, both its assertion and its release pass a two-flop
-synchronizer of that domain.
+synchronizer of that domain. The minimum length and the effect of each
+reset are given in the following table. The lengths are derived in
+Piapiac-SDE specification, section 6.3.
 
 =============  ==============  =============================================
 Reset          Minimum length  Effect
 =============  ==============  =============================================
 rst_core_n     50 ns           core logic of both levels, both sides of all
-                               eight event FIFOs, the configuration
-                               synchronizer; then the sweeps and a reload
+                               eight event FIFOs and the configuration
+                               synchronizer, followed after the release by
+                               the sweeps and a reload
 rst_evl_n      50 ns           left decoder and steering, both sides of the
                                four left FIFOs
 rst_evr_n      50 ns           as rst_evl_n, right
-rst_fab_n      16 clk_fab      registers, snapshot, the configuration
-                               synchronizer; then a reload
+rst_fab_n      16 clk_fab      registers, snapshot and the configuration
+                               synchronizer, followed after the release by
+                               a reload
 =============  ==============  =============================================
 
 Every clock runs during a reset. An event FIFO treats itself as empty, on
@@ -466,7 +508,10 @@ until the other side is known to be in reset. Entries written before a
 reset are lost uncounted. Entries that arrive while the write side is in
 reset are dropped and counted in stat_*_reset.
 
-Ports accept transfers as follows: AHB-Lite in the first clk_fab cycle
-after rst_fab_n; a link word in the first link cycle after the link's
-synchronizer releases (2 link cycles after rst_*_n rises), subject to the
-time-high rule; the map stream once cfg_run is 1.
+Ports accept transfers as follows:
+
+* AHB-Lite in the first clk_fab cycle after rst_fab_n is released,
+* a link word in the first link cycle after the link's synchronizer
+  releases (2 link cycles after rst_*_n rises), subject to the time-high
+  rule,
+* the map stream once cfg_run is 1.

@@ -35,3 +35,42 @@ name = "sde_partition"
 lef  = "build/sde_partition/views/sde_partition.lef"
 gds  = "build/sde_partition/layout/final.gds"
 lib  = { slow = "build/sde_partition/views/sde_partition_ss.lib", typical = "build/sde_partition/views/sde_partition_tt.lib", fast = "build/sde_partition/views/sde_partition_ff.lib" }
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "*"
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10
+
+# Test ports take 20% of the period of the clock that times them
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 20]
+output_pct = [0, 20]
+
+# In shift every data port is timed to scan_clk
+[[timing.port]]
+name       = ["evl_*", "evr_*", "ahb_*", "rst_fab_n", "map_*", "scan_in*", "scan_out*"]
+modes      = ["shift"]
+input_pct  = [0, 20]
+output_pct = [0, 20]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_evl_n", "rst_evr_n"]
+modes  = ["func"]
+reason = "raw resets, asserted at any time and released through a synchronizer in each domain that they clear"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_evl_n", "rst_evr_n"]
+modes  = ["shift"]
+reason = "test_mode holds every reset synchronizer output inactive in shift"

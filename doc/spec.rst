@@ -1,0 +1,999 @@
+.. ==========================================================================
+.. spec.rst : architecture, floorplan and clocking of Piapiac-SDE
+.. ==========================================================================
+
+===========================
+Piapiac-SDE specification
+===========================
+
+1 Function
+==========
+
+Piapiac-SDE is the event-stereo depth engine of the robot perception SoC.
+Two rectified 320 x 240 event sensors feed it over 32-bit event-word links.
+For each event it searches the other camera's recent events on the same
+row and the rows beside it, picks the disparity with the best score, and
+writes the match into a 320 x 240 disparity map, which it streams out on a
+128-bit valid/ready port. It is built in ASAP7 at 1.44 GHz.
+
+The block has two levels. The top (sde_top) decodes both links, steers each
+event to one of four copies of one hardened partition (sde_partition), and
+keeps the map. Each partition owns 60 image rows and does the matching.
+The following table gives the levels.
+
+=========  =============  ==============================  ===========  ================================
+Level      Module         Instances                       Cells        Macros
+=========  =============  ==============================  ===========  ================================
+partition  sde_partition  u_partition_0 to u_partition_3  65,000 each  four fakeram7_64x256 (row
+                                                                       lists), two fakeregfile_32x46
+                                                                       (FIFOs)
+top        sde_top        one                             30,000 own   ten fakeram7_256x256 (map)
+=========  =============  ==============================  ===========  ================================
+
+The block holds about 290,000 cells and 34 SRAM macros. The cell counts
+are planned figures until the first synthesis (section 9).
+
+The main figures of the block are given in the following table.
+
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+event rate of one partition        one entry every 3 cycles, 1 in 16 slots
+                                   kept for the scrub (3.2 cycles an entry)
+link rate                          one word every 4 core cycles
+owner acceptances of the block     at most one every 2 cycles
+acceptance to match_valid          15 cycles
+acceptance to latest map write     24 cycles
+map                                320 x 240 pixels of {age[1:0],
+                                   disparity[5:0]}
+map stream                         16 pixels a beat, raster order
+=================================  ==========================================
+
+The ports, registers and protocols are specified in Piapiac-SDE interfaces
+and registers.
+
+2 Events and steering
+=====================
+
+2.1 Event word
+--------------
+
+Each link carries one 32-bit word per link cycle with no back-pressure. A
+change-detection event holds its column, row, polarity, edge orientation
+and the low ten bits of its timestamp. A time-high word holds timestamp
+bits [15:10]. The word format and the decoding rules are in Piapiac-SDE
+interfaces and registers, section 2.2.
+
+Each link decoder (sde_link_decoder) runs in its link clock and keeps the
+link's time-high bits. An event's 16-bit timestamp is the time-high bits
+followed by its own ten bits. Because the time-high bits are not known after
+a link reset, the decoder drops and counts change-detection events until the
+first time-high word arrives. This keeps a wrong timestamp out of the row
+lists, where it would match for up to 2^14 ticks. Both sensors share one
+time base, and timestamps of the two cameras compare directly, modulo 2^16.
+
+2.2 Steering and border rows
+----------------------------
+
+The steering unit (sde_event_steer), one per link, computes the owner
+partition p = y / 60 and the local row y - 60p + 1, which runs from 1
+to 60. A partition also stores the row above and below its own range as
+local rows 0 and 61, so an event on the first or last row of a partition
+is sent to the neighbour as a store-only copy. The owner matches the event
+and the neighbour only stores it.
+
+The 28-bit payload {col[8:0], ts[15:0], polarity, orientation[1:0]} is
+broadcast to all four partitions. Each partition and camera has its own
+valid, store_only and row[5:0], because the owner and the border copy of
+one event carry different local rows. The border rows are given in the
+following table.
+
+===========  ========================  ========================
+Image row    Owner (partition, row)    Store-only copy
+===========  ========================  ========================
+0            0, 1                      none
+59           0, 60                     1, 0
+60           1, 1                      0, 61
+119          1, 60                     2, 0
+120          2, 1                      1, 61
+179          2, 60                     3, 0
+180          3, 1                      2, 61
+239          3, 60                     none
+===========  ========================  ========================
+
+A time-high word is sent to all four partitions as a time-only entry with
+local row 63 (TIME_ROW). It carries no event and needs no match. Its only
+use is to advance each partition's newest time, so that the scrub of a
+partition that receives no events still sees time pass (section 3.3).
+
+3 Partition
+===========
+
+3.1 Event FIFOs and arbiter
+---------------------------
+
+Each partition has one event FIFO per camera (sde_event_fifo) around one
+fakeregfile_32x46 macro, written in the link clock and read in clk_core.
+Its pointers cross in Gray code. An entry is 35 bits wide: {store_only,
+row[5:0], col[8:0], ts[15:0], polarity, orientation[1:0]}. A full FIFO
+drops the entry and pulses stat_evl_full or stat_evr_full.
+
+The arbiter (sde_event_arbiter) picks between the two FIFO heads in round
+robin and starts one slot every three cycles while a FIFO holds an entry.
+Because the heads are registered, an accepted owner event reads its first
+row at the edge after acceptance. An owner event needs an acceptance grant
+from the top (section 4.1). Store-only and time-only entries and scrub
+slots need none.
+
+A link delivers at most one word every four core cycles, and the
+partition takes one entry every three. The scrub keeps at least one slot in
+16 (SCRUB_EVERY). Under a full backlog the partition therefore takes 15
+entries in 48 cycles, 3.2 cycles an entry. The 20% in hand covers a link
+clock faster than nominal and drains the backlog that builds up during a
+reset. At a
+full-rate input a full FIFO of 32 entries empties in about
+32 / (1/3.2 - 1/4) = 512 cycles.
+
+3.2 Row store
+-------------
+
+The row store (sde_row_store) keeps, for each camera and each of the 62
+local rows, the ROW_DEPTH latest events (16 planned, 8 to 16 allowed). A
+slot is 29 bits wide: {valid, orientation[1:0], polarity, ts[15:0],
+col[8:0]}. Each camera has two fakeram7_64x256 macros. Row r sits at word
+address r in both, and slot j is in macro j / (ROW_DEPTH/2) at bits
+[29 (j mod ROW_DEPTH/2) + 28 : 29 (j mod ROW_DEPTH/2)]. One read of both
+macros of a camera thus returns a whole row. A write pointer per row and
+camera, held in flops and reset to 0, names the slot that the next insert
+replaces, and steps round robin.
+
+The macros have no write mask. An insert is therefore a read-modify-write
+of the one macro that holds the slot. An event slot lasts three cycles.
+Edges are counted from the acceptance edge E0, at which the event leaves the
+registered FIFO head into the slot registers. The schedule of an owner
+slot is given in the following table.
+
+=======  ==================================  ==================================
+Edge     Other camera, both macros           Own camera, macro holding the slot
+=======  ==================================  ==================================
+E0       address of row r-1 set up           address of row r set up
+E1       row r-1 read                        insert read of row r
+E2       row r read                          idle
+E3       row r+1 read                        write of the modified word
+=======  ==================================  ==================================
+
+The read data of the row read at edge Ek is on the macro output in cycle k
+and goes straight into the candidate array. The next slot can be accepted
+at E3 at the earliest, and from either camera it reads no earlier than E4,
+so it sees the insert. An event never meets itself, because it is inserted
+into its own camera's lists only.
+
+A store-only entry does the insert and no reads. A time-only entry makes no
+macro access and only updates the newest time, the timestamp of the latest
+accepted entry of any kind. Its slot can serve the scrub.
+
+After a core reset the row store writes 0 to all 64 words of its four
+macros, one word a cycle, before the first acceptance.
+
+3.3 Scrub
+---------
+
+A scrub slot reads one row of all four macros at E1 and writes it back at
+E3 with every slot cleared (valid 0) whose timestamp is 2^14 to 2^15 - 1
+ticks older than the newest time, which is when bits [15:14] of
+(newest - ts) mod 2^16 are 01. The scrub walks rows 0 to 61 in turn. It
+takes each slot in which no entry is accepted, and at least one slot in
+every 16 while a FIFO holds entries, and traffic cannot starve it.
+
+The scrub must reach each stored slot while the slot is in its 2^14-tick
+window, before the 16-bit difference wraps. A time-high word that changes
+the time must come at least 256 link cycles after the previous one
+(Piapiac-SDE interfaces and registers, section 2.2), and each one moves the
+time by 1024 ticks. Time therefore advances by at most one tick a core
+cycle, and the window lasts at least 15 x 256 link cycles, or 15,360 core
+cycles. A full walk of the 62 rows at the guaranteed rate takes
+62 x 16 x 3 = 2,976 cycles, a fifth of that. Time-only entries reach all four
+partitions, and a partition without events still clears its old slots.
+
+For an event whose timestamp is not older than the partition's newest time,
+match results do not depend on when the scrub visits a row. A slot that the
+scrub clears is at least 2^14 ticks old, and a candidate 2^14 or more ticks
+from the event scores 0 at any time_shift (section 3.4). The clear thus
+changes no bin. The write pointer does not look at the valid bit, and the
+clear changes no later insert either. The scrub is there to remove each
+slot before its age passes 2^16 - 2^14 ticks, beyond which the 16-bit
+difference would make it look recent again.
+
+Note that the window is measured from the partition's newest time, not from
+the event's own timestamp. An event whose timestamp is L ticks older than
+the newest time (the other link can run ahead) sees a candidate whose age
+from the newest time lies between 2^14 and 2^14 + L at a difference below
+2^14. Such a candidate still scores 0 once dt >> time_shift reaches 255,
+which holds for any L below 2^13 at time_shift 5 or less, and for any
+L up to 64 at time_shift 6. Beyond these, the result of such an event can
+depend on whether the scrub has already reached the row, and the reference
+model must then follow the scrub.
+
+3.4 Scoring
+-----------
+
+The candidate array (sde_candidate_array) scores the ROW_DEPTH slots of one
+row of the other camera every cycle. For a left event at column xe and a
+candidate at xc the disparity is d = xe - xc, and for a right event
+d = xc - xe. A candidate counts when it is valid, 0 <= d <= 63 and the
+polarities are equal.
+
+The time difference dt is the magnitude of the signed 16-bit difference of
+the two timestamps and runs from 0 to 32,768. The magnitude is taken
+because the arbiter's order between the cameras is not timestamp order,
+and a right event can be accepted before its left partner. The score of a
+counting candidate is 0 when dt is 16,384 (AGE_LIMIT) or more, whatever
+time_shift is, and otherwise 255 - min(255, dt >> time_shift). It is
+halved when the orientations differ and halved again on rows r-1 and r+1.
+
+Bin b holds the sum of the scores with d = b. A bin receives at most
+16 x 255 + 2 x 16 x 127 = 8,144 at ROW_DEPTH 16, which a 14-bit bin holds
+with room to spare.
+
+3.5 Accumulate, winner and ratio test
+-------------------------------------
+
+The accumulator (sde_disparity_accumulator) forms each bin's partial sum of
+one row in two register stages, then adds it in one cycle as
+``bin <= (first row ? 0 : bin) + partial``. The accumulate must stay one
+cycle, because the next event's first row follows the last row directly.
+
+The winner (sde_winner) finds the best bin b1 with the sum S1, lowest index
+on ties, and the runner-up S2, the largest sum outside bins b1-1 to b1+1
+(0 if there is none). Each node of its comparison tree carries its best,
+its best outside the best's neighbours and its best without each end bin.
+For example, sums of 4000, 3000 and 1000 in bins 20, 21 and 45 give
+S2 = 1000, not 3000. The match is kept when S1 > 0, S1 >= min_score and
+16 x S1 > ratio x S2, with ratio an unsigned Q4.4 value. The strict
+comparison rejects two equal peaks at ratio 1.0. The tree takes four
+register stages and the 14 x 8 multiply and decision take two.
+
+The disparity is b1. The map column is xe for a left event and xe + b1 for
+a right event, which puts the map in the left camera's frame. A column
+above 319 drops the match.
+
+Each owner event is tagged at acceptance with the configuration set in
+force (cfg_set as registered at the boundary). Scoring and the ratio test
+read only the tagged set, and no event sees a mix of two configurations.
+
+3.6 Pipeline
+------------
+
+All stages are fully pipelined, because a slot can start every three cycles
+and the first row of one event follows the last row of the one before. The
+pipeline of the last row (r+1) is given in the following table.
+
+=======================================  ==============  ======
+Stage                                    Register edge   Cycle
+=======================================  ==============  ======
+acceptance                               E0              0
+row r+1 read, data on the macro output   E3              3
+scoring, two stages                      E4, E5          5
+partial sums, two stages                 E6, E7          7
+accumulate                               E8              8
+winner tree, four stages                 E9 to E12       12
+ratio multiply and decision, two stages  E13, E14        14
+match output register (match_valid)      E15             15
+=======================================  ==============  ======
+
+Three paths set the stage counts. The first scoring stage starts from the
+macro output, whose clock-to-output is about 220 ps at TT. That figure comes
+from the abstract macro model and is an estimate. The accumulate is a 14-bit
+add and a select in one cycle. The winner tree and the multiply need LVT or
+SLVT cells at SS, which count against the 32% SLVT share.
+
+3.7 Border pairs
+----------------
+
+At a partition border the owner and the store-only copy of one event are
+handled by two arbiters, which can order a pair of events differently. A
+pair of events across a border can therefore match in neither partition.
+This is a limit of the partitioning and is not corrected.
+
+4 Top
+=====
+
+4.1 Acceptance grant
+--------------------
+
+Two partitions alone can overload one map bank. Partition 0 with matches on
+row 30, strip 1 and partition 1 with matches on row 90, strip 0 both write
+bank 1 (section 4.2). Each partition can accept an event every three
+cycles. Bank 1 would then receive two matches every three cycles while it
+serves one every two, and about a quarter of those matches would be
+dropped at the 24-cycle bound.
+
+The top therefore grants each owner acceptance. It sends acc_gnt to at
+most one partition in a cycle and never in two consecutive cycles, in round
+robin among the partitions that request. A grant seen in cycle t leads to
+the acceptance at E(t+2). Owner acceptances of all partitions are thus at
+least two cycles apart, and since all matches have the same latency, matches
+reach the map at most one every two cycles, which a bank can serve.
+The port rules are in Piapiac-SDE interfaces and registers, section 3.5.
+
+The grant limits the block to 720 million owner events a second, equal to
+the two links together at their nominal rate. One partition alone keeps its
+rate of one entry every three cycles, but two full-rate bursts into two
+partitions at once have no rate margin at the block level.
+
+4.2 Map, bank mapping and update rule
+-------------------------------------
+
+A pixel is {age[1:0], disparity[5:0]}. A map word holds one strip of 32
+columns (32s to 32s + 31) of one row y, pixel x - 32s in bits
+[8(x - 32s) + 7 : 8(x - 32s)], at word address y of bank
+k = (s + y / 60) mod 10. Because y / 60 is the partition, the four
+partitions' rows of one strip fall into four different banks, and the ten
+strips of one row into ten different banks. The bank of each partition
+and strip is given in the following table.
+
+=========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Partition  s0  s1  s2  s3  s4  s5  s6  s7  s8  s9
+=========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+0          0   1   2   3   4   5   6   7   8   9
+1          1   2   3   4   5   6   7   8   9   0
+2          2   3   4   5   6   7   8   9   0   1
+3          3   4   5   6   7   8   9   0   1   2
+=========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+Each bank (sde_map_bank) holds one fakeram7_256x256 and its
+read-modify-write pipeline. A bank takes one operation every two cycles, in
+order, with forwarding between back-to-back operations on one word. The
+map update (sde_map_update) routes each match to its bank. A match writes
+{0, disparity} when the stored age is 3 or the stored and new disparities
+differ by at most one. Otherwise the pixel is left as it is. A match that
+cannot reach its write by cycle 24 after acceptance is dropped and counted
+in MAP_DROPPED.
+
+Each bank serves matches first, then aging write-backs, then read-out
+reads, because only matches have a deadline. With the grant, matches reach
+a bank no faster than it serves them. A match then waits only for
+operations already under way, well inside the four cycles allowed
+(section 4.4).
+
+After a core reset each bank writes {3, 0} into its 256 words, one word a
+cycle, outside the read-modify-write pipeline.
+
+4.3 Aging and read-out
+----------------------
+
+The read-out (sde_map_stream) sends the map in raster order while
+CTRL.STREAM_EN is 1, 20 beats a row and 16 pixels a beat, and marks the
+last beat of a frame with map_last. One map word feeds two beats. A beat
+waits while map_ready is 0.
+
+When CTRL.AGE_PERIOD is N (not 0), every N-th frame is an aging frame, in
+which each word is also written back with every age incremented, saturating
+at 3. Because the write-back goes through the bank pipeline, a match to the
+word between its read and its write-back is kept and not aged.
+
+The read-out restarts at row 0 after a core reset without sending map_last
+for the cut frame, so the consumer of the stream must share rst_core_n.
+
+4.4 Latency
+-----------
+
+An event's match must reach the map within 24 cycles of its acceptance
+(MAP_BOUND). The bound and the one-cycle accumulate are requirements of the
+block, and neither can be pipelined away. The budget from the acceptance
+edge E0 is given in the following table.
+
+======================================  =====  ==============================
+Step                                    Cycle  Note
+======================================  =====  ==============================
+acceptance                              0      event leaves the FIFO head
+ratio decision registered               14     section 3.6
+match_valid at the partition boundary   15     MATCH_LATENCY
+top input register                      16     in the spine, beside the pins
+spine register                          17     at the east end of the spine
+bank read                               18     bank macro samples the address
+read data register                      19
+merge and write                         20     earliest map write
+allowed wait for the bank               21-24  four cycles
+latest map write                        24     MAP_BOUND
+======================================  =====  ==============================
+
+An assertion in the map bank checks each map write against its event's
+acceptance.
+
+4.5 Configuration transfer and hold
+-----------------------------------
+
+The configuration (time_shift, min_score and ratio) is kept in two sets in
+the core domain. A transfer from the registers loads the set not in force
+and then switches cfg_set (Piapiac-SDE interfaces and registers, section
+5.3). The core side acknowledges the switch CONFIG_HOLD = 20 cycles after
+it, and only then can a new transfer overwrite the old set.
+
+The hold is derived as follows. cfg_set passes two registers on its way to
+the arbiter (the top's output register and the partition's boundary
+register), so an event accepted up to two cycles after the switch can still
+carry the old tag. That event takes its ratio decision 14 cycles after
+acceptance, so the old set is read for the last time 16 cycles after the
+switch. The acknowledgement at 20 cycles leaves four cycles of margin, and
+a new value written after it passes the same two registers before a
+partition can read it.
+
+After a core reset or a fab reset ends, the core side requests a transfer
+of the current register values. After a fab reset these are the reset
+values, and the configuration returns to its defaults once that transfer
+switches. Matching goes on with the set in force until then.
+
+4.6 Registers and counters
+--------------------------
+
+The AHB-Lite subordinate (sde_ahb_regs) runs in clk_fab with no wait
+states. The register map, reset values and counter addresses are in
+Piapiac-SDE interfaces and registers, section 6.
+
+A status pulse from a partition can come every three core cycles, faster
+than a pulse synchronizer into clk_fab can pass it. Each counter therefore
+counts in the clock of its pulse, and software reads a snapshot taken in
+that clock on a write to SNAP, moved to clk_fab with a handshake.
+
+5 Clocking
+==========
+
+5.1 Clocks
+----------
+
+The block has two modes, functional (func) and scan shift (shift). In func
+all clocks are asynchronous to each other. The clocks are given in the
+following table.
+
+=========  ==========  ===============  =================  =================================
+Clock      Period      Uncertainty      Source             Drives
+                       (setup, hold)
+=========  ==========  ===============  =================  =================================
+clk_core   694.4 ps    20.8 ps, 8 ps    core PLL, south    partition core logic, FIFO read
+           (1.44 GHz)                   edge beside the    sides, map, read-out
+                                        keep-out
+clk_evl    2,777.8 ps  83.3 ps, 8 ps    left sensor        left decoder and steering, left
+           (360 MHz)                    receiver, west     FIFO write sides
+                                        edge
+clk_evr    2,777.8 ps  83.3 ps, 8 ps    right sensor       right decoder and steering, right
+           (360 MHz)                    receiver, west     FIFO write sides
+                                        edge
+clk_fab    2,500 ps    75 ps, 8 ps      fabric, north      AHB-Lite subordinate, registers,
+           (400 MHz)                    edge               snapshots
+scan_clk   10,000 ps   300 ps, 8 ps     test pin, south    every flop, in shift only
+           (100 MHz)                    edge
+=========  ==========  ===============  =================  =================================
+
+Setup uncertainty is 3% of each period. Setup is timed at SS (0.63 V,
+100 C) with OCV, and hold at SS, TT and FF. Because each link clock is
+forwarded with its data, link input budgets count from the clock pin. clk_core
+and clk_fab are balanced chip clocks, and their budgets count from the mean
+clock arrival.
+
+5.2 Clock muxes and scan_clk
+----------------------------
+
+The top has one clock mux (sde_clock_mux) for each of clk_core, clk_evl,
+clk_evr and clk_fab. Each selects scan_clk while test_mode is 1 and feeds
+that clock's tree at the top and the partitions' clock pins. The partition
+has no mux of its own. In shift, test_mode and scan_en are held at 1 by
+case analysis, and in func both are held at 0.
+
+In shift, one clock drives trees that were built for different clocks and
+have different insertion delays, and the chains cross the link and core
+trees in each partition. For that reason the partition's shift
+constraints create scan_clk on each of its clock pins, clk_core, clk_evl
+and clk_evr, so that its chains are timed across all three trees.
+
+5.3 Clock-tree plan
+-------------------
+
+The clk_core root is beside the PLL keep-out in the southwest corner. The
+far map banks are about 750 um of route away, which costs about 400 ps at
+SS even on repeated M6 and M7 wire. Matching the partition pins to a
+common value near 300 ps therefore cannot work, and the tree is balanced at
+the leaves instead. The split of insertion and skew between the levels is
+given in the following table.
+
+=====================================  ==================================  ==========
+Item (SS, extracted layout)            Target                              Limit
+=====================================  ==================================  ==========
+insertion to every clk_core sink       about 520 ps                        650 ps
+insertion of a partition's own tree    about 250 ps, pin to flop
+arrival at each partition clock pin    520 ps less that partition's
+                                       measured insertion
+skew within a partition                60 ps, the partition's own share    60 ps
+skew across the block                  60 ps more, the top's share         120 ps
+=====================================  ==================================  ==========
+
+A partition is hardened once, and its own tree of about 250 ps is fixed
+before the top's tree is built. The top then drives each partition's clock
+pin at the leaf target less that partition's measured insertion, and
+balances its own sinks (the map banks, the spine registers and the read-out)
+to the same target. The 130 ps between the target and the 650 ps limit
+covers the spread of the extracted result. The 60 ps that the block limit
+leaves above the partition's own skew is the top's share, for the spread of
+the partition pin arrivals and its own sinks around the target.
+
+The trunk runs on M6 in the spine and M7 over the partitions, with a
+non-default rule (double width and spacing), and the tree builder is given
+those layers' RC. SRAM clock pins hang on the register tree, not on a tree
+of their own. The link clocks reach the partitions from the west edge
+across at most about 420 um and are built in the same way, to the same
+limits. Insertion and skew are judged at SS on the extracted layout.
+
+6 Resets
+========
+
+6.1 Reset scheme
+----------------
+
+Each domain has its own active-low reset pin. rst_core_n, rst_evl_n and
+rst_evr_n are asserted asynchronously and released through a reset
+synchronizer (sde_reset_sync) in each level and each domain that uses them,
+so the partition takes the raw pins. One synchronized copy of each reset
+serves a whole domain of a level, and two units cannot see one release in
+different cycles. rst_fab_n is the fabric's bus reset (HRESETn), asserted
+and released in step with clk_fab, and is used without a synchronizer so
+that the subordinate accepts a transfer in the first cycle after it. All
+other flops have a synchronous reset, because ASAP7 has no scan flop with
+an asynchronous one. In shift, test_mode holds all synchronizer outputs
+inactive. All clocks run during a reset.
+
+Where a reset enters the logic of another domain (a FIFO side, the
+configuration synchronizer or a snapshot handshake), its assertion as well
+as its release passes a two-flop synchronizer of that domain
+(sde_reset_sync with ASYNC_ASSERT = 0). An asynchronous assertion would
+reach the synchronous reset inputs of a running domain at an arbitrary
+point in its cycle, so that some flops of one pointer clear and others do
+not.
+
+A FIFO treats itself as empty on both sides while either side is in
+reset, and neither pointer is cleared until the other side is known to be
+in reset. Each side learns this through the synchronized assertion or
+through an acknowledgement from the other side. A pointer cleared earlier
+would be seen by the running side as a jump of its Gray code.
+
+6.2 Reset of one domain alone
+-----------------------------
+
+A reset of one domain alone clears that domain and both sides of each
+FIFO and handshake that it touches, while the other domains run on. The
+effect of each reset is given in the following table.
+
+==========  ================================  ==========================  ================================
+Reset       Clears                            Runs on                     After release
+==========  ================================  ==========================  ================================
+rst_core_n  core logic of both levels, both   link decoders (their time   row-store and map sweeps, a
+            sides of all eight event FIFOs,   is kept), steering,         configuration reload, then
+            both sides of the configuration   registers                   cfg_run. The read-out starts
+            synchronizer, core counters                                   again at row 0.
+rst_evl_n   left decoder (time unknown) and   right link, core,           left events are dropped and
+            steering, both sides of the four  registers. Stored left      counted until the first
+            left FIFOs, left counters         events are kept and still   time-high word
+                                              match.
+rst_evr_n   as rst_evl_n, right               as rst_evl_n                as rst_evl_n
+rst_fab_n   registers (to reset values),      matching with the set in    reload of the reset values into
+            snapshot handshakes, both sides   force, links                the idle set, then a switch
+            of the configuration
+            synchronizer
+==========  ================================  ==========================  ================================
+
+FIFO entries written before a reset are lost without a count. Entries that
+reach a FIFO while its write side is in reset are dropped and counted in
+stat_evl_reset or stat_evr_reset. A grant whose event sat in a FIFO that
+was reset leaves its slot empty. Matches in flight at a core reset are
+lost.
+
+6.3 Minimum reset lengths
+-------------------------
+
+A reset must stay asserted until all synchronizers that it passes and
+all handshakes that it starts has finished, so that nothing is left half
+cleared at the release. A two-flop synchronizer passes an edge within
+three cycles of its clock (two flops and up to one cycle of phase). With
+Tc = 0.694 ns, Tl = 2.778 ns and Tf = 2.5 ns, the longest chain of each
+reset is given in the following table.
+
+==========  =============================================  ===========  ============
+Reset       Longest chain while asserted                   Time         Minimum
+==========  =============================================  ===========  ============
+rst_core_n  assertion into a link domain (3 Tl), write     7 Tl + 4 Tc  50 ns
+            side acknowledges (1 Tl), acknowledge into     = 22.2 ns
+            the core (3 Tc), read pointer cleared
+            (1 Tc), cleared pointer into the link
+            domain (3 Tl)
+rst_evl_n   assertion into the core (3 Tc), read side      7 Tc + 4 Tl  50 ns
+            acknowledges (1 Tc), acknowledge into the      = 16.0 ns
+            link domain (3 Tl), write pointer cleared
+            (1 Tl), cleared pointer into the core (3 Tc)
+rst_evr_n   as rst_evl_n                                   16.0 ns      50 ns
+rst_fab_n   request toggle cleared (1 Tf), toggle and      5 Tf + 4 Tl  16 clk_fab
+            assertion into a link domain (3 Tl), last      = 23.6 ns    cycles
+            seen register loaded (1 Tl), a late            (9.4 Tf)     (40 ns)
+            acknowledge into clk_fab (3 Tf), loaded
+            there (1 Tf)
+==========  =============================================  ===========  ============
+
+The minimum lengths are 1.7 to 3 times these chains. Shorter chains, such
+as the configuration synchronizer's fab side under rst_core_n
+(4 Tf = 10 ns) and the flush of the decoder and steering pipelines (1 Tl),
+fall inside them. The sweeps after a core reset run after
+the release and need no reset length.
+
+6.4 Start after a core reset
+----------------------------
+
+The sequence after rst_core_n rises is given in the following table, in
+core cycles.
+
+=======================  ================  =====================================
+Step                     Cycle             Note
+=======================  ================  =====================================
+synchronizers release    2 to 3            one copy per level and domain
+row-store sweep          to about 66       64 words, one a cycle
+configuration reload     to about 25       crosses to clk_fab and back
+map sweep                to about 258      256 words a bank, one a cycle
+cfg_run = 1              about 259         both sweeps and the reload done
+first owner acceptance   about 264         boundary register, acc_req, acc_gnt,
+                                           then two cycles to the acceptance
+=======================  ================  =====================================
+
+The FIFO write sides leave reset about three link cycles after the core
+release and collect entries from then on. At a full-rate input a FIFO fills
+before cfg_run rises, and about half of the roughly 60 words that arrive
+in that time are dropped and counted in stat_evl_full or stat_evr_full.
+
+The top's ports accept as Piapiac-SDE interfaces and registers, section 7,
+states. The cycle from which each port of both levels accepts after its
+reset is given in the following table.
+
+=======================  ===============================================  =============================
+Port                     First accepted transfer                          Before that
+=======================  ===============================================  =============================
+AHB-Lite                 first clk_fab cycle after rst_fab_n rises        no transfer is taken
+link words (top)         first link cycle after the top's synchronizer    words are ignored
+                         releases, 2 link cycles after the reset rises.
+                         Events also wait for a time-high word.
+map stream               once cfg_run is 1 and STREAM_EN is 1, about      map_valid is 0
+                         259 cycles after rst_core_n rises
+partition event inputs   first link cycle after the FIFO's write side     entries are dropped and
+                         leaves reset, 2 link cycles after a link reset   counted in stat_evl_reset or
+                         or about 3 link cycles after a core reset        stat_evr_reset
+acc_gnt                  only after acc_req, which stays 0 until cfg_run  no grant is given
+                         is 1 and the row-store sweep has ended
+cfg_*                    registered in every cycle, and used by an event
+                         only through its tag
+=======================  ===============================================  =============================
+
+The top's decode and steering pipeline is at least two link cycles deep, so
+a partition's own link-reset synchronizer has always released when the
+first entry after a link reset reaches it.
+
+7 Floorplan
+===========
+
+7.1 Die and regions
+-------------------
+
+The die is a rectangle about twice as wide as tall. The data flow runs one
+way across it. Events enter on the west edge, run east along a central
+horizontal channel (the spine) past the four partitions, and their matches
+continue east to the map banks, whose stream leaves on the east edge. The
+regions are given in the following table, as a first estimate that the
+first synthesis will rescale (section 7.2).
+
+==============  ==================  ===============================================
+Region          Size (um)           Contents
+==============  ==================  ===============================================
+west strip      60 x 290            PLL keep-out of 50 x 50 at the southwest
+                                    corner, link decoders and steering above it
+partitions      356 x 280           four partitions of 176 x 134 in a 2 x 2 array,
+                                    the spine (12) and the vertical channel (4)
+east region     175 x 290           ten map banks in four columns (3, 3, 2, 2),
+                                    read-out and AHB-Lite logic above the short
+                                    columns
+margins         5 north, 5 south    pin wiring along the edges
+die             591 x 290
+==============  ==================  ===============================================
+
+The placement of the partitions is given in the following table. The lower
+partitions are placed R0 with their pins on their north edge, and the upper
+ones mirrored (MX) with the same pins on their south edge. All partition
+pins thus face the spine.
+
+=============  ===========  ===========  ===========  ==========
+Instance       Position     Origin (um)  Orientation  Pin edge
+=============  ===========  ===========  ===========  ==========
+u_partition_0  south-west   (60, 5)      R0           north
+u_partition_1  north-west   (60, 151)    MX           south
+u_partition_2  south-east   (240, 5)     R0           north
+u_partition_3  north-east   (240, 151)   MX           south
+=============  ===========  ===========  ===========  ==========
+
+The east region holds 4 x 33.25 um of bank columns, two bank channels of
+15 um and 12 um of gaps and margin, 175 um in all. The tall columns are
+3 x 84.0 = 252 um high and fit the 280 um between the margins. The two
+columns of each pair face each other across a bank channel, which holds the
+banks' read-modify-write pipelines. Above the short columns (168 um high)
+112 um remain for the read-out and the AHB-Lite logic.
+
+Macros are placed only N or FS (pins west) or FN or S (pins east), because
+their pins are on M4 on one vertical edge. The partition routes M1 to M6
+and the top M1 to M7. M8 and M9 carry only power.
+
+7.2 Partition outline
+---------------------
+
+A partition is sized for 62% utilization, counted as standard cells, taps
+and macros over the core area. Its core lies 1 um inside the outline on
+each side for pin access. The macro areas are exact and the standard-cell
+area is an estimate until the first synthesis, whose figure replaces it
+here. The derivation is given in the following table.
+
+============================================  ================  =====================
+Item                                          Area (um2)        Basis
+============================================  ================  =====================
+four fakeram7_64x256, 33.25 x 46.8 um         6,224.4           exact
+two fakeregfile_32x46, 6.08 x 16.8 um         204.3             exact
+macros                                        6,428.7
+standard cells, 65,000 at about 0.12 um2      about 7,810       estimate
+core at 62%: (6,428.7 + 7,810) / 0.62         about 22,970      174 x 132 um core
+outline                                       23,584            176 x 134 um
+============================================  ================  =====================
+
+After the first synthesis the core is rescaled at the same aspect ratio
+to give 62%, and the die follows. Inside a partition, each camera's two
+row-list macros are stacked on one side edge (33.25 x 93.6 um) with their
+pins facing the centre, the left camera's on the west and the right
+camera's on the east. The two FIFO macros sit at the pin edge. The
+candidate array, accumulator and winner lie between the stacks in a column
+about 100 um wide.
+
+A partition has 171 pins: 16 for clocks, resets and test, 72 for
+events, 54 for configuration, 2 for the grant and 27 for matches and
+status. They are spread over the middle 100 um of the pin edge, between the
+macro stacks, at about one pin every 0.6 um, which uses a small part of the
+M5 tracks there.
+
+7.3 Channels
+------------
+
+Channels between partitions may be at most 12 um wide. A top signal
+that runs east or west must use the spine, because the top's only routing
+layer over a partition is M7, which is vertical. At the busiest cut of the
+spine, between the two columns, the following nets cross: 88 event nets to
+the east partitions (two 28-bit payloads and 8 own bits for each of two
+partitions and cameras), 54 configuration nets to the west partitions, 44
+match nets and 10 status nets from them, 4 grant nets and about 20 reset
+and test nets, about 220 in all.
+
+A 12 um spine offers 250 M4 and 187 M6 tracks (pitches 48 and 64 nm), about
+400 after the clock trunk and the power straps. At 12 um the cut is about
+55% full, which leaves the global route room without detours, while at
+8 um it would be over 80%. The spine is therefore 12 um, the largest width
+allowed. It also holds the top input and spine registers for the matches
+and the flops that drive the partition inputs.
+
+The vertical channel between the two columns carries no signals, because all
+partition pins face the spine and north-south top wires cross the partitions
+on M7. It is 4 um wide, twice the 2 um row halo that the floorplan keeps
+around a macro, so no placement row remains in it. This matters because the
+stock tap insertion gives no tap cell to a row shorter than about 14 um
+beside a macro. For the same reason the floorplan script places the taps in
+the bank channels (11 um of rows between the halos) itself, and blocks
+placement in any other strip beside a macro that is too narrow for a tap.
+
+7.4 PLL keep-out and pins
+-------------------------
+
+The core PLL sits in a keep-out of 50 x 50 um at the southwest corner of
+the die. No cell is placed there, and routing on M1 to M5 is blocked, so
+nothing below M6 crosses it. clk_core and rst_core_n enter on the south
+edge beside it. The top pins are placed by edge as given in the following
+table.
+
+=========  ===========================================  ====  =====================
+Edge       Ports                                        Pins  Budget
+=========  ===========================================  ====  =====================
+west       evl_valid, evl_data, evr_valid, evr_data,    70    input 1.25 ns from
+           clk_evl, clk_evr, rst_evl_n, rst_evr_n             the link clock pin
+north      ahb_*, clk_fab, rst_fab_n                    88    input 1.25 ns,
+                                                              output 1.0 ns
+east       map_valid, map_ready, map_data, map_last     131   input and output
+                                                              0.3 ns
+south      scan_clk, scan_en, test_mode, scan_in,       45    20% of the scan_clk
+           scan_out, clk_core, rst_core_n                     period
+=========  ===========================================  ====  =====================
+
+The map pins sit on the east edge above the short bank columns, where
+112 um leave one pin about every 0.85 um. Port drivers are
+BUFx4_ASAP7_75t_R and output loads are 10 fF. rst_evl_n, rst_evr_n and
+rst_core_n are asynchronous inputs with a maximum delay of one core period.
+
+7.5 Partition port budgets
+--------------------------
+
+Each partition input is driven by a top flop in the spine, about 20 to
+150 um of wire away, and each output goes to such a flop. Because the
+partition captures its inputs in flops and drives its outputs from flops,
+it needs only a small share of the period. Hold fixes are cheaper inside
+the partition, where one fix serves all four copies. The
+derivation at SS for setup and FF for hold uses the clock-to-output of a
+DFFHQNx1 (65 ps SS, 32 ps FF), a BUFx4 into 150 um of M4 (87 ps into
+30 fF, plus 43 ps of wire RC), a setup time of 30 ps, a hold time of 7 ps
+at FF, and 60 ps of clock offset between a spine flop and the partition's
+mean arrival (the top's share of the block skew).
+
+The budgets, counted from the partition's mean clock arrival, are given
+in the following table.
+
+==================  ==========  =========  ===========================================
+Budget              Share of    Value      Derivation (ps)
+                    694.4 ps
+==================  ==========  =========  ===========================================
+input delay, max    40%         277.8 ps   60 offset + 65 clock-to-output + 87 driver
+                                           + 43 wire = 255
+input delay, min    -5%         -34.7 ps   -60 offset + 32 clock-to-output + about 10
+                                           for 20 um = -18
+output delay, max   30%         208.3 ps   60 offset + 43 wire + 30 setup = 133, with
+                                           room for one repeater
+output delay, min   -10%        -69.4 ps   about 2 for 20 um - 7 hold - 60 offset
+                                           = -65
+==================  ==========  =========  ===========================================
+
+The same values in picoseconds apply to the ports in the link clocks (evl_*,
+evr_*, stat_evl_*, stat_evr_*), where they are a smaller share of the
+period, because the wire and the cells are the same. After the 20.8 ps setup
+uncertainty, a partition keeps 396 ps for an input path and 465 ps for an
+output path, room for the hold buffers that the minimum budgets call for.
+Output loads are 30 fF (150 um of M4 at 0.19 fF/um and one pin) and drivers
+are BUFx4_ASAP7_75t_R. scan_in and scan_out keep 20% of the scan_clk period
+(2.0 ns) with a minimum of 0. The raw resets have a maximum delay of one
+core period. These budgets are the project's own, derived from this
+floorplan, and flat timing of the whole block checks them.
+
+7.6 Power grid and IR drop
+--------------------------
+
+The partition grid uses M1 and M2 rails and M5 and M6 straps, with its
+supply pins on M6. The top grid adds M8 and M9 straps over the whole die,
+joined to the partitions' M6 and to the macros' pins by via stacks through
+M7. The top's drop is judged from feed points on M9 at a 50 um pitch for
+each rail (12 x 6 over the die), like flip-chip bumps, not from all
+straps.
+
+Static IR drop must stay within 2% per rail, and the drops of the two
+levels add. The partition takes 0.5% (3.5 mV at 0.7 V) and the top 1.5%
+(10.5 mV). A partition's current reaches each cell from its own M6 pins
+over at most half a strap pitch, while the top carries the current of all
+four partitions and ten banks from feed points 50 um apart down through
+M7. The top therefore gets the larger share. The macro power counted in the
+analysis is given in the following table.
+
+==========  ==================  =====  ======  ========
+Level       Macro               Count  Each    Total
+==========  ==================  =====  ======  ========
+partition   fakeram7_64x256     4      1.5 mW  6.0 mW
+partition   fakeregfile_32x46   2      0.4 mW  0.8 mW
+top         fakeram7_256x256    10     3.0 mW  30.0 mW
+block       all 34 macros                      57.2 mW
+==========  ==================  =====  ======  ========
+
+The cell power comes from the activity of the workload run (section 10.2).
+
+8 Test
+======
+
+The block has 20 scan chains. Chains 4p to 4p+3 pass through partition p,
+and chains 16 to 19 are the top's own. The flops are swapped for SDFHx1
+(QN output only, so the chains invert) by a database script after the
+floorplan, and stitched by location after the first global placement.
+A chain that crosses from one clock tree to another gets a lockup latch
+(DLLx1) at the crossing. Clock gates are ICGx1 cells behind the clock-gate
+wrapper (sde_clock_gate), with scan_en on the test enable. No chain ends
+on the first stage of a synchronizer, and scan_en gets a buffer tree.
+
+9 Sizing
+========
+
+ROW_DEPTH is the sizing parameter, planned at 16 and allowed from 8 to 16.
+The first synthesis counts the partition's cells at 16, and ROW_DEPTH is
+then set in that range to come nearest 65,000 cells a partition. The
+macros stay at four 64x256 and two 32x46 in each partition and ten 256x256
+at the top at every depth. At 8 a partition loses over a third of its
+cells, because the candidate array scores half as many slots, and it keeps
+its event rate, because a row is still scored in one cycle. Sign-off fits
+about 110,000 synthesized cells in one level. ROW_DEPTH may go below 8
+only if the first synthesis of a partition comes out above that.
+
+10 Verification
+===============
+
+10.1 Model and testbench
+------------------------
+
+A SystemVerilog reference model is written from this specification before
+the RTL. One self-checking testbench of sde_top, written from the
+specification by someone other than the RTL's author, serves both levels
+(the partition is checked as dut.u_partition_0). It compares all matches,
+map writes, stream beats and counters with the model. An assertion in each
+map bank holds each map write to 24 cycles after its event's acceptance.
+
+Each reset run holds its reset for exactly the minimum length of section
+6.3 and makes an access in the first cycle after the release. The areas,
+delays and power figures in this document are estimates until synthesis
+and layout measure them, and the results of all runs are recorded with
+the runs.
+
+10.2 Testbench runs
+-------------------
+
+The testbench has twelve runs, each selected by +test=NAME. They are given
+in the following table.
+
+==========  ================================================================
+Run         Contents
+==========  ================================================================
+workload    A full-rate burst from one sensor into one partition, with the
+            core clock 200 ppm slower than nominal. It prints
+            FIGURE core_cycles_per_event (core cycles per accepted event
+            while the FIFO holds entries, at most 4.0),
+            FIGURE burst_lost_events (0) and FIGURE map_dropped_matches. It
+            reads every counter through a snapshot and compares it with the
+            testbench's own count, and gives the activity for power.
+border      Events on rows 59, 60, 119, 120, 179 and 180, checked in both
+            partitions against the model, including the border-pair limit.
+pairs       A right event accepted before its left partner, timestamp wrap,
+            the age limit (a candidate 2^14 or more ticks old scores 0 at
+            every time_shift), a quiet partition while time advances
+            65,546 ticks, and directed winner cases (a runner-up beside the
+            best bin, an event with no candidate, two equal peaks).
+config      A configuration change in full traffic and a second COMMIT
+            right after the first, checked event by event so that no event
+            sees a mix of two sets.
+reset_core  rst_core_n alone in mid-traffic, an event in the first cycle
+            after the release, the sweeps, the configuration read back and
+            its effect, and the read-out restart.
+reset_fab   rst_fab_n alone in mid-traffic, with an AHB-Lite write and read
+            in the first cycle after the release, and the configuration
+            reload.
+reset_link  Each link reset alone, asserted at several phases while the core
+            accepts that camera's events, with every word accounted for.
+reset_all   All four resets together from a random start state, at the
+            minimum lengths.
+collide     Three and four partitions on one bank at the 24-cycle bound, and
+            two partitions on bank 1 (row 30, strip 1, then row 90, strip 0)
+            with no drop allowed.
+overflow    A full FIFO, with the drops counted.
+map_rule    The update rule, aging, the read-out order, back-pressure on
+            map_ready, map_last and CTRL.STREAM_EN.
+ahb         Every register: reset values, reads and writes, byte and
+            halfword writes, unmapped addresses, COMMIT and SNAP.
+==========  ================================================================
+
+The findings of the design review and the run that covers each are listed
+in Piapiac-SDE design review.
+
+10.3 Layout checks
+------------------
+
+The checks that the sign-off command does not make are done by the
+project's own scripts, planned for the layout and given in the following
+table.
+
+================================  =========================================  =====================
+Script                            Check                                      Limit
+================================  =========================================  =====================
+scan shift simulation             a pattern shifted through every chain on   every chain, both
+                                  the netlist in shift mode                  levels
+four-state reset simulation       no control output unknown after reset      none unknown
+flat timing                       setup and hold across the partition        met at SS, TT and FF,
+                                  boundary with every level's parasitics     both modes
+insertion and skew                insertion to every flop, skew in a         650 ps, 60 ps,
+                                  partition and across the block, at SS      120 ps
+hold-buffer area                  hold buffers' share of the standard-cell   under 7% a level
+                                  area
+SLVT share                        SLVT cells' share of the cells             at most 32% a level
+================================  =========================================  =====================
