@@ -1,0 +1,28 @@
+# =============================================================================
+# flow.mk : layout tool command lines and flow invocation
+# =============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+LAYOUT_EXE   := /usr/local/bin/laypnr
+VIEWER_EXE   := $(shell command -v openroad)
+FLOW_THREADS := 4
+
+# Flow targets of one level: $(call flow_make,LEVEL,TARGETS[,EXECUTABLE])
+# The layout tool's own settings enter through the hook ahead of global placement.
+# The caller copies the netlist and its SDC in, so both are given as old to keep
+# the flow from running synthesis again.
+flow_results = $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+  OPENROAD_EXE=$(if $(3),$(3),$(LAYOUT_EXE)) NUM_CORES=$(FLOW_THREADS) \
+  PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/layout_options.tcl \
+  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc \
+  $(2)
+
+# Script with the level's flow settings: $(call flow_script,LEVEL,SCRIPT,LOG,VARIABLES)
+flow_script = $(call flow_make,$(1),run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4))
+
+# The same in the viewer, which reads DEF and draws: $(call viewer_script,LEVEL,SCRIPT,LOG,VARIABLES)
+viewer_script = QT_QPA_PLATFORM=offscreen \
+  $(call flow_make,$(1),run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4),$(VIEWER_EXE))
