@@ -1,0 +1,144 @@
+# =============================================================================
+# Makefile : Piapiac-SDE build from netlist to placement
+# =============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/flow.mk
+include tools/synth.mk
+
+PARTITION := sde_partition
+TOP       := sde_top
+LEVELS    := $(PARTITION) $(TOP)
+VIEW_DIR  := build/$(PARTITION)/views
+VIEWS     := $(VIEW_DIR)/$(PARTITION).lef $(foreach corner,ss tt ff,$(VIEW_DIR)/$(PARTITION)_$(corner).lib)
+
+.PHONY: all synth floorplan place views pictures check early FORCE
+all: place views pictures check
+
+synth:     $(foreach level,$(LEVELS),build/$(level)/synth/synth.v)
+floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan/floorplan.def)
+place:     $(foreach level,$(LEVELS),build/$(level)/place/placed.def)
+views:     $(VIEWS)
+pictures:  $(foreach level,$(LEVELS),build/$(level)/place/placed.png)
+check:     $(foreach level,$(LEVELS),build/$(level)/place/check.log)
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs changes: it depends on
+# a stamp that is rewritten only then. The stamp also holds the level's
+# settings from the top of config.mk down to the section of the next stage.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(sort $(filter-out FORCE,$^)); \
+	   awk '/^# $(2)$$/{exit} {print}' $(1) | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Stages of one level
+# -----------------------------------------------------------------------------
+# $(1) level, $(2) hooks and inputs of the floorplan
+define level_rules
+$(1)_RESULTS := $$(call flow_results,$(1))
+$(1)_CONFIG  := flow/$(1)/config.mk
+
+.PHONY: floorplan-$(1) place-$(1) early-$(1)
+floorplan-$(1): build/$(1)/floorplan/floorplan.def
+place-$(1):     build/$(1)/place/placed.def
+
+build/$(1)/stamps/floorplan.md5: build/$(1)/synth/synth.v constraints/$(1)_func.sdc $(2) tools/flow.mk FORCE
+	$$(call write_stamp,$$($(1)_CONFIG),Placement)
+
+# The flow leaves scan_en and test_mode free, unlike the functional mode, so that
+# the shift paths through the scan flops are timed and repaired too.
+build/$(1)/floorplan/floorplan.def: build/$(1)/stamps/floorplan.md5
+	mkdir -p $$($(1)_RESULTS) $$(@D)
+	cp build/$(1)/synth/synth.v $$($(1)_RESULTS)/1_2_yosys.v
+	grep -v -E '^set_case_analysis .*(scan_en|test_mode)' constraints/$(1)_func.sdc \
+	  > $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call flow_make,$(1),do-1_synth do-floorplan)
+	cp $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc $$(@D)
+	mv $$(@D)/2_floorplan.odb $$(@D)/floorplan.odb
+	mv $$(@D)/2_floorplan.sdc $$(@D)/floorplan.sdc
+	$$(call flow_script,$(1),$$(FLOW_HOME)/scripts/write_def.tcl,2_5_write_def, \
+	  ODB_FILE=$$(CURDIR)/$$(@D)/floorplan.odb DEF_FILE=$$(CURDIR)/$$@.tmp)
+	mv $$@.tmp $$@
+
+build/$(1)/stamps/place.md5: build/$(1)/floorplan/floorplan.def flow/place_repair.tcl flow/place_report.tcl \
+    tools/layout_options.tcl FORCE
+	$$(call write_stamp,$$($(1)_CONFIG),Clock tree)
+
+# The placement report hook writes placed.rpt and the DEF beside it.
+build/$(1)/place/placed.def: build/$(1)/stamps/place.md5
+	mkdir -p $$(@D)
+	rm -f $$(@D)/placed.rpt
+	$$(call flow_make,$(1),do-place)
+	cp $$($(1)_RESULTS)/3_place.odb $$(@D)/placed.odb
+	cp $$($(1)_RESULTS)/3_place.sdc $$(@D)/placed.sdc
+	test -s $$(@D)/placed.rpt
+	mv $$@.tmp $$@
+
+build/$(1)/place/placed.png: build/$(1)/place/placed.def flow/picture.tcl
+	$$(call viewer_script,$(1),$$(CURDIR)/flow/picture.tcl,3_7_picture, \
+	  DEF_FILE=$$(CURDIR)/$$< PICTURE_FILE=$$(CURDIR)/$$@)
+
+build/$(1)/place/check.log: build/$(1)/place/placed.def flow/check_floorplan.tcl $$($(1)_CONFIG) \
+    signoff/$(1).limits.toml
+	$$(call viewer_script,$(1),$$(CURDIR)/flow/check_floorplan.tcl,3_8_check, \
+	  DEF_FILE=$$(CURDIR)/$$< REPORT_FILE=$$(CURDIR)/$$(@D)/placed.rpt) > $$@.tmp
+	mv $$@.tmp $$@
+
+# Sign-off runs one at a time on this machine, the early ones of other work
+# included: start this only while no other writes under build/signoff.
+early-$(1): build/$(1)/place/placed.def
+	signoff run signoff/$(1).toml --early $$<
+endef
+
+early:
+	$(MAKE) early-$(PARTITION)
+	$(MAKE) early-$(TOP)
+
+PARTITION_INPUTS := flow/floorplan_partition.tcl flow/macros_partition.tcl \
+  flow/pins_partition.tcl flow/pdn_partition.tcl flow/scan_swap.tcl
+TOP_INPUTS := flow/floorplan_top.tcl flow/macros_top.tcl flow/pins_top.tcl \
+  flow/pdn_top.tcl flow/scan_swap.tcl $(VIEWS)
+
+$(eval $(call level_rules,$(PARTITION),$(PARTITION_INPUTS)))
+$(eval $(call level_rules,$(TOP),$(TOP_INPUTS)))
+
+# -----------------------------------------------------------------------------
+# Partition views for the top
+# -----------------------------------------------------------------------------
+# One corner a session, from an SDC without driving cells, so that no view
+# takes another corner's clock-to-output or the port driver's delay.
+VIEW_CORNERS := ss:slow tt:typical ff:fast
+
+$(VIEW_DIR)/views.sdc: build/$(PARTITION)/place/placed.def
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' build/$(PARTITION)/place/placed.sdc > $@
+
+$(VIEW_DIR)/$(PARTITION)_%.lib: $(VIEW_DIR)/views.sdc flow/views.tcl
+	$(call flow_script,$(PARTITION),$(CURDIR)/flow/views.tcl,3_9_views_$*, \
+	  CORNERS=$(word 2,$(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) \
+	  VIEW_SDC=$(CURDIR)/$< VIEW_NAME=$(PARTITION)_$* VIEW_LIB=$(CURDIR)/$@.tmp \
+	  ODB_FILE=$(CURDIR)/build/$(PARTITION)/place/placed.odb \
+	  $(if $(filter ss,$*),VIEW_LEF=$(CURDIR)/$(VIEW_DIR)/$(PARTITION).lef.tmp))
+	$(if $(filter ss,$*),mv $(VIEW_DIR)/$(PARTITION).lef.tmp $(VIEW_DIR)/$(PARTITION).lef)
+	mv $@.tmp $@
+
+$(VIEW_DIR)/$(PARTITION).lef: $(VIEW_DIR)/$(PARTITION)_ss.lib
+
+# Views one after another, to keep to two runs at a time
+$(VIEW_DIR)/$(PARTITION)_tt.lib: | $(VIEW_DIR)/$(PARTITION)_ss.lib
+$(VIEW_DIR)/$(PARTITION)_ff.lib: | $(VIEW_DIR)/$(PARTITION)_tt.lib
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	bash tests/ci.sh

@@ -1,0 +1,79 @@
+# =============================================================================
+# config.mk : partition layout settings by flow stage
+# =============================================================================
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR     = $(PROJECT_DIR)/flow
+export LEVEL_DIR    = $(PROJECT_DIR)/build/sde_partition
+
+# -----------------------------------------------------------------------------
+# Design and libraries
+# -----------------------------------------------------------------------------
+export PLATFORM            = asap7
+export DESIGN_NAME         = sde_partition
+export DESIGN_NICKNAME     = sde_partition
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/sde_partition_func.sdc
+
+export ASAP7_USE_VT        = RVT LVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+
+export MACRO_NAMES         = fakeram7_64x256 fakeregfile_32x46
+export ADDITIONAL_LEFS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin, and the scan flops must stay free for sizing.
+# The platform assigns this list, so the override is needed.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICGx*DC*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Outline from the netlist's cell and macro area at 62% of the core
+export CORE_UTILIZATION    = 62
+export CORE_ASPECT_RATIO   = 0.761
+export CORE_MARGIN         = 0.54
+export OUTLINE_GRID        = 1.728 4.32
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_partition.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_partition.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+
+# Scan flops: the stages of sde_sync and sde_reset_sync keep their plain flops
+export SCAN_FLOP_CELL      = SDFHx1_ASAP7_75t_R
+export SCAN_KEEP_REGISTERS = stage1 stage2 stage2_q
+
+# Macros and taps
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_partition.tcl
+# Row-list macro 2c + h holds half h of camera c, the left camera being 0
+export ROW_MACROS_WEST     = *macro_gen?0?.* *macro_gen?1?.*
+export ROW_MACROS_EAST     = *macro_gen?2?.* *macro_gen?3?.*
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# Power grid
+export PDN_TCL             = $(FLOW_DIR)/pdn_partition.tcl
+
+# Pins
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PIN_PITCH           = 0.384
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
+export SKIP_REPORT_METRICS    = 1

@@ -1,0 +1,82 @@
+# =============================================================================
+# config.mk : top-level layout settings by flow stage
+# =============================================================================
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR     = $(PROJECT_DIR)/flow
+export LEVEL_DIR    = $(PROJECT_DIR)/build/sde_top
+export VIEW_DIR     = $(PROJECT_DIR)/build/sde_partition/views
+
+# -----------------------------------------------------------------------------
+# Design and libraries
+# -----------------------------------------------------------------------------
+export PLATFORM            = asap7
+export DESIGN_NAME         = sde_top
+export DESIGN_NICKNAME     = sde_top
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/sde_top_func.sdc
+
+export ASAP7_USE_VT        = RVT LVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+
+# The partition enters as the abstract and timing views of its placed layout
+export MACRO_NAMES         = fakeram7_256x256 fakeram7_64x256 fakeregfile_32x46
+export ADDITIONAL_LEFS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) \
+                             $(VIEW_DIR)/sde_partition.lef
+export ADDITIONAL_LIBS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(VIEW_DIR)/sde_partition_ss.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(VIEW_DIR)/sde_partition_ff.lib
+export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(VIEW_DIR)/sde_partition_tt.lib
+
+# DFFHQx4 has no scan twin, and the scan flops must stay free for sizing.
+# The platform assigns this list, so the override is needed.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICGx*DC*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Die from the partition outline: west strip, 2 x 2 partitions, map region
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_top.tcl
+export CORE_MARGIN         = 0.54
+export EDGE_MARGIN         = 5.4
+export WEST_STRIP          = 60
+export PLL_KEEPOUT         = 50
+export SPINE               = 11.88
+export COLUMN_CHANNEL      = 11.664
+export MAP_GAP             = 12
+export BANK_CHANNEL        = 15
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_top.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+
+# Scan flops: the stages of sde_sync and sde_reset_sync keep their plain flops
+export SCAN_FLOP_CELL      = SDFHx1_ASAP7_75t_R
+export SCAN_KEEP_REGISTERS = stage1 stage2 stage2_q
+
+# Macros, keep-out and taps
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 0.5
+export MACRO_ROWS_HALO_Y   = 2
+
+# Power grid
+export PDN_TCL             = $(FLOW_DIR)/pdn_top.tcl
+
+# Pins
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# Routing layers; M8 and M9 carry power only
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
+export SKIP_REPORT_METRICS    = 1
