@@ -103,8 +103,8 @@ Decoding rules, per link:
 * The event's timestamp is {time-high bits, word bits [9:0]}.
 * The sensor must send a time-high word every time bits [15:10] change,
   so at least once every 1024 ticks. Two time-high words that change the
-  time must be at least 256 link cycles apart, which lets the scrub visit
-  every row while a stored slot is between 2^14 and 2^15 ticks old.
+  time must be at least 512 link cycles apart, which lets the scrub visit
+  every row while a stored slot is 24,576 to 32,767 ticks old.
   Timestamps of both links share one time base and compare modulo 2^16.
 
 2.3 AHB-Lite subordinate
@@ -359,11 +359,12 @@ event's tagged set. The disparity is b1. The map column is xe for a left
 event and xe + b1 for a right event, and the match is dropped if the
 column is above 319.
 
-Because of the scoring limit at AGE_LIMIT, the background scrub has no
-visible effect on matches. The scrub clears every stored slot whose
-timestamp is between 2^14 and 2^15 - 1 ticks older than the partition's
-newest time (the timestamp of the latest accepted entry of any kind), and
-owns at least one slot in every SCRUB_EVERY slots.
+The background scrub clears every stored slot whose timestamp is 24,576
+to 32,767 ticks older than the partition's newest time (the timestamp of
+the latest accepted entry of any kind), and owns at least one slot in
+every SCRUB_EVERY slots. Because of the scoring limit at AGE_LIMIT, the
+scrub has no visible effect on matches as long as no owner event is more
+than 8,192 ticks older than its partition's newest time.
 
 At a partition border, the owner and the border copy of one event can be
 processed in a different order in the two partitions, so a pair of events

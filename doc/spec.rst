@@ -179,40 +179,31 @@ macros, one word a cycle, before the first acceptance.
 ---------
 
 A scrub slot reads one row of all four macros at E1 and writes it back at
-E3 with every slot cleared (valid 0) whose timestamp is 2^14 to 2^15 - 1
-ticks older than the newest time, which is when bits [15:14] of
-(newest - ts) mod 2^16 are 01. The scrub walks rows 0 to 61 in turn. It
+E3 with every slot cleared (valid 0) whose timestamp is 24,576 to 32,767
+ticks older than the newest time, which is when bits [15:13] of
+(newest - ts) mod 2^16 are 011. The scrub walks rows 0 to 61 in turn. It
 takes each slot in which no entry is accepted, and at least one slot in
-every 16 while a FIFO holds entries, and traffic cannot starve it.
+every 16 while a FIFO holds entries, so traffic cannot starve it.
 
-The scrub must reach each stored slot while the slot is in its 2^14-tick
-window, before the 16-bit difference wraps. A time-high word that changes
-the time must come at least 256 link cycles after the previous one
-(Piapiac-SDE interfaces and registers, section 2.2), and each one moves the
-time by 1024 ticks. Time therefore advances by at most one tick a core
-cycle, and the window lasts at least 15 x 256 link cycles, or 15,360 core
-cycles. A full walk of the 62 rows at the guaranteed rate takes
-62 x 16 x 3 = 2,976 cycles, a fifth of that. Time-only entries reach all four
-partitions, and a partition without events still clears its old slots.
+Match results do not depend on when the scrub visits a row, provided that
+no owner event is more than 8,192 ticks older than the partition's newest
+time. The two sensors share one time base and their links deliver within
+microseconds of each other, so this holds in operation. A cleared slot is
+then at least 24,576 - 8,192 = 16,384 ticks from the event, and a
+candidate 2^14 or more ticks from the event scores 0 at any time_shift
+(section 3.4). The clear thus changes no bin, and because the write
+pointer does not look at the valid bit, it changes no later insert either.
 
-For an event whose timestamp is not older than the partition's newest time,
-match results do not depend on when the scrub visits a row. A slot that the
-scrub clears is at least 2^14 ticks old, and a candidate 2^14 or more ticks
-from the event scores 0 at any time_shift (section 3.4). The clear thus
-changes no bin. The write pointer does not look at the valid bit, and the
-clear changes no later insert either. The scrub is there to remove each
-slot before its age passes 2^16 - 2^14 ticks, beyond which the 16-bit
-difference would make it look recent again.
-
-Note that the window is measured from the partition's newest time, not from
-the event's own timestamp. An event whose timestamp is L ticks older than
-the newest time (the other link can run ahead) sees a candidate whose age
-from the newest time lies between 2^14 and 2^14 + L at a difference below
-2^14. Such a candidate still scores 0 once dt >> time_shift reaches 255,
-which holds for any L below 2^13 at time_shift 5 or less, and for any
-L up to 64 at time_shift 6. Beyond these, the result of such an event can
-depend on whether the scrub has already reached the row, and the reference
-model must then follow the scrub.
+The scrub must reach each stored slot inside its 8,192-tick window, before
+the 16-bit difference wraps and the slot looks recent again. A time-high
+word that changes the time must come at least 512 link cycles after the
+previous one (Piapiac-SDE interfaces and registers, section 2.2), and each
+moves the time by 1024 ticks, so the window lasts at least
+8 x 512 x 4 = 16,384 core cycles. A slot of a partition that waits for its
+grant lasts at most 3 + 8 = 11 cycles (four partitions, one grant every two
+cycles), so a full walk of the 62 rows takes at most 62 x 16 x 11 = 10,912
+cycles, within the window. Time-only entries reach all four partitions, and
+a partition without events still clears its old slots.
 
 3.4 Scoring
 -----------
