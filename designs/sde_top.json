@@ -107,7 +107,8 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram7_256x256",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "sde_partition"
   ],
   "platform": "asap7",
   "flow": {
