@@ -351,7 +351,7 @@ the polarities are equal. Its score is formed as follows.
 * It is halved (shift right by one) if the orientations differ.
 * It is halved again if the candidate's row is r-1 or r+1.
 
-Bin b is the sum of the scores of the candidates with d = b (14 bits).
+Bin b is the sum of the scores of the candidates with d = b (13 bits at ROW_DEPTH 16).
 The best bin b1 has the largest sum S1, lowest index on ties. S2 is the
 largest sum among bins outside b1-1 to b1+1 (0 if there is none). The match
 is kept when S1 > 0, S1 >= min_score and 16 * S1 > ratio * S2, with the

@@ -223,8 +223,7 @@ time_shift is, and otherwise 255 - min(255, dt >> time_shift). It is
 halved when the orientations differ and halved again on rows r-1 and r+1.
 
 Bin b holds the sum of the scores with d = b. A bin receives at most
-16 x 255 + 2 x 16 x 127 = 8,144 at ROW_DEPTH 16, which a 14-bit bin holds
-with room to spare.
+16 x 255 + 2 x 16 x 127 = 8,144 at ROW_DEPTH 16, which a 13-bit bin holds.
 
 3.5 Accumulate, winner and ratio test
 -------------------------------------
@@ -264,19 +263,25 @@ Stage                                    Register edge   Cycle
 =======================================  ==============  ======
 acceptance                               E0              0
 row r+1 read, data on the macro output   E3              3
-scoring, two stages                      E4, E5          5
-partial sums, two stages                 E6, E7          7
+scoring, three stages                    E4 to E6        6
+partial sums, one stage                  E7              7
 accumulate                               E8              8
-winner tree, four stages                 E9 to E12       12
-ratio multiply and decision, two stages  E13, E14        14
+winner tree, three stages                E9 to E11       11
+ratio multiply and decision              E12             12
+decision delay, two stages               E13, E14        14
 match output register (match_valid)      E15             15
 =======================================  ==============  ======
 
 Three paths set the stage counts. The first scoring stage starts from the
-macro output, whose clock-to-output is about 220 ps at TT. That figure comes
-from the abstract macro model and is an estimate. The accumulate is a 14-bit
-add and a select in one cycle. The winner tree and the multiply need LVT or
-SLVT cells at SS, which count against the 32% SLVT share.
+macro output, whose clock-to-output is about 220 ps at TT, so it holds only
+the column tests. That figure comes from the abstract macro model and is an
+estimate. The partial sums group, in each half row, the slots that share a
+disparity, so each bin adds at most one group sum from each half, and the
+accumulate adds both to the bin (or to zero on the first row) in exactly one
+cycle. A bin is 13 bits, because its largest sum is
+16 x 255 + 2 x 16 x 127 = 8,144. The winner tree and the multiply need LVT
+cells at SS, which count against the 32% SLVT share only where SLVT is used.
+The latency from acceptance to match_valid stays 15 cycles.
 
 3.7 Border pairs
 ----------------

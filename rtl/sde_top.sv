@@ -225,12 +225,20 @@ module sde_top (
   // The bus reset is already released in step with clk_fab
   assign rst_fab = !rst_fab_n;
 
+  // The other clocks take the bus reset from a clk_fab register, so that the
+  // crossing starts at a flop and not behind the port's 1.25 ns input delay.
+  logic rst_fab_n_q;
+
+  always_ff @(posedge fab_clock) begin
+    rst_fab_n_q <= rst_fab_n;
+  end
+
   // Resets that enter another clock pass its synchronizer both ways
   sde_reset_sync #(
     .ASYNC_ASSERT (1'b0)
   ) u_fab_reset_at_core (
     .clk       (core_clock),
-    .rst_n     (rst_fab_n),
+    .rst_n     (rst_fab_n_q),
     .test_mode (test_mode),
     .rst       (rst_fab_at_core)
   );
@@ -239,7 +247,7 @@ module sde_top (
     .ASYNC_ASSERT (1'b0)
   ) u_fab_reset_at_evl (
     .clk       (evl_clock),
-    .rst_n     (rst_fab_n),
+    .rst_n     (rst_fab_n_q),
     .test_mode (test_mode),
     .rst       (rst_fab_at_evl)
   );
@@ -248,7 +256,7 @@ module sde_top (
     .ASYNC_ASSERT (1'b0)
   ) u_fab_reset_at_evr (
     .clk       (evr_clock),
-    .rst_n     (rst_fab_n),
+    .rst_n     (rst_fab_n_q),
     .test_mode (test_mode),
     .rst       (rst_fab_at_evr)
   );

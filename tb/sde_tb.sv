@@ -1790,7 +1790,14 @@ module sde_tb;
         first_right = plan_event(RIGHT, 100, image_row(3, 21), 300);
         push_planned(first_left, first_word_gap(LEFT));
         push_planned(first_right, first_word_gap(RIGHT));
-        forbid_stream(256);
+        fork
+          forbid_stream(256);
+          begin
+            core_cycles(80);
+            read_status();
+            check(!status_value[STATUS_RUN], {label, ": STATUS.RUN is 1 before the sweeps end"});
+          end
+        join
       end
       begin
         #12;
@@ -1808,8 +1815,6 @@ module sde_tb;
     stream_hold_check = 1'b1;
     ready_mode = READY_ON;
     core_cycles(60);
-    read_status();
-    check(!status_value[STATUS_RUN], {label, ": STATUS.RUN is 1 before the sweeps end"});
     if (pass == 0) begin
       wait_status_clear(STATUS_SNAP_BUSY, label);
       read_counters();
