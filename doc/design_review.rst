@@ -22,84 +22,84 @@ The findings of the first review are given in the following table.
 =====  ========  ===================================  ===================================  ===========  ===========================
 ID     Severity  Failing case                         Fix                                  Covered by   Status
 =====  ========  ===================================  ===================================  ===========  ===========================
-DR-01  serious   A left event on row 60 must reach    The 28-bit payload is shared, and    border       covered by run border
+DR-01  serious   A left event on row 60 must reach    The 28-bit payload is shared, and    border       passes, run border   
                  partition 1 as local row 1 and       valid, store_only and row[5:0] are
                  partition 0 as store-only local      sent for each partition and camera.
                  row 61. One broadcast store_only
                  and row field carries only one of
                  the two.
 
-DR-02  serious   A right event with timestamp 1001,   dt is the magnitude of the signed    pairs        covered by run pairs
+DR-02  serious   A right event with timestamp 1001,   dt is the magnitude of the signed    pairs        passes, run pairs   
                  accepted before its left partner     16-bit difference.
                  at 1000, gives an unsigned
                  difference of 65,535 and scores 0,
                  so about half the true pairs are
                  lost.
 
-DR-03  serious   With three to five events in flight  Two configuration sets in the core   config       covered by run config
+DR-03  serious   With three to five events in flight  Two configuration sets in the core   config       passes, run config   
                  in every cycle, a single shadow      domain, and each event tagged at
                  update either mixes two              acceptance with the set in force.
                  configurations within one event or
                  never lands during a burst.
 
-DR-04  minor     Sums of 4000, 3000 and 1000 in bins  Each node of the winner tree also    pairs        covered by run pairs
+DR-04  minor     Sums of 4000, 3000 and 1000 in bins  Each node of the winner tree also    pairs        passes, run pairs   
                  20, 21 and 45 at ratio 2.0 must      carries its best outside the best's
                  keep the match (S2 = 1000), but a    neighbours and its best without
                  plain best-and-second tree gives     each end bin.
                  S2 = 3000 and rejects it.
 
-DR-05  minor     An event with no candidate has       S1 > 0 is required, the ratio        pairs        covered by run pairs
+DR-05  minor     An event with no candidate has       S1 > 0 is required, the ratio        pairs        passes, run pairs   
                  every bin at 0 and writes disparity  comparison is strict, and min_score
                  0 when min_score is 0. Two equal     resets to a non-zero value (128).
                  peaks pass at ratio 1.0.
 
-DR-06  minor     Two matches and a read-out read on   Each bank serves matches first,      collide      covered by run collide
+DR-06  minor     Two matches and a read-out read on   Each bank serves matches first,      collide      fails, run collide open
                  one bank can push a match past the   then aging write-backs, then
                  24-cycle bound.                      read-out reads.
 
-DR-07  serious   A map sweep through the bank         After the release each bank writes   reset_core,  covered by run reset_core
+DR-07  serious   A map sweep through the bank         After the release each bank writes   reset_core,  passes, run reset_core   
                  pipeline takes 512 cycles after a    one word a cycle (256 cycles), and   four-state
                  core reset, while the first matches  cfg_run holds the arbiters and the   reset
                  arrive about 90 cycles after the     read-out until both sweeps and the   simulation
                  release.                             first configuration load end.
 
-DR-08  serious   A synchronizer on rst_fab_n keeps    rst_fab_n is the bus reset,          reset_fab    covered by run reset_fab
+DR-08  serious   A synchronizer on rst_fab_n keeps    rst_fab_n is the bus reset,          reset_fab    passes, run reset_fab   
                  the subordinate in reset two cycles  released in step with clk_fab, and
                  after the manager, so a transfer in  is used without a synchronizer.
                  the first cycle is lost with an
                  OKAY response.
 
-DR-09  serious   A core reset alone returns the core  Either reset clears both sides of    reset_core,  covered by runs reset_core
-                 sets to defaults while the           the configuration synchronizer, and  reset_fab    and reset_fab
+DR-09  serious   A core reset alone returns the core  Either reset clears both sides of    reset_core,  both runs pass            
+                 sets to defaults while the           the configuration synchronizer, and  reset_fab                              
                  registers keep their values. A fab   after either ends the core side
                  reset during a handshake can load a  requests a full reload.
                  word that is changing.
 
-DR-10  serious   After a link reset alone the         Events are dropped and counted       reset_link,  covered by runs reset_link
-                 time-high bits are 0 until the next  until the first time-high word       pairs        and pairs
+DR-10  serious   After a link reset alone the         Events are dropped and counted       reset_link,  pairs passes, reset_link   
+                 time-high bits are 0 until the next  until the first time-high word       pairs        fails and is open          
                  time-high word, so events are        after a link reset, and a scrub
-                 stored with wrong timestamps. A      clears slots 2^14 or more ticks
+                 stored with wrong timestamps. A      clears slots 24,576 or more ticks
                  slot a full wrap old aliases to a    old.
                  difference near 0.
 
-DR-11  serious   One event every four cycles equals   The arbiter takes an entry every     workload     covered by run workload
+DR-11  serious   One event every four cycles equals   The arbiter takes an entry every     workload     passes, run workload   
                  the link rate exactly, so a link     three cycles while a FIFO holds
                  clock 100 ppm fast overflows the     entries.
                  32-entry FIFO after about 300,000
                  events, and the backlog after a
                  reset never drains.
 
-DR-12  minor     The two partitions at a border can   None, because each partition has     border       covered by run border
+DR-12  minor     The two partitions at a border can   None, because each partition has     border       passes, run border   
                  order the events of a pair           its own arbiter. The limit is
                  differently, so the pair matches in  stated in Piapiac-SDE
                  neither.                             specification, section 3.7.
 
-DR-13  minor     Two synchronized copies of one       One synchronized copy of each reset  reset_link   covered by run reset_link
+DR-13  minor     Two synchronized copies of one       One synchronized copy of each reset  reset_link   fails, run reset_link open
                  reset in one domain can release one  for each domain and level.
                  link cycle apart and lose an event
                  without a count.
 
-DR-14  minor     A core reset in mid-frame ends the   None in the design. The read-out     reset_core   covered by run reset_core
+DR-14  minor     A core reset in mid-frame ends the   None in the design. The read-out     reset_core   passes, run reset_core   
                  frame without map_last.              restarts at row 0, and the stream's
                                                       consumer must share rst_core_n.
 
@@ -112,7 +112,7 @@ DR-15  serious   The far map banks are about 750 um   Balance at the leaves to a
                  120 ps.                                                                   tree), flat
                                                                                            timing
 
-DR-16  serious   The map write came at cycle 21,      The rows are read from a registered  collide      covered by run collide
+DR-16  serious   The map write came at cycle 21,      The rows are read from a registered  collide      fails, run collide open
                  leaving three cycles of wait, fewer  FIFO head at acceptance and the
                  than one collision of three matches  winner has four stages, which
                  needs.                               brings the write to cycle 20 and
@@ -125,7 +125,7 @@ DR-17  minor     Six compare-select levels and a      Four winner stages and two
                                                                                            SLVT share
                                                                                            script
 
-DR-18  minor     A status pulse can come every three  Each counter counts in the clock of  workload     covered by run workload
+DR-18  minor     A status pulse can come every three  Each counter counts in the clock of  workload     passes, run workload   
                  core cycles, faster than a pulse     its pulse, and software reads a
                  synchronizer into clk_fab passes     snapshot through a handshake.
                  it.
@@ -140,28 +140,28 @@ the following table.
 =====  ====================================  ====================================  ===========  ===========================
 ID     Failing case                          Outcome                               Covered by   Status
 =====  ====================================  ====================================  ===========  ===========================
-C-01   Stored timestamps alias after a       Fixed. Time-high words go to all      pairs        covered by run pairs
+C-01   Stored timestamps alias after a       Fixed. Time-high words go to all      pairs        passes, run pairs   
        quiet period, because time does not   partitions as time-only entries,
        reach a partition that receives no    time-high words come at a bounded
        events.                               interval, and the scrub owns at
                                              least one slot in 16.
 
-C-02   A reset of one domain, asserted       Fixed. Where a reset enters another   reset_link   covered by run reset_link
+C-02   A reset of one domain, asserted       Fixed. Where a reset enters another   reset_link   fails, run reset_link open
        asynchronously, reaches the           domain, its assertion is
        synchronous logic of a running        synchronized too, and a FIFO pointer
        domain at an arbitrary point in its   is cleared only once the other side
        cycle.                                is known to be in reset.
 
-C-03   Two partitions alone overload one     Fixed. The top grants every owner     collide      covered by run collide
+C-03   Two partitions alone overload one     Fixed. The top grants every owner     collide      fails, run collide open
        map bank (row 30, strip 1 and row     acceptance, so acceptances of all
        90, strip 0 on bank 1) and drop       partitions are at least two cycles
        about 30 accepted matches.            apart. The run allows no drop.
 
-C-04   At a large time_shift, match results  Fixed. A candidate 2^14 or more       pairs        covered by run pairs
+C-04   At a large time_shift, match results  Fixed. A candidate 2^14 or more       pairs        passes, run pairs   
        depend on when the scrub last         ticks old scores 0 at every
        visited a row.                        time_shift.
 
-C-05   A second configuration update         Fixed. The core side acknowledges a   config       covered by run config
+C-05   A second configuration update         Fixed. The core side acknowledges a   config       passes, run config   
        overwrites the set that events in     switch 20 cycles after it, and a
        flight still use.                     COMMIT before that is ignored.
 =====  ====================================  ====================================  ===========  ===========================

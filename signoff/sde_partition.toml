@@ -26,6 +26,11 @@ model = ["macros/fakeram7_64x256.sv"]
 name  = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
 
+# The top's map macro, simulated in the bench around the partition
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
