@@ -677,40 +677,41 @@ The die is a rectangle about twice as wide as tall. The data flow runs one
 way across it. Events enter on the west edge, run east along a central
 horizontal channel (the spine) past the four partitions, and their matches
 continue east to the map banks, whose stream leaves on the east edge. The
-regions are given in the following table, as a first estimate that the
-first synthesis will rescale (section 7.2).
+regions, as the floorplan script derives them from the partition outline
+of section 7.2, are given in the following table.
 
-==============  ==================  ===============================================
-Region          Size (um)           Contents
-==============  ==================  ===============================================
-west strip      60 x 290            PLL keep-out of 50 x 50 at the southwest
-                                    corner, link decoders and steering above it
-partitions      356 x 280           four partitions of 176 x 134 in a 2 x 2 array,
-                                    the spine (12) and the vertical channel (4)
-east region     175 x 290           ten map banks in four columns (3, 3, 2, 2),
-                                    read-out and AHB-Lite logic above the short
-                                    columns
-margins         5 north, 5 south    pin wiring along the edges
-die             591 x 290
-==============  ==================  ===============================================
+==============  ======================  ===============================================
+Region          Size (um)               Contents
+==============  ======================  ===============================================
+west strip      60.048 x 255.960        PLL keep-out of 50 x 50 at the southwest
+                                        corner, link decoders and steering above it
+partitions      326.160 x 245.160       four partitions of 157.248 x 116.640 in a
+                                        2 x 2 array, the spine (11.880) and the
+                                        vertical channel (11.664)
+east region     175.0 x 255.960         ten map banks in four columns (3, 3, 2, 2),
+                                        read-out and AHB-Lite logic above the short
+                                        columns
+margins         5.4 north, 5.4 south    pin wiring along the edges
+die             562.032 x 255.960       143,858 um2
+==============  ======================  ===============================================
 
 The placement of the partitions is given in the following table. The lower
 partitions are placed R0 with their pins on their north edge, and the upper
 ones mirrored (MX) with the same pins on their south edge. All partition
 pins thus face the spine.
 
-=============  ===========  ===========  ===========  ==========
-Instance       Position     Origin (um)  Orientation  Pin edge
-=============  ===========  ===========  ===========  ==========
-u_partition_0  south-west   (60, 5)      R0           north
-u_partition_1  north-west   (60, 151)    MX           south
-u_partition_2  south-east   (240, 5)     R0           north
-u_partition_3  north-east   (240, 151)   MX           south
-=============  ===========  ===========  ===========  ==========
+=============  ===========  ==================  ===========  ==========
+Instance       Position     Origin (um)         Orientation  Pin edge
+=============  ===========  ==================  ===========  ==========
+u_partition_0  south-west   (60.048, 5.400)     R0           north
+u_partition_1  north-west   (60.048, 133.920)   MX           south
+u_partition_2  south-east   (228.960, 5.400)    R0           north
+u_partition_3  north-east   (228.960, 133.920)  MX           south
+=============  ===========  ==================  ===========  ==========
 
 The east region holds 4 x 33.25 um of bank columns, two bank channels of
 15 um and 12 um of gaps and margin, 175 um in all. The tall columns are
-3 x 84.0 = 252 um high and fit the 280 um between the margins. The two
+3 x 84.0 = 252 um high, which sets the least die height. The two
 columns of each pair face each other across a bank channel, which holds the
 banks' read-modify-write pipelines. Above the short columns (168 um high)
 112 um remain for the read-out and the AHB-Lite logic.
@@ -722,11 +723,13 @@ and the top M1 to M7. M8 and M9 carry only power.
 7.2 Partition outline
 ---------------------
 
-A partition is sized for 62% utilization, counted as standard cells, taps
-and macros over the core area. Its core lies 1 um inside the outline on
-each side for pin access. The macro areas are exact and the standard-cell
-area is an estimate until the first synthesis, whose figure replaces it
-here. The derivation is given in the following table.
+A partition is sized for 62% utilization, counted as standard cells and
+macros over the core area. The floorplan script measures the standard-cell
+area of the synthesized netlist and derives the outline at the plan's
+aspect ratio (134/176), with the height snapped to 4.32 um and the width to
+1.728 um so that the top places every copy with its pins on track. The
+derivation for the synthesis of run 2 of the run records is given in the
+following table.
 
 ============================================  ================  =====================
 Item                                          Area (um2)        Basis
@@ -734,13 +737,16 @@ Item                                          Area (um2)        Basis
 four fakeram7_64x256, 33.25 x 46.8 um         6,224.4           exact
 two fakeregfile_32x46, 6.08 x 16.8 um         204.3             exact
 macros                                        6,428.7
-standard cells, 65,000 at about 0.12 um2      about 7,810       estimate
-core at 62%: (6,428.7 + 7,810) / 0.62         about 22,970      174 x 132 um core
-outline                                       23,584            176 x 134 um
+standard cells, about 34,400                  4,684.1           synthesized netlist
+core at 62%: (6,428.7 + 4,684.1) / 0.62       17,924            156.168 x 115.560 um
+outline                                       18,341            157.248 x 116.640 um
 ============================================  ================  =====================
 
-After the first synthesis the core is rescaled at the same aspect ratio
-to give 62%, and the die follows. Inside a partition, each camera's two
+The first estimate of the plan (65,000 cells, 176 x 134 um) is replaced by
+these figures, because the synthesized partition has about half the
+planned cells at ROW_DEPTH 16 (section 9).
+
+Inside a partition, each camera's two
 row-list macros are stacked on one side edge (33.25 x 93.6 um) with their
 pins facing the centre, the left camera's on the west and the right
 camera's on the east. The two FIFO macros sit at the pin edge. The
@@ -768,18 +774,15 @@ and test nets, about 220 in all.
 A 12 um spine offers 250 M4 and 187 M6 tracks (pitches 48 and 64 nm), about
 400 after the clock trunk and the power straps. At 12 um the cut is about
 55% full, which leaves the global route room without detours, while at
-8 um it would be over 80%. The spine is therefore 12 um, the largest width
-allowed. It also holds the top input and spine registers for the matches
+8 um it would be over 80%. The spine is therefore 11.88 um, the widest
+whole number of 0.27 um rows under the 12 um limit. It also holds the top input and spine registers for the matches
 and the flops that drive the partition inputs.
 
 The vertical channel between the two columns carries no signals, because all
 partition pins face the spine and north-south top wires cross the partitions
-on M7. It is 4 um wide, twice the 2 um row halo that the floorplan keeps
-around a macro, so no placement row remains in it. This matters because the
-stock tap insertion gives no tap cell to a row shorter than about 14 um
-beside a macro. For the same reason the floorplan script places the taps in
-the bank channels (11 um of rows between the halos) itself, and blocks
-placement in any other strip beside a macro that is too narrow for a tap.
+on M7. It is 11.664 um wide, a whole number of 1.728 um placement steps under
+the 12 um limit. The floorplan script places the taps in the bank channels
+itself.
 
 7.4 PLL keep-out and pins
 -------------------------
@@ -814,8 +817,7 @@ rst_core_n are asynchronous inputs with a maximum delay of one core period.
 Each partition input is driven by a top flop in the spine, about 20 to
 150 um of wire away, and each output goes to such a flop. Because the
 partition captures its inputs in flops and drives its outputs from flops,
-it needs only a small share of the period. Hold fixes are cheaper inside
-the partition, where one fix serves all four copies. The
+it needs only a small share of the period. The
 derivation at SS for setup and FF for hold uses the clock-to-output of a
 DFFHQNx1 (65 ps SS, 32 ps FF), a BUFx4 into 150 um of M4 (87 ps into
 30 fF, plus 43 ps of wire RC), a setup time of 30 ps, a hold time of 7 ps
@@ -831,21 +833,21 @@ Budget              Share of    Value      Derivation (ps)
 ==================  ==========  =========  ===========================================
 input delay, max    40%         277.8 ps   60 offset + 65 clock-to-output + 87 driver
                                            + 43 wire = 255
-input delay, min    -5%         -34.7 ps   -60 offset + 32 clock-to-output + about 10
-                                           for 20 um = -18
-output delay, max   30%         208.3 ps   60 offset + 43 wire + 30 setup = 133, with
-                                           room for one repeater
-output delay, min   -10%        -69.4 ps   about 2 for 20 um - 7 hold - 60 offset
-                                           = -65
+input delay, min    0           0          hold is judged from the partition's own
+                                           input flop, with no credit for the top
+output delay, max   40%         277.8 ps   60 offset + 43 wire + 30 setup = 133, with
+                                           room for repeaters and the skew between
+                                           the levels
+output delay, min   0           0          as the input minimum
 ==================  ==========  =========  ===========================================
 
 The same values in picoseconds apply to the ports in the link clocks (evl_*,
 evr_*, stat_evl_*, stat_evr_*), where they are a smaller share of the
 period, because the wire and the cells are the same. After the 20.8 ps setup
-uncertainty, a partition keeps 396 ps for an input path and 465 ps for an
-output path, room for the hold buffers that the minimum budgets call for.
-Output loads are 30 fF (150 um of M4 at 0.19 fF/um and one pin) and drivers
-are BUFx4_ASAP7_75t_R. scan_in and scan_out keep 20% of the scan_clk period
+uncertainty, a partition keeps 396 ps for an input path and for an output
+path. Output loads are 10 fF and drivers are BUFx4_ASAP7_75t_R, as at the
+top's ports. Flat timing of the whole block, planned with the clock tree,
+checks the hold side that these minimums leave to the top. scan_in and scan_out keep 20% of the scan_clk period
 (2.0 ns) with a minimum of 0. The raw resets have a maximum delay of one
 core period. These budgets are the project's own, derived from this
 floorplan, and flat timing of the whole block checks them.
