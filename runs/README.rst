@@ -90,7 +90,18 @@ read STATUS.RUN only after its 256-cycle stream window had passed; it now
 reads it 80 cycles after the release and passes. The runs collide and
 reset_link still fail and are listed as open in signoff/pending.
 
-5 Not run yet
+5 Record: continuous integration from a fresh clone
+==================================================
+
+The CI script ran on a fresh clone of commit 8b4cc95 with an empty home
+folder. It rebuilt both levels from the committed files and ended with
+``11 passed, 0 failed`` in about ten minutes. Runs 4 to 7 came out the same
+to the last figure, so the flow repeats exactly at its fixed thread count.
+Both bench steps end SIGNOFF PARTIAL, with the two open runs listed, and
+both early sign-offs end SIGNOFF PARTIAL with lock, placement, sdc,
+constrained and exceptions passing.
+
+6 Not run yet
 =============
 
 Clock trees, scan stitching, routing, GDS, the partition's routed views,

@@ -47,7 +47,7 @@ What is closed: the lock and design checks of the sign-off command pass at
 both levels, ten of the twelve bench runs pass (the run at both levels
 ends SIGNOFF PARTIAL with the two others open), both levels are placed
 within the placed-timing target, and the floorplan checks pass on both
-placed layouts.
+placed layouts. The CI script passes on a fresh clone (11 passed, 0 failed).
 
 What is open (signoff/pending lists each with its reason):
 
