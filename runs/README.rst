@@ -91,7 +91,7 @@ reads it 80 cycles after the release and passes. The runs collide and
 reset_link still fail and are listed as open in signoff/pending.
 
 5 Record: continuous integration from a fresh clone
-==================================================
+===================================================
 
 The CI script ran on a fresh clone of commit 8b4cc95 with an empty home
 folder. It rebuilt both levels from the committed files and ended with
