@@ -53,7 +53,7 @@ DR-05  minor     An event with no candidate has       S1 > 0 is required, the ra
                  0 when min_score is 0. Two equal     resets to a non-zero value (128).
                  peaks pass at ratio 1.0.
 
-DR-06  minor     Two matches and a read-out read on   Each bank serves matches first,      collide      fails, run collide open
+DR-06  minor     Two matches and a read-out read on   Each bank serves matches first,      collide      passes, run collide
                  one bank can push a match past the   then aging write-backs, then
                  24-cycle bound.                      read-out reads.
 
@@ -75,8 +75,8 @@ DR-09  serious   A core reset alone returns the core  Either reset clears both s
                  reset during a handshake can load a  requests a full reload.
                  word that is changing.
 
-DR-10  serious   After a link reset alone the         Events are dropped and counted       reset_link,  pairs passes, reset_link   
-                 time-high bits are 0 until the next  until the first time-high word       pairs        fails and is open          
+DR-10  serious   After a link reset alone the         Events are dropped and counted       reset_link,  both runs pass            
+                 time-high bits are 0 until the next  until the first time-high word       pairs                                  
                  time-high word, so events are        after a link reset, and a scrub
                  stored with wrong timestamps. A      clears slots 24,576 or more ticks
                  slot a full wrap old aliases to a    old.
@@ -94,7 +94,7 @@ DR-12  minor     The two partitions at a border can   None, because each partiti
                  differently, so the pair matches in  stated in Piapiac-SDE
                  neither.                             specification, section 3.7.
 
-DR-13  minor     Two synchronized copies of one       One synchronized copy of each reset  reset_link   fails, run reset_link open
+DR-13  minor     Two synchronized copies of one       One synchronized copy of each reset  reset_link   passes, run reset_link    
                  reset in one domain can release one  for each domain and level.
                  link cycle apart and lose an event
                  without a count.
@@ -112,7 +112,7 @@ DR-15  serious   The far map banks are about 750 um   Balance at the leaves to a
                  120 ps.                                                                   tree), flat
                                                                                            timing
 
-DR-16  serious   The map write came at cycle 21,      The rows are read from a registered  collide      fails, run collide open
+DR-16  serious   The map write came at cycle 21,      The rows are read from a registered  collide      passes, run collide
                  leaving three cycles of wait, fewer  FIFO head at acceptance and the
                  than one collision of three matches  winner has four stages, which
                  needs.                               brings the write to cycle 20 and
@@ -146,13 +146,13 @@ C-01   Stored timestamps alias after a       Fixed. Time-high words go to all   
        events.                               interval, and the scrub owns at
                                              least one slot in 16.
 
-C-02   A reset of one domain, asserted       Fixed. Where a reset enters another   reset_link   fails, run reset_link open
+C-02   A reset of one domain, asserted       Fixed. Where a reset enters another   reset_link   passes, run reset_link    
        asynchronously, reaches the           domain, its assertion is
        synchronous logic of a running        synchronized too, and a FIFO pointer
        domain at an arbitrary point in its   is cleared only once the other side
        cycle.                                is known to be in reset.
 
-C-03   Two partitions alone overload one     Fixed. The top grants every owner     collide      fails, run collide open
+C-03   Two partitions alone overload one     Fixed. The top grants every owner     collide      passes, run collide
        map bank (row 30, strip 1 and row     acceptance, so acceptances of all
        90, strip 0 on bank 1) and drop       partitions are at least two cycles
        about 30 accepted matches.            apart. The run allows no drop.

@@ -295,7 +295,9 @@ package sde_model_pkg;
       pointer[p][camera][row] = (pointer[p][camera][row] + 1) % ROW_DEPTH;
     endfunction
 
-    // The scrub is applied at once: a slot in the window scores 0 anyway
+    // The scrub is applied at once, to every slot 24,576 to 32,767 ticks
+    // older than the newest time. While no event lags the newest time by more
+    // than 8,192 ticks, such a slot scores 0 anyway.
     function void advance_time(int p, bit [15:0] ts);
       bit [15:0] age;
       newest[p] = ts;
@@ -304,7 +306,7 @@ package sde_model_pkg;
           for (int s = 0; s < ROW_DEPTH; s++) begin
             if (store[p][c][r][s].valid) begin
               age = ts - store[p][c][r][s].ts;
-              if (age[15:14] == 2'b01) begin
+              if (age[15:13] == 3'b011) begin
                 store[p][c][r][s].valid = 1'b0;
               end
             end
@@ -539,6 +541,15 @@ package sde_model_pkg;
     if (base_score(16'd0, 16'd16384, 4'd15) != 0) failures++;
     if (base_score(16'd16383, 16'd0, 4'd15) != 255) failures++;
     if (base_score(16'd5, 16'd65532, 4'd0) != 246) failures++;
+
+    // Scrub window edges
+    m = new();
+    m.insert(0, 5, '{right: 1'b1, col: 9'd10, ts: 16'd1000, polarity: 1'b0, orientation: 2'd0});
+    m.insert(0, 5, '{right: 1'b1, col: 9'd11, ts: 16'd1001, polarity: 1'b0, orientation: 2'd0});
+    m.advance_time(0, 16'd25576);
+    if (m.store[0][RIGHT][5][0].valid || !m.store[0][RIGHT][5][1].valid) failures++;
+    m.advance_time(0, 16'd33769);
+    if (!m.store[0][RIGHT][5][1].valid) failures++;
 
     // Map rule
     m = new();

@@ -78,17 +78,28 @@ WNS, clk_core    -20.9 ps    -8.6 ps
 Hold at FF       +2.4 ps     +2.4 ps
 ===============  ==========  ==========
 
-4 Record: testbench build time
-==============================
+4 Record: testbench build time and the last two runs
+====================================================
 
-The first build of the testbench did not finish: the simulator put all
-twelve runs into one process, and its compiler spent over an hour on one
-36 MB source file. Each run is now its own process, and the whole bench
-with the full RTL builds and runs in about two minutes. With the full RTL
-ten of the twelve runs pass. The run reset_core first failed because it
-read STATUS.RUN only after its 256-cycle stream window had passed; it now
-reads it 80 cycles after the release and passes. The runs collide and
-reset_link still fail and are listed as open in signoff/pending.
+The first build of the testbench did not finish: the simulator expanded
+every helper call inline into one process, and its compiler spent over an
+hour on one 36 MB source file. Each run first became its own process, which
+brought the build to about two minutes, and the helpers then moved into a
+class, which brings it to about one. With the full RTL ten of the twelve
+runs passed at first. The run reset_core read STATUS.RUN only after its
+256-cycle stream window had passed; it now reads it 80 cycles after the
+release. The runs collide and reset_link failed at the bench's own plan
+checks: the two-partition bank case was planned so that its map depended on
+the interleaving of the two links, and the link-reset windows inferred lost
+events that the design had in fact accepted. Both plans were rewritten, and
+all twelve runs now pass at both levels (about 10.5 s together).
+
+==================  ============  ============
+Bench, sde_top      First build   Now
+==================  ============  ============
+runs passing        9 of 12       12 of 12
+build time          over 1 h      about 1 min
+==================  ============  ============
 
 5 Record: continuous integration from a fresh clone
 ===================================================

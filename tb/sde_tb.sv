@@ -4,12 +4,12 @@
 
 `timescale 1ns/1ps
 
-module sde_tb;
+package sde_tb_pkg;
 
   import sde_model_pkg::*;
 
   // ==========================================================================
-  // Registers and counters
+  // Registers, counters and constants
   // ==========================================================================
 
   localparam bit [11:0] REG_ID        = 12'h000;
@@ -56,7 +56,46 @@ module sde_tb;
   localparam real FAB_PERIOD_NS  = 2.5;
   localparam real RESET_NS       = 50.0;
   localparam int  FAB_RESET_CYCLES = 16;
-  localparam int  STEP_CYCLES    = 256;
+  localparam int  STEP_CYCLES    = 512;
+
+  // V rows: five candidates 70 columns apart, one right event per candidate
+  localparam int  V_COLUMNS      = 5;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef struct {
+    int        gap;
+    bit [31:0] word;
+    int        tag;
+    bit        feed;
+  } link_item_t;
+
+  typedef struct {
+    int       camera;
+    int       x;
+    int       y;
+    int       ts;
+    bit       polarity;
+    bit [1:0] orientation;
+  } planned_t;
+
+  typedef struct {
+    config_t c;
+    bit      optional;
+    string   name;
+  } segment_t;
+
+  typedef struct {
+    int        offset;
+    bit [31:0] word;
+    int        ts;
+  } timed_word_t;
+
+  // ==========================================================================
+  // Plan helpers
+  // ==========================================================================
 
   function automatic int pc(int p, int kind);
     return 7 * p + kind;
@@ -75,6 +114,586 @@ module sde_tb;
   function automatic int image_row(int p, int local_row);
     return OWNED_ROWS * p + local_row - 1;
   endfunction
+
+  function automatic planned_t plan_event(int camera, int x, int y, int ts, bit polarity = 1'b0,
+                                          bit [1:0] orientation = 2'd0);
+    planned_t e;
+    e.camera      = camera;
+    e.x           = x;
+    e.y           = y;
+    e.ts          = ts;
+    e.polarity    = polarity;
+    e.orientation = orientation;
+    return e;
+  endfunction
+
+  function automatic event_t to_event(planned_t p);
+    event_t e;
+    e.right       = (p.camera == RIGHT);
+    e.col         = p.x[8:0];
+    e.ts          = p.ts[15:0];
+    e.polarity    = p.polarity;
+    e.orientation = p.orientation;
+    return e;
+  endfunction
+
+  // Pixel write as one number: row, column and disparity
+  function automatic int code_of(int y, int x, int disparity);
+    return (y * MAP_COLS + x) * 64 + disparity;
+  endfunction
+
+  function automatic int v_column(int k);
+    return 10 + 70 * k;
+  endfunction
+
+  // Right event that matches the left candidate at column c with disparity d
+  function automatic planned_t v_event(int c, int y, int ts, int d);
+    return plan_event(RIGHT, c - ((d > c) ? c : d), y, ts, 1'b1);
+  endfunction
+
+  // Left template events sit at columns 60, 180 and 300 of odd local rows,
+  // right ones at 10, 130 and 250; candidates of one group never reach another.
+  function automatic planned_t template_event(int camera, int p, int index, int ts = 800);
+    int r;
+    int g;
+    r = 1 + 2 * (index / 3);
+    g = index % 3;
+    if (camera == LEFT) begin
+      return plan_event(LEFT, 60 + 120 * g, image_row(p, r), ts);
+    end
+    return plan_event(RIGHT, 10 + 120 * g, image_row(p, r), ts);
+  endfunction
+
+  // One right candidate 10 columns left of a left event, dt 100
+  function automatic planned_t single_event(int p, int index);
+    return plan_event(LEFT, 100, image_row(p, 1 + 2 * index), 800);
+  endfunction
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // Everything that the helpers below change lives here, so that they are
+  // compiled once as methods and not expanded at every call.
+  class sde_bench;
+
+    sde_model     model;
+    bit [31:0]    plan_state;
+    int           errors;
+    link_item_t   link_queue [CAMERAS][$];
+    int           link_gap [CAMERAS];
+    bit [5:0]     plan_time_high [CAMERAS];
+    int unsigned  words_sent [CAMERAS];
+    bit [31:0]    idle_word [CAMERAS];
+    realtime      tag_time [int];
+    logic [127:0] frame_buffer [FRAME_BEATS];
+    logic [127:0] last_frame [FRAME_BEATS];
+    bit [31:0]    snap [COUNTERS];
+    segment_t     segments [$];
+    timed_word_t  step_words [CAMERAS][$];
+    int           step_last [CAMERAS];
+    int           pair_slot;
+    int           v_slot [PARTITIONS];
+    int           w_slot [PARTITIONS];
+
+    function new();
+      plan_state       = 32'h2545_F491;
+      errors           = 0;
+      idle_word[LEFT]  = 32'h1357_9BDF;
+      idle_word[RIGHT] = 32'h2468_ACE0;
+      link_gap[LEFT]   = 0;
+      link_gap[RIGHT]  = 0;
+      words_sent[LEFT]  = 0;
+      words_sent[RIGHT] = 0;
+      pair_slot = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        v_slot[p] = 0;
+        w_slot[p] = 0;
+      end
+    endfunction
+
+    function void store_beat(int index, logic [127:0] data);
+      frame_buffer[index] = data;
+    endfunction
+
+    function void frame_done();
+      last_frame = frame_buffer;
+    endfunction
+
+    function bit [31:0] next_random();
+      plan_state ^= plan_state << 13;
+      plan_state ^= plan_state >> 17;
+      plan_state ^= plan_state << 5;
+      return plan_state;
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(next_random() % (high - low + 1));
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= 40) begin
+        $display("ERROR %0.3f ns: %s", $realtime, text);
+      end
+    endfunction
+
+    function void check(bit ok, string text);
+      if (!ok) begin
+        fail(text);
+      end
+    endfunction
+
+    // Drives one link cycle; the model sees each word as it is driven
+    function void link_step(int camera, output logic valid, output logic [31:0] data);
+      link_item_t   item;
+      word_result_t result;
+      idle_word[camera] ^= idle_word[camera] << 13;
+      idle_word[camera] ^= idle_word[camera] >> 17;
+      idle_word[camera] ^= idle_word[camera] << 5;
+      valid = 1'b0;
+      data  = idle_word[camera];
+      if (link_queue[camera].size() != 0) begin
+        if (link_queue[camera][0].gap > 0) begin
+          link_queue[camera][0].gap--;
+        end else begin
+          item  = link_queue[camera].pop_front();
+          valid = 1'b1;
+          data  = item.word;
+          words_sent[camera]++;
+          if (item.tag >= 0) begin
+            tag_time[item.tag] = $realtime;
+          end
+          if (item.feed) begin
+            result = model.link_word(camera, item.word);
+          end
+        end
+      end
+    endfunction
+
+    function void push_word(int camera, bit [31:0] word, int gap = 0, int tag = -1, bit feed = 1'b1);
+      link_item_t item;
+      item.gap  = gap + link_gap[camera];
+      item.word = word;
+      item.tag  = tag;
+      item.feed = feed;
+      link_gap[camera] = 0;
+      link_queue[camera].push_back(item);
+    endfunction
+
+    function void push_time(int camera, int time_high, int gap = 0);
+      plan_time_high[camera] = time_high[5:0];
+      push_word(camera, time_word(time_high), gap);
+    endfunction
+
+    function void push_event(int camera, int x, int y, int ts, bit polarity = 1'b0,
+                             bit [1:0] orientation = 2'd0, int gap = 0, int tag = -1,
+                             bit feed = 1'b1);
+      bit [15:0] t;
+      t = ts[15:0];
+      if (t[15:10] != plan_time_high[camera]) begin
+        fail($sformatf("plan: event at ts %0d outside time-high %0d", ts, plan_time_high[camera]));
+      end
+      push_word(camera, event_word(x, y, int'(t[9:0]), polarity, orientation), gap, tag, feed);
+    endfunction
+
+    function int link_backlog(int camera);
+      int total;
+      total = link_gap[camera];
+      foreach (link_queue[camera][i]) begin
+        total += link_queue[camera][i].gap + 1;
+      end
+      return total;
+    endfunction
+
+    function void flush_links();
+      link_queue[LEFT].delete();
+      link_queue[RIGHT].delete();
+      link_gap[LEFT]  = 0;
+      link_gap[RIGHT] = 0;
+    endfunction
+
+    function void push_planned(planned_t e, int gap = 0, int tag = -1, bit feed = 1'b1);
+      push_event(e.camera, e.x, e.y, e.ts, e.polarity, e.orientation, gap, tag, feed);
+    endfunction
+
+    // Map pixel an event writes if kept: -1 when the model drops it
+    function int predicted_code(planned_t e, config_t c);
+      decision_t d;
+      d = model.peek_event(e.y, to_event(e), c);
+      if (!d.kept) begin
+        return -1;
+      end
+      return (e.y * MAP_COLS + int'(d.map_col)) * 64 + int'(d.best_bin);
+    endfunction
+
+    // Order check: both extreme interleavings of the queued words must give the same map
+    function void check_order_free(string label);
+      sde_model a;
+      sde_model b;
+      word_result_t r;
+      int differences;
+      a = new();
+      b = new();
+      a.copy_from(model);
+      b.copy_from(model);
+      foreach (link_queue[LEFT][i]) begin
+        if (link_queue[LEFT][i].feed) r = a.link_word(LEFT, link_queue[LEFT][i].word);
+      end
+      foreach (link_queue[RIGHT][i]) begin
+        if (link_queue[RIGHT][i].feed) r = a.link_word(RIGHT, link_queue[RIGHT][i].word);
+      end
+      foreach (link_queue[RIGHT][i]) begin
+        if (link_queue[RIGHT][i].feed) r = b.link_word(RIGHT, link_queue[RIGHT][i].word);
+      end
+      foreach (link_queue[LEFT][i]) begin
+        if (link_queue[LEFT][i].feed) r = b.link_word(LEFT, link_queue[LEFT][i].word);
+      end
+      differences = 0;
+      for (int y = 0; y < MAP_ROWS; y++) begin
+        for (int x = 0; x < MAP_COLS; x++) begin
+          if (a.map[y][x] != b.map[y][x]) differences++;
+        end
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (a.match_count[p] != b.match_count[p]) differences++;
+      end
+      if (a.map_written != b.map_written || a.map_rejected != b.map_rejected) differences++;
+      if (differences != 0) begin
+        fail($sformatf("plan: %s depends on the order of the two links (%0d differences)", label, differences));
+      end
+    endfunction
+
+    function bit [7:0] frame_pixel(int y, int x);
+      return last_frame[y * ROW_BEATS + x / BEAT_PIXELS][8 * (x % BEAT_PIXELS) +: 8];
+    endfunction
+
+    function int compare_frame(string label, int skip_y = -1, int skip_rows = 0, int skip_x0 = 0,
+                               int skip_x1 = -1);
+      int mismatches;
+      bit [7:0] got;
+      mismatches = 0;
+      for (int y = 0; y < MAP_ROWS; y++) begin
+        for (int x = 0; x < MAP_COLS; x++) begin
+          if (y >= skip_y && y < skip_y + skip_rows && x >= skip_x0 && x <= skip_x1) continue;
+          got = frame_pixel(y, x);
+          if (got != model.map[y][x]) begin
+            mismatches++;
+            if (mismatches <= 8) begin
+              fail($sformatf("%s: pixel row %0d col %0d is 0x%02h, model 0x%02h", label, y, x, got,
+                             model.map[y][x]));
+            end
+          end
+        end
+      end
+      if (mismatches > 8) begin
+        fail($sformatf("%s: %0d pixels differ from the model", label, mismatches));
+      end
+      return mismatches;
+    endfunction
+
+    function void check_counter(int index, int unsigned expected, string label);
+      check(snap[index] == expected, $sformatf("%s: counter 0x%03h is %0d, expected %0d", label,
+                                               counter_address(index), snap[index], expected));
+    endfunction
+
+    // Core, link and map counters against the model; FIFO drops expected 0 unless told
+    function void check_model_counters(string label, bit fifo_drops_zero = 1'b1);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        check_counter(pc(p, CNT_ACCEPTED), model.accepted[p], $sformatf("%s ACCEPTED[%0d]", label, p));
+        check_counter(pc(p, CNT_MATCHES), model.match_count[p], $sformatf("%s MATCHES[%0d]", label, p));
+        check(snap[pc(p, CNT_BUSY)] >= snap[pc(p, CNT_ACCEPTED)],
+              $sformatf("%s: BUSY[%0d] %0d below ACCEPTED %0d", label, p, snap[pc(p, CNT_BUSY)],
+                        snap[pc(p, CNT_ACCEPTED)]));
+        if (fifo_drops_zero) begin
+          check_counter(pc(p, CNT_EVL_FULL), 0, $sformatf("%s EVL_FULL[%0d]", label, p));
+          check_counter(pc(p, CNT_EVR_FULL), 0, $sformatf("%s EVR_FULL[%0d]", label, p));
+          check_counter(pc(p, CNT_EVL_RESET), 0, $sformatf("%s EVL_RESET[%0d]", label, p));
+          check_counter(pc(p, CNT_EVR_RESET), 0, $sformatf("%s EVR_RESET[%0d]", label, p));
+        end
+      end
+      check_counter(CNT_LINK_L_DROPPED, model.link_dropped[LEFT], {label, " LINK_L_DROPPED"});
+      check_counter(CNT_LINK_L_NOTIME, model.link_notime[LEFT], {label, " LINK_L_NOTIME"});
+      check_counter(CNT_LINK_R_DROPPED, model.link_dropped[RIGHT], {label, " LINK_R_DROPPED"});
+      check_counter(CNT_LINK_R_NOTIME, model.link_notime[RIGHT], {label, " LINK_R_NOTIME"});
+      check_counter(CNT_MAP_WRITTEN, model.map_written, {label, " MAP_WRITTEN"});
+      check_counter(CNT_MAP_REJECTED, model.map_rejected, {label, " MAP_REJECTED"});
+      check_counter(CNT_MAP_DROPPED, 0, {label, " MAP_DROPPED"});
+    endfunction
+
+    // FRAMES moves while the stream runs, so it is held to the frames seen around the snapshot
+    function void check_frames(int unsigned first, int unsigned last, string label);
+      check(snap[CNT_FRAMES] >= first && snap[CNT_FRAMES] <= last,
+            $sformatf("%s: FRAMES %0d outside %0d to %0d", label, snap[CNT_FRAMES], first, last));
+    endfunction
+
+    // Traffic blocks keep their events apart: rows of one kind are two rows
+    // apart, and the two cameras' events of one row differ in polarity.
+
+    // Left events at unique pixels behind a wall of right candidates
+    function void push_wall(int camera, int x, int y, int ts, int copies, bit polarity, int gap = 0);
+      for (int i = 0; i < copies; i++) begin
+        push_event(camera, x, y, ts, polarity, 2'd0, gap);
+      end
+    endfunction
+
+    // Template of three bins (1 candidate at dt 50, 2 at dt 200, 2 at dt 600)
+    // whose winner and keep test differ between the sets used for the
+    // configuration runs. Left events see right candidates to their left.
+    function void push_template_cands(int event_camera, int x, int y, int ts, bit polarity = 1'b0,
+                                      int gap = 0);
+      int cand_camera;
+      int sign;
+      cand_camera = (event_camera == LEFT) ? RIGHT : LEFT;
+      sign        = (event_camera == LEFT) ? -1 : 1;
+      push_event(cand_camera, x + sign * 10, y, ts - 50, polarity, 2'd0, gap);
+      push_event(cand_camera, x + sign * 30, y, ts - 200, polarity, 2'd0, gap);
+      push_event(cand_camera, x + sign * 30, y, ts - 200, polarity, 2'd0, gap);
+      push_event(cand_camera, x + sign * 50, y, ts - 600, polarity, 2'd0, gap);
+      push_event(cand_camera, x + sign * 50, y, ts - 600, polarity, 2'd0, gap);
+    endfunction
+
+    // Observed outcome of an event from the pixels it can write: its own column
+    // for a left event, the 64 columns to the right of it for a right event
+    function int observed_code(planned_t e);
+      bit [7:0] pixel;
+      int       found;
+      int       code;
+      found = 0;
+      code  = -1;
+      for (int k = 0; k < BINS; k++) begin
+        int x;
+        x = (e.camera == LEFT) ? e.x : e.x + k;
+        if (e.camera == LEFT && k > 0) break;
+        if (x >= MAP_COLS) break;
+        pixel = frame_pixel(e.y, x);
+        if (pixel != STALE_PIXEL) begin
+          found++;
+          code = code_of(e.y, x, int'(pixel[5:0]));
+          if (pixel[7:6] != 2'd0) code = -2;
+        end
+      end
+      if (found > 1) begin
+        return -2;
+      end
+      return code;
+    endfunction
+
+    // Walks observed outcomes through the configuration segments in order.
+    // Optional segments may be skipped, and every event must fit one segment.
+    function void classify(planned_t events [$], string label);
+      int stage;
+      int visits [$];
+      int code;
+      int next;
+      bit placed;
+      stage = 0;
+      visits.delete();
+      foreach (segments[i]) visits.push_back(0);
+      foreach (events[i]) begin
+        code   = observed_code(events[i]);
+        placed = 1'b0;
+        next   = stage;
+        while (next < segments.size()) begin
+          if (predicted_code(events[i], segments[next].c) == code) begin
+            placed = 1'b1;
+            break;
+          end
+          if (next > stage && !segments[next].optional) break;
+          next++;
+          if (next < segments.size() && next > stage + 1 && !segments[next - 1].optional) break;
+        end
+        if (!placed) begin
+          fail($sformatf("%s: event %0d (row %0d col %0d) outcome %0d fits no set in order after %s", label, i,
+                         events[i].y, events[i].x, code, segments[stage].name));
+          continue;
+        end
+        stage = next;
+        visits[stage]++;
+        void'(model.image_event(events[i].y, to_event(events[i]), segments[stage].c));
+      end
+      foreach (segments[i]) begin
+        if (!segments[i].optional && visits[i] == 0) begin
+          fail($sformatf("%s: no event ran with set %s", label, segments[i].name));
+        end
+      end
+      begin
+        string text;
+        text = "";
+        foreach (segments[i]) text = {text, $sformatf(" %s %0d", segments[i].name, visits[i])};
+        $display("%s: events per set:%s", label, text);
+      end
+    endfunction
+
+    function void add_segment(config_t c, bit optional, string name);
+      segment_t s;
+      s.c        = c;
+      s.optional = optional;
+      s.name     = name;
+      segments.push_back(s);
+    endfunction
+
+    // Events that may have been lost: each is present with its model outcome or absent
+    function void infer_present(planned_t events [$], string label, output bit present [$], output int count);
+      int code;
+      int want;
+      bit [7:0] pixel;
+      count = 0;
+      present.delete();
+      foreach (events[i]) begin
+        want  = predicted_code(events[i], model.cfg);
+        code  = observed_code(events[i]);
+        if (want < 0) begin
+          fail($sformatf("plan: %s event %0d would not match", label, i));
+          present.push_back(1'b0);
+        end else if (code == want) begin
+          present.push_back(1'b1);
+          count++;
+          void'(model.image_event(events[i].y, to_event(events[i]), model.cfg));
+        end else if (code == -1) begin
+          present.push_back(1'b0);
+        end else begin
+          pixel = frame_pixel(events[i].y, events[i].x);
+          fail($sformatf("%s: event %0d row %0d col %0d has outcome %0d (pixel 0x%02h), expected %0d or none",
+                         label, i, events[i].y, events[i].x, code, pixel, want));
+          present.push_back(1'b0);
+        end
+      end
+    endfunction
+
+    function void at_offset(int camera, int offset, planned_t e);
+      timed_word_t t;
+      t.offset = offset;
+      t.word   = event_word(e.x, e.y, e.ts % 1024, e.polarity, e.orientation);
+      t.ts     = e.ts;
+      step_words[camera].push_back(t);
+    endfunction
+
+    // One time-high word on each link every STEP_CYCLES link cycles, then the step's words
+    function void flush_step(int time_high, bit first);
+      timed_word_t sorted [$];
+      int          previous;
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        sorted = step_words[camera];
+        sorted.sort() with (item.offset);
+        push_time(camera, time_high, first ? 0 : STEP_CYCLES - 1 - step_last[camera]);
+        previous = 0;
+        foreach (sorted[i]) begin
+          if (sorted[i].offset <= previous || sorted[i].offset >= STEP_CYCLES) begin
+            fail($sformatf("plan: two words at link cycle %0d of a step", sorted[i].offset));
+          end
+          if ((sorted[i].ts >> 10) % 64 != time_high) begin
+            fail($sformatf("plan: timestamp %0d sent in time-high step %0d", sorted[i].ts, time_high));
+          end
+          push_word(camera, sorted[i].word, sorted[i].offset - previous - 1);
+          previous = sorted[i].offset;
+        end
+        step_last[camera] = previous;
+        step_words[camera].delete();
+      end
+    endfunction
+
+    // Slots in partitions 1 and 2: 30 rows of four regions 80 columns wide
+    function void next_pair_slot(output int y, output int region);
+      int p;
+      int r;
+      p = 1 + pair_slot / 120;
+      r = (pair_slot % 120) / 4;
+      region = pair_slot % 4;
+      y = image_row(p, 1 + 2 * r);
+      pair_slot++;
+      if (pair_slot > 240) fail("plan: out of pair slots");
+    endfunction
+
+    // Right candidate first with the later timestamp, left event later (pol 0)
+    function void right_first(int cand_ts, int event_ts, int d, output planned_t cand,
+                              output planned_t ev);
+      int y;
+      int region;
+      next_pair_slot(y, region);
+      cand = plan_event(RIGHT, 80 * region + 10, y, cand_ts, 1'b0);
+      ev   = plan_event(LEFT, 80 * region + 10 + d, y, event_ts, 1'b0);
+    endfunction
+
+    // Left candidate first, right event later (pol 1)
+    function void left_first(int cand_ts, int event_ts, int d, output planned_t cand,
+                             output planned_t ev);
+      int y;
+      int region;
+      next_pair_slot(y, region);
+      cand = plan_event(LEFT, 80 * region + 70, y, cand_ts, 1'b1);
+      ev   = plan_event(RIGHT, 80 * region + 70 - d, y, event_ts, 1'b1);
+    endfunction
+
+    function void expect_outcome(planned_t e, config_t c, int disparity, string label);
+      decision_t d;
+      d = model.peek_event(e.y, to_event(e), c);
+      if (disparity < 0) begin
+        check(!d.kept, {"plan: ", label, " would match"});
+      end else begin
+        check(d.kept && int'(d.best_bin) == disparity,
+              $sformatf("plan: %s gives kept %0d disparity %0d, intended %0d", label, d.kept, d.best_bin,
+                        disparity));
+      end
+    endfunction
+
+    function void push_template(planned_t e, int gap = 0);
+      push_template_cands(e.camera, e.x, e.y, e.ts, e.polarity, gap);
+    endfunction
+
+    function void push_single_cand(planned_t e, int gap = 0);
+      push_event(RIGHT, e.x - 10, e.y, e.ts - 100, e.polarity, 2'd0, gap);
+    endfunction
+
+    // Words to partition 1 sent only well inside the reset, so each is counted
+    function void push_during_reset(int camera, int gap, int count, int pass);
+      for (int i = 0; i < count; i++) begin
+        push_event(camera, 20 + 10 * i + pass, image_row(1, 51 + 2 * camera), 900, 1'b0, 2'd0, (i == 0) ? gap : 0, -1,
+                   1'b0);
+      end
+    endfunction
+
+    function planned_t next_v(int p, int ts);
+      int r;
+      int k;
+      r = 1 + 4 * (v_slot[p] / V_COLUMNS);
+      k = v_slot[p] % V_COLUMNS;
+      v_slot[p]++;
+      if (r > 57) fail("plan: out of V slots");
+      return v_event(v_column(k), image_row(p, r), ts, 5 + (11 * v_slot[p]) % 50);
+    endfunction
+
+    function planned_t next_w(int p, int ts);
+      int r;
+      int x;
+      r = 3 + 4 * (w_slot[p] / 63);
+      x = 101 + w_slot[p] % 63;
+      w_slot[p]++;
+      if (r > 59) fail("plan: out of W slots");
+      return plan_event(LEFT, x, image_row(p, r), ts);
+    endfunction
+
+    // Pixel at column 160 of row y takes a sequence of disparities from walls
+    // of either polarity; a wall of three copies outweighs one of one copy.
+    function void push_rule_wall(int y, int disparity, bit polarity, int copies);
+      push_wall(RIGHT, 160 - disparity, y, 100, copies, polarity, 1);
+    endfunction
+
+    function void push_rule_event(int y, bit polarity, int disparity, string label);
+      planned_t e;
+      e = plan_event(LEFT, 160, y, 120, polarity);
+      expect_outcome(e, model.cfg, disparity, label);
+      push_planned(e, 2);
+    endfunction
+
+  endclass
+
+endpackage
+
+module sde_tb;
+
+  import sde_model_pkg::*;
+  import sde_tb_pkg::*;
 
   // ==========================================================================
   // Design under test
@@ -151,47 +770,22 @@ module sde_tb;
   // ==========================================================================
 
   sde_model    model;
+  sde_bench    bench;
   string       test_name;
   bit          start_runs;
   real         period_ns;
   realtime     core_high;
   realtime     core_low;
   bit          clocks_on;
-  int          errors;
   bit          finished;
-  bit [31:0]   plan_state;
-
-  function automatic bit [31:0] next_random();
-    plan_state ^= plan_state << 13;
-    plan_state ^= plan_state >> 17;
-    plan_state ^= plan_state << 5;
-    return plan_state;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(next_random() % (high - low + 1));
-  endfunction
-
-  function automatic void fail(string text);
-    errors++;
-    if (errors <= 40) begin
-      $display("ERROR %0.3f ns: %s", $realtime, text);
-    end
-  endfunction
-
-  function automatic void check(bit ok, string text);
-    if (!ok) begin
-      fail(text);
-    end
-  endfunction
 
   task automatic finish_run();
     if (!finished) begin
       finished = 1'b1;
-      if (errors == 0) begin
+      if (bench.errors == 0) begin
         $display("BENCH PASS");
       end else begin
-        $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+        $display("BENCH FAIL: %0d errors in %s", bench.errors, test_name);
       end
       $finish;
     end
@@ -269,56 +863,11 @@ module sde_tb;
   // Event links
   // ==========================================================================
 
-  typedef struct {
-    int        gap;
-    bit [31:0] word;
-    int        tag;
-    bit        feed;
-  } link_item_t;
-
-  link_item_t    link_queue [CAMERAS][$];
-  int            link_gap [CAMERAS];
-  bit [5:0]      plan_time_high [CAMERAS];
-  int unsigned   words_sent [CAMERAS];
-  bit [31:0]     idle_word [CAMERAS];
-  realtime       tag_time [int];
-  word_result_t  tag_result [int];
-
-  // Drives one link cycle; the model sees each word as it is driven
-  function automatic void link_step(int camera, output logic valid, output logic [31:0] data);
-    link_item_t   item;
-    word_result_t result;
-    idle_word[camera] ^= idle_word[camera] << 13;
-    idle_word[camera] ^= idle_word[camera] >> 17;
-    idle_word[camera] ^= idle_word[camera] << 5;
-    valid = 1'b0;
-    data  = idle_word[camera];
-    if (link_queue[camera].size() != 0) begin
-      if (link_queue[camera][0].gap > 0) begin
-        link_queue[camera][0].gap--;
-      end else begin
-        item  = link_queue[camera].pop_front();
-        valid = 1'b1;
-        data  = item.word;
-        words_sent[camera]++;
-        if (item.tag >= 0) begin
-          tag_time[item.tag] = $realtime;
-        end
-        if (item.feed) begin
-          result = model.link_word(camera, item.word);
-          if (item.tag >= 0) begin
-            tag_result[item.tag] = result;
-          end
-        end
-      end
-    end
-  endfunction
-
   always @(negedge clk_evl) begin
     logic        valid;
     logic [31:0] data;
-    if (model != null) begin
-      link_step(LEFT, valid, data);
+    if (bench != null && model != null) begin
+      bench.link_step(LEFT, valid, data);
       evl_valid = valid;
       evl_data  = data;
     end
@@ -327,61 +876,15 @@ module sde_tb;
   always @(negedge clk_evr) begin
     logic        valid;
     logic [31:0] data;
-    if (model != null) begin
-      link_step(RIGHT, valid, data);
+    if (bench != null && model != null) begin
+      bench.link_step(RIGHT, valid, data);
       evr_valid = valid;
       evr_data  = data;
     end
   end
 
-  function automatic void push_word(int camera, bit [31:0] word, int gap = 0, int tag = -1, bit feed = 1'b1);
-    link_item_t item;
-    item.gap  = gap + link_gap[camera];
-    item.word = word;
-    item.tag  = tag;
-    item.feed = feed;
-    link_gap[camera] = 0;
-    link_queue[camera].push_back(item);
-  endfunction
-
-  function automatic void push_idle(int camera, int cycles);
-    link_gap[camera] += cycles;
-  endfunction
-
-  function automatic void push_time(int camera, int time_high, int gap = 0);
-    plan_time_high[camera] = time_high[5:0];
-    push_word(camera, time_word(time_high), gap);
-  endfunction
-
-  function automatic void push_event(int camera, int x, int y, int ts, bit polarity = 1'b0,
-                                     bit [1:0] orientation = 2'd0, int gap = 0, int tag = -1,
-                                     bit feed = 1'b1);
-    bit [15:0] t;
-    t = ts[15:0];
-    if (t[15:10] != plan_time_high[camera]) begin
-      fail($sformatf("plan: event at ts %0d outside time-high %0d", ts, plan_time_high[camera]));
-    end
-    push_word(camera, event_word(x, y, int'(t[9:0]), polarity, orientation), gap, tag, feed);
-  endfunction
-
-  function automatic int link_backlog(int camera);
-    int total;
-    total = link_gap[camera];
-    foreach (link_queue[camera][i]) begin
-      total += link_queue[camera][i].gap + 1;
-    end
-    return total;
-  endfunction
-
-  function automatic void flush_links();
-    link_queue[LEFT].delete();
-    link_queue[RIGHT].delete();
-    link_gap[LEFT]  = 0;
-    link_gap[RIGHT] = 0;
-  endfunction
-
   task automatic wait_links_idle();
-    while (link_queue[LEFT].size() != 0 || link_queue[RIGHT].size() != 0) begin
+    while (bench.link_queue[LEFT].size() != 0 || bench.link_queue[RIGHT].size() != 0) begin
       @(posedge clk_core);
     end
   endtask
@@ -403,99 +906,10 @@ module sde_tb;
   // Planned events
   // ==========================================================================
 
-  typedef struct {
-    int       camera;
-    int       x;
-    int       y;
-    int       ts;
-    bit       polarity;
-    bit [1:0] orientation;
-  } planned_t;
-
-  function automatic planned_t plan_event(int camera, int x, int y, int ts, bit polarity = 1'b0,
-                                          bit [1:0] orientation = 2'd0);
-    planned_t e;
-    e.camera      = camera;
-    e.x           = x;
-    e.y           = y;
-    e.ts          = ts;
-    e.polarity    = polarity;
-    e.orientation = orientation;
-    return e;
-  endfunction
-
-  function automatic event_t to_event(planned_t p);
-    event_t e;
-    e.right       = (p.camera == RIGHT);
-    e.col         = p.x[8:0];
-    e.ts          = p.ts[15:0];
-    e.polarity    = p.polarity;
-    e.orientation = p.orientation;
-    return e;
-  endfunction
-
-  function automatic void push_planned(planned_t e, int gap = 0, int tag = -1, bit feed = 1'b1);
-    push_event(e.camera, e.x, e.y, e.ts, e.polarity, e.orientation, gap, tag, feed);
-  endfunction
-
-  // Map pixel an event writes if kept: -1 when the model drops it
-  function automatic int predicted_code(planned_t e, config_t c);
-    decision_t d;
-    d = model.peek_event(e.y, to_event(e), c);
-    if (!d.kept) begin
-      return -1;
-    end
-    return (e.y * MAP_COLS + int'(d.map_col)) * 64 + int'(d.best_bin);
-  endfunction
-
-  // Same, with the stored candidates as they would be for a fresh model state
-  function automatic int code_of(int y, int x, int disparity);
-    return (y * MAP_COLS + x) * 64 + disparity;
-  endfunction
-
-  // Order check: both extreme interleavings of the queued words must give the same map
-  function automatic void check_order_free(string label);
-    sde_model a;
-    sde_model b;
-    word_result_t r;
-    int differences;
-    a = new();
-    b = new();
-    a.copy_from(model);
-    b.copy_from(model);
-    foreach (link_queue[LEFT][i]) begin
-      if (link_queue[LEFT][i].feed) r = a.link_word(LEFT, link_queue[LEFT][i].word);
-    end
-    foreach (link_queue[RIGHT][i]) begin
-      if (link_queue[RIGHT][i].feed) r = a.link_word(RIGHT, link_queue[RIGHT][i].word);
-    end
-    foreach (link_queue[RIGHT][i]) begin
-      if (link_queue[RIGHT][i].feed) r = b.link_word(RIGHT, link_queue[RIGHT][i].word);
-    end
-    foreach (link_queue[LEFT][i]) begin
-      if (link_queue[LEFT][i].feed) r = b.link_word(LEFT, link_queue[LEFT][i].word);
-    end
-    differences = 0;
-    for (int y = 0; y < MAP_ROWS; y++) begin
-      for (int x = 0; x < MAP_COLS; x++) begin
-        if (a.map[y][x] != b.map[y][x]) differences++;
-      end
-    end
-    for (int p = 0; p < PARTITIONS; p++) begin
-      if (a.match_count[p] != b.match_count[p]) differences++;
-    end
-    if (a.map_written != b.map_written || a.map_rejected != b.map_rejected) differences++;
-    if (differences != 0) begin
-      fail($sformatf("plan: %s depends on the order of the two links (%0d differences)", label, differences));
-    end
-  endfunction
-
   // ==========================================================================
   // Map stream
   // ==========================================================================
 
-  logic [127:0] frame_buffer [FRAME_BEATS];
-  logic [127:0] last_frame [FRAME_BEATS];
   int           beat_index;
   int unsigned  frames_since_reset;
   int           ready_mode;
@@ -508,15 +922,15 @@ module sde_tb;
 
   always @(negedge clk_core) begin
     bit ready;
-    if (model != null) begin
+    if (bench != null && model != null) begin
       if (stream_forbidden && map_valid === 1'b1) begin
-        fail("map_valid is 1 before cfg_run can be 1");
+        bench.fail("map_valid is 1 before cfg_run can be 1");
       end
       if (held_valid && stream_hold_check) begin
         if (map_valid !== 1'b1) begin
-          fail("map_valid withdrawn before its beat was taken");
+          bench.fail("map_valid withdrawn before its beat was taken");
         end else if (map_data !== held_data || map_last !== held_last) begin
-          fail("map_data or map_last changed while map_ready was 0");
+          bench.fail("map_data or map_last changed while map_ready was 0");
         end
       end
       ready_state ^= ready_state << 13;
@@ -532,17 +946,17 @@ module sde_tb;
       held_data  = map_data;
       held_last  = map_last;
       if (map_valid === 1'b1 && ready) begin
-        frame_buffer[beat_index] = map_data;
+        bench.store_beat(beat_index, map_data);
         if (map_last === 1'b1) begin
           if (beat_index != FRAME_BEATS - 1) begin
-            fail($sformatf("map_last on beat %0d of a frame", beat_index));
+            bench.fail($sformatf("map_last on beat %0d of a frame", beat_index));
           end else begin
-            last_frame = frame_buffer;
+            bench.frame_done();
             frames_since_reset++;
           end
           beat_index = 0;
         end else if (beat_index == FRAME_BEATS - 1) begin
-          fail("no map_last on the last beat of a frame");
+          bench.fail("no map_last on the last beat of a frame");
           beat_index = 0;
         end else begin
           beat_index++;
@@ -564,7 +978,7 @@ module sde_tb;
     while (frames_since_reset < count) begin
       @(posedge clk_core);
       if ($realtime > limit) begin
-        fail($sformatf("%s: no complete frame from the map stream", label));
+        bench.fail($sformatf("%s: no complete frame from the map stream", label));
         return;
       end
     end
@@ -576,34 +990,6 @@ module sde_tb;
     start = frames_since_reset;
     wait_frames(start + 2, label);
   endtask
-
-  function automatic bit [7:0] frame_pixel(int y, int x);
-    return last_frame[y * ROW_BEATS + x / BEAT_PIXELS][8 * (x % BEAT_PIXELS) +: 8];
-  endfunction
-
-  function automatic int compare_frame(string label, int skip_y = -1, int skip_rows = 0, int skip_x0 = 0,
-                                       int skip_x1 = -1);
-    int mismatches;
-    bit [7:0] got;
-    mismatches = 0;
-    for (int y = 0; y < MAP_ROWS; y++) begin
-      for (int x = 0; x < MAP_COLS; x++) begin
-        if (y >= skip_y && y < skip_y + skip_rows && x >= skip_x0 && x <= skip_x1) continue;
-        got = frame_pixel(y, x);
-        if (got != model.map[y][x]) begin
-          mismatches++;
-          if (mismatches <= 8) begin
-            fail($sformatf("%s: pixel row %0d col %0d is 0x%02h, model 0x%02h", label, y, x, got,
-                           model.map[y][x]));
-          end
-        end
-      end
-    end
-    if (mismatches > 8) begin
-      fail($sformatf("%s: %0d pixels differ from the model", label, mismatches));
-    end
-    return mismatches;
-  endfunction
 
   // ==========================================================================
   // AHB-Lite manager
@@ -673,17 +1059,17 @@ module sde_tb;
       if (data_op >= 0) begin
         if (ahb_ops[data_op].select) begin
           if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
-            fail($sformatf("AHB data phase at 0x%03h: hreadyout %b hresp %b", ahb_ops[data_op].address,
+            bench.fail($sformatf("AHB data phase at 0x%03h: hreadyout %b hresp %b", ahb_ops[data_op].address,
                            ahb_hreadyout, ahb_hresp));
           end
           if (!ahb_ops[data_op].write) begin
             ahb_ops[data_op].rdata = ahb_hrdata;
           end
         end
-        ahb_hwdata = ahb_ops[data_op].write ? ahb_ops[data_op].wdata : idle_word[LEFT];
+        ahb_hwdata = ahb_ops[data_op].write ? ahb_ops[data_op].wdata : bench.idle_word[LEFT];
         data_op    = -1;
       end else begin
-        ahb_hwdata = idle_word[RIGHT];
+        ahb_hwdata = bench.idle_word[RIGHT];
       end
       if (issued < total && ahb_ops[issued].idle == 0) begin
         ahb_hsel   = ahb_ops[issued].select;
@@ -716,7 +1102,7 @@ module sde_tb;
   task automatic ahb_expect(bit [11:0] address, bit [31:0] expected, string label);
     bit [31:0] data;
     ahb_read(address, data);
-    check(data == expected, $sformatf("%s: read 0x%03h gives 0x%08h, expected 0x%08h", label, address, data,
+    bench.check(data == expected, $sformatf("%s: read 0x%03h gives 0x%08h, expected 0x%08h", label, address, data,
                                       expected));
   endtask
 
@@ -726,9 +1112,9 @@ module sde_tb;
   end
 
   always @(negedge clk_fab) begin
-    if (model != null && fab_was_released && rst_fab_n) begin
+    if (bench != null && model != null && fab_was_released && rst_fab_n) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
-        fail($sformatf("ahb_hreadyout %b ahb_hresp %b outside reset", ahb_hreadyout, ahb_hresp));
+        bench.fail($sformatf("ahb_hreadyout %b ahb_hresp %b outside reset", ahb_hreadyout, ahb_hresp));
       end
     end
   end
@@ -737,7 +1123,6 @@ module sde_tb;
   // Status, configuration and snapshots
   // ==========================================================================
 
-  bit [31:0] snap [COUNTERS];
   bit [31:0] status_value;
 
   task automatic read_status();
@@ -749,7 +1134,7 @@ module sde_tb;
     for (int i = 0; i < limit_cycles && status_value[bit_index]; i++) begin
       read_status();
     end
-    check(!status_value[bit_index], $sformatf("%s: STATUS bit %0d stays 1", label, bit_index));
+    bench.check(!status_value[bit_index], $sformatf("%s: STATUS bit %0d stays 1", label, bit_index));
   endtask
 
   task automatic write_config(config_t c);
@@ -767,9 +1152,9 @@ module sde_tb;
     op_read(REG_STATUS, 3'd2, 2);
     ahb_run();
     start = $realtime;
-    check(ahb_ops[1].rdata[STATUS_CFG_BUSY], $sformatf("%s: CFG_BUSY not set after COMMIT", label));
+    bench.check(ahb_ops[1].rdata[STATUS_CFG_BUSY], $sformatf("%s: CFG_BUSY not set after COMMIT", label));
     wait_status_clear(STATUS_CFG_BUSY, label);
-    check($realtime - start >= 20.0 * (core_high + core_low),
+    bench.check($realtime - start >= 20.0 * (core_high + core_low),
           $sformatf("%s: CFG_BUSY cleared %0.1f ns after COMMIT, within CONFIG_HOLD", label,
                     $realtime - start));
     set_after = status_value[STATUS_SET];
@@ -782,7 +1167,7 @@ module sde_tb;
     set_before = status_value[STATUS_SET];
     write_config(c);
     commit_config(label, set_after);
-    check(set_after != set_before, $sformatf("%s: STATUS.SET did not change", label));
+    bench.check(set_after != set_before, $sformatf("%s: STATUS.SET did not change", label));
     model.cfg = c;
   endtask
 
@@ -791,7 +1176,7 @@ module sde_tb;
     op_write(REG_SNAP, 32'h1);
     op_read(REG_STATUS, 3'd2, 2);
     ahb_run();
-    check(ahb_ops[1].rdata[STATUS_SNAP_BUSY], $sformatf("%s: SNAP_BUSY not set after SNAP", label));
+    bench.check(ahb_ops[1].rdata[STATUS_SNAP_BUSY], $sformatf("%s: SNAP_BUSY not set after SNAP", label));
     wait_status_clear(STATUS_SNAP_BUSY, label);
     read_counters();
   endtask
@@ -803,51 +1188,16 @@ module sde_tb;
     end
     ahb_run();
     for (int i = 0; i < COUNTERS; i++) begin
-      snap[i] = ahb_ops[i].rdata;
+      bench.snap[i] = ahb_ops[i].rdata;
     end
   endtask
-
-  function automatic void check_counter(int index, int unsigned expected, string label);
-    check(snap[index] == expected, $sformatf("%s: counter 0x%03h is %0d, expected %0d", label,
-                                             counter_address(index), snap[index], expected));
-  endfunction
-
-  // Core, link and map counters against the model; FIFO drops expected 0 unless told
-  function automatic void check_model_counters(string label, bit fifo_drops_zero = 1'b1);
-    for (int p = 0; p < PARTITIONS; p++) begin
-      check_counter(pc(p, CNT_ACCEPTED), model.accepted[p], $sformatf("%s ACCEPTED[%0d]", label, p));
-      check_counter(pc(p, CNT_MATCHES), model.match_count[p], $sformatf("%s MATCHES[%0d]", label, p));
-      check(snap[pc(p, CNT_BUSY)] >= snap[pc(p, CNT_ACCEPTED)],
-            $sformatf("%s: BUSY[%0d] %0d below ACCEPTED %0d", label, p, snap[pc(p, CNT_BUSY)],
-                      snap[pc(p, CNT_ACCEPTED)]));
-      if (fifo_drops_zero) begin
-        check_counter(pc(p, CNT_EVL_FULL), 0, $sformatf("%s EVL_FULL[%0d]", label, p));
-        check_counter(pc(p, CNT_EVR_FULL), 0, $sformatf("%s EVR_FULL[%0d]", label, p));
-        check_counter(pc(p, CNT_EVL_RESET), 0, $sformatf("%s EVL_RESET[%0d]", label, p));
-        check_counter(pc(p, CNT_EVR_RESET), 0, $sformatf("%s EVR_RESET[%0d]", label, p));
-      end
-    end
-    check_counter(CNT_LINK_L_DROPPED, model.link_dropped[LEFT], {label, " LINK_L_DROPPED"});
-    check_counter(CNT_LINK_L_NOTIME, model.link_notime[LEFT], {label, " LINK_L_NOTIME"});
-    check_counter(CNT_LINK_R_DROPPED, model.link_dropped[RIGHT], {label, " LINK_R_DROPPED"});
-    check_counter(CNT_LINK_R_NOTIME, model.link_notime[RIGHT], {label, " LINK_R_NOTIME"});
-    check_counter(CNT_MAP_WRITTEN, model.map_written, {label, " MAP_WRITTEN"});
-    check_counter(CNT_MAP_REJECTED, model.map_rejected, {label, " MAP_REJECTED"});
-    check_counter(CNT_MAP_DROPPED, 0, {label, " MAP_DROPPED"});
-  endfunction
-
-  // FRAMES moves while the stream runs, so it is held to the frames seen around the snapshot
-  function automatic void check_frames(int unsigned first, int unsigned last, string label);
-    check(snap[CNT_FRAMES] >= first && snap[CNT_FRAMES] <= last,
-          $sformatf("%s: FRAMES %0d outside %0d to %0d", label, snap[CNT_FRAMES], first, last));
-  endfunction
 
   task automatic snapshot_and_check(string label);
     int unsigned frames;
     frames = frames_since_reset;
     take_snapshot(label);
-    check_model_counters(label);
-    check_frames(frames, frames_since_reset, label);
+    bench.check_model_counters(label);
+    bench.check_frames(frames, frames_since_reset, label);
   endtask
 
   // ==========================================================================
@@ -871,18 +1221,18 @@ module sde_tb;
     end
     ahb_release_first = release_now;
     ahb_run();
-    check(ahb_ops[0].rdata == ID_VALUE, $sformatf("%s: ID 0x%08h", label, ahb_ops[0].rdata));
-    check(ahb_ops[1].rdata == CTRL_RESET, $sformatf("%s: CTRL reset value 0x%08h", label, ahb_ops[1].rdata));
-    check(ahb_ops[2].rdata == MATCH_CFG_RESET, $sformatf("%s: MATCH_CFG reset value 0x%08h", label,
+    bench.check(ahb_ops[0].rdata == ID_VALUE, $sformatf("%s: ID 0x%08h", label, ahb_ops[0].rdata));
+    bench.check(ahb_ops[1].rdata == CTRL_RESET, $sformatf("%s: CTRL reset value 0x%08h", label, ahb_ops[1].rdata));
+    bench.check(ahb_ops[2].rdata == MATCH_CFG_RESET, $sformatf("%s: MATCH_CFG reset value 0x%08h", label,
                                                          ahb_ops[2].rdata));
-    check(ahb_ops[3].rdata == MIN_SCORE_RESET, $sformatf("%s: MIN_SCORE reset value 0x%08h", label,
+    bench.check(ahb_ops[3].rdata == MIN_SCORE_RESET, $sformatf("%s: MIN_SCORE reset value 0x%08h", label,
                                                          ahb_ops[3].rdata));
-    check(ahb_ops[4].rdata == 0, $sformatf("%s: COMMIT reads 0x%08h", label, ahb_ops[4].rdata));
-    check(ahb_ops[5].rdata == 0, $sformatf("%s: SNAP reads 0x%08h", label, ahb_ops[5].rdata));
-    check(ahb_ops[6].rdata[31:4] == 0 && !ahb_ops[6].rdata[STATUS_SNAP_BUSY],
+    bench.check(ahb_ops[4].rdata == 0, $sformatf("%s: COMMIT reads 0x%08h", label, ahb_ops[4].rdata));
+    bench.check(ahb_ops[5].rdata == 0, $sformatf("%s: SNAP reads 0x%08h", label, ahb_ops[5].rdata));
+    bench.check(ahb_ops[6].rdata[31:4] == 0 && !ahb_ops[6].rdata[STATUS_SNAP_BUSY],
           $sformatf("%s: STATUS after reset 0x%08h", label, ahb_ops[6].rdata));
     for (int i = 0; i < COUNTERS; i++) begin
-      check(ahb_ops[7 + i].rdata == 0, $sformatf("%s: snapshot 0x%03h is 0x%08h after reset", label,
+      bench.check(ahb_ops[7 + i].rdata == 0, $sformatf("%s: snapshot 0x%03h is 0x%08h after reset", label,
                                                  counter_address(i), ahb_ops[7 + i].rdata));
     end
   endtask
@@ -895,8 +1245,8 @@ module sde_tb;
     while (!status_value[STATUS_RUN] && $realtime < limit) begin
       read_status();
     end
-    check(status_value[STATUS_RUN], {label, ": STATUS.RUN never rises"});
-    check($realtime - core_release_time >= 256.0 * (core_high + core_low),
+    bench.check(status_value[STATUS_RUN], {label, ": STATUS.RUN never rises"});
+    bench.check($realtime - core_release_time >= 256.0 * (core_high + core_low),
           $sformatf("%s: RUN seen %0.1f ns after the core release, before the map sweep", label,
                     $realtime - core_release_time));
   endtask
@@ -906,6 +1256,11 @@ module sde_tb;
     core_cycles(cycles);
     stream_forbidden = 1'b0;
   endtask
+
+  function automatic void new_model();
+    model       = new();
+    bench.model = model;
+  endfunction
 
   // Core side of a release: model, stream monitor and the sweep window
   function automatic void core_released();
@@ -928,7 +1283,7 @@ module sde_tb;
     ahb_idle_bus();
     ready_mode = READY_STALL;
     map_ready  = 1'b0;
-    model      = new();
+    new_model();
     model.cfg  = c;
     #60;
 
@@ -953,170 +1308,16 @@ module sde_tb;
     join_none
     wait_run("start-up");
     wait_status_clear(STATUS_CFG_BUSY, "start-up");
+    stream_hold_check = 1'b1;
     ready_mode = READY_ON;
-    push_time(LEFT, 0);
-    push_time(RIGHT, 0);
+    bench.push_time(LEFT, 0);
+    bench.push_time(RIGHT, 0);
     settle(40);
   endtask
 
   // ==========================================================================
-  // Traffic blocks
-  // ==========================================================================
-
-  // Each block keeps its events apart: same-type rows are two rows apart and
-  // the two cameras' events of one row differ in polarity.
-
-  // Left events at unique pixels behind a wall of right candidates
-  function automatic void push_wall(int camera, int x, int y, int ts, int copies, bit polarity, int gap = 0);
-    for (int i = 0; i < copies; i++) begin
-      push_event(camera, x, y, ts, polarity, 2'd0, gap);
-    end
-  endfunction
-
-  // Template of three bins (1 candidate at dt 50, 2 at dt 200, 2 at dt 600)
-  // whose winner and keep test differ between the sets used for the
-  // configuration runs. Left events see right candidates to their left.
-  function automatic void push_template_cands(int event_camera, int x, int y, int ts, bit polarity = 1'b0,
-                                              int gap = 0);
-    int cand_camera;
-    int sign;
-    cand_camera = (event_camera == LEFT) ? RIGHT : LEFT;
-    sign        = (event_camera == LEFT) ? -1 : 1;
-    push_event(cand_camera, x + sign * 10, y, ts - 50, polarity, 2'd0, gap);
-    push_event(cand_camera, x + sign * 30, y, ts - 200, polarity, 2'd0, gap);
-    push_event(cand_camera, x + sign * 30, y, ts - 200, polarity, 2'd0, gap);
-    push_event(cand_camera, x + sign * 50, y, ts - 600, polarity, 2'd0, gap);
-    push_event(cand_camera, x + sign * 50, y, ts - 600, polarity, 2'd0, gap);
-  endfunction
-
-  // Observed outcome of a template event from the pixels it can write
-  function automatic int observed_code(planned_t e);
-    bit [7:0] pixel;
-    int       found;
-    int       code;
-    found = 0;
-    code  = -1;
-    for (int k = 0; k < BINS; k++) begin
-      int x;
-      x = (e.camera == LEFT) ? e.x : e.x + k;
-      if (e.camera == LEFT && k > 0) break;
-      if (x >= MAP_COLS) break;
-      if (e.camera == RIGHT && k != 10 && k != 30 && k != 50) continue;
-      pixel = frame_pixel(e.y, x);
-      if (pixel != STALE_PIXEL) begin
-        found++;
-        code = code_of(e.y, x, int'(pixel[5:0]));
-        if (pixel[7:6] != 2'd0) code = -2;
-      end
-    end
-    if (found > 1) begin
-      return -2;
-    end
-    return code;
-  endfunction
-
-  // Walks observed outcomes through a list of configuration segments in order.
-  // Optional segments may be skipped, and every event must match one segment.
-  typedef struct {
-    config_t c;
-    bit      optional;
-    string   name;
-  } segment_t;
-
-  segment_t segments [$];
-
-  function automatic void classify(planned_t events [$], string label);
-    int stage;
-    int visits [$];
-    int code;
-    int next;
-    bit placed;
-    stage = 0;
-    visits.delete();
-    foreach (segments[i]) visits.push_back(0);
-    foreach (events[i]) begin
-      code   = observed_code(events[i]);
-      placed = 1'b0;
-      next   = stage;
-      while (next < segments.size()) begin
-        if (predicted_code(events[i], segments[next].c) == code) begin
-          placed = 1'b1;
-          break;
-        end
-        if (next > stage && !segments[next].optional) break;
-        next++;
-        if (next < segments.size() && next > stage + 1 && !segments[next - 1].optional) break;
-      end
-      if (!placed) begin
-        fail($sformatf("%s: event %0d (row %0d col %0d) outcome %0d fits no set in order after %s", label, i,
-                       events[i].y, events[i].x, code, segments[stage].name));
-        continue;
-      end
-      stage = next;
-      visits[stage]++;
-      void'(model.image_event(events[i].y, to_event(events[i]), segments[stage].c));
-    end
-    foreach (segments[i]) begin
-      if (!segments[i].optional && visits[i] == 0) begin
-        fail($sformatf("%s: no event ran with set %s", label, segments[i].name));
-      end
-    end
-    $display("%s: events per set %p", label, visits);
-  endfunction
-
-  function automatic void add_segment(config_t c, bit optional, string name);
-    segment_t s;
-    s.c        = c;
-    s.optional = optional;
-    s.name     = name;
-    segments.push_back(s);
-  endfunction
-
-  // Events that may have been lost: each is present with its model outcome or absent
-  function automatic int infer_present(planned_t events [$], output bit present [$], input string label);
-    int count;
-    int code;
-    int want;
-    bit [7:0] pixel;
-    count = 0;
-    present.delete();
-    foreach (events[i]) begin
-      want  = predicted_code(events[i], model.cfg);
-      code  = observed_code(events[i]);
-      if (want < 0) begin
-        fail($sformatf("plan: %s event %0d would not match", label, i));
-        present.push_back(1'b0);
-      end else if (code == want) begin
-        present.push_back(1'b1);
-        count++;
-        void'(model.image_event(events[i].y, to_event(events[i]), model.cfg));
-      end else if (code == -1) begin
-        present.push_back(1'b0);
-      end else begin
-        pixel = frame_pixel(events[i].y, events[i].x);
-        fail($sformatf("%s: event %0d row %0d col %0d has outcome %0d (pixel 0x%02h), expected %0d or none",
-                       label, i, events[i].y, events[i].x, code, pixel, want));
-        present.push_back(1'b0);
-      end
-    end
-    return count;
-  endfunction
-
-  // ==========================================================================
   // Shared layouts
   // ==========================================================================
-
-  // V rows: five candidates 70 columns apart, one right event per candidate
-  localparam int V_COLUMNS = 5;
-
-  function automatic int v_column(int k);
-    return 10 + 70 * k;
-  endfunction
-
-  // Right event that matches the left candidate at column c with disparity d
-  function automatic planned_t v_event(int c, int y, int ts, int d);
-    return plan_event(RIGHT, c - d, y, ts, 1'b1);
-  endfunction
 
   task automatic note(string text);
     $display("%0.1f ns: %s", $realtime, text);
@@ -1135,11 +1336,11 @@ module sde_tb;
     for (int i = 0; i < 1500; i++) begin
       @(negedge clk_core);
       if (map_valid === 1'b1) begin
-        fail($sformatf("%s: map_valid after the stream was stopped", label));
+        bench.fail($sformatf("%s: map_valid after the stream was stopped", label));
         break;
       end
     end
-    check(frames_since_reset == frames && beat_index == 0, {label, ": beats after the stop"});
+    bench.check(frames_since_reset == frames && beat_index == 0, {label, ": beats after the stop"});
   endtask
 
   // ==========================================================================
@@ -1162,64 +1363,64 @@ module sde_tb;
 
     // Walls for the burst rows of partition 1 and the warm-up rows of partition 0,
     // left candidates for right events in partition 2
-    for (int b = 0; b < 24; b++) push_wall(RIGHT, 2, image_row(1, 3 + 2 * b), 40, 2, 1'b0, 1);
-    for (int b = 0; b < 6; b++) push_wall(RIGHT, 200, image_row(0, 3 + 2 * b), 60, 2, 1'b0, 1);
+    for (int b = 0; b < 24; b++) bench.push_wall(RIGHT, 2, image_row(1, 3 + 2 * b), 40, 2, 1'b0, 1);
+    for (int b = 0; b < 6; b++) bench.push_wall(RIGHT, 200, image_row(0, 3 + 2 * b), 60, 2, 1'b0, 1);
     n = 0;
     for (int r = 1; r < OWNED_ROWS; r += 2) begin
       for (int k = 0; k < V_COLUMNS; k++) begin
-        push_event(LEFT, v_column(k), image_row(2, r), 100 + 5 * n, 1'b1, 2'd0, 1);
+        bench.push_event(LEFT, v_column(k), image_row(2, r), 100 + 5 * n, 1'b1, 2'd0, 1);
         n++;
       end
     end
-    check_order_free("workload candidates");
+    bench.check_order_free("workload candidates");
     settle(300);
 
     // Both cameras, matches flowing in partitions 0 and 2
     n = 0;
     for (int b = 0; b < 6; b++) begin
       for (int x = 201; x <= 225; x++) begin
-        push_event(LEFT, x, image_row(0, 3 + 2 * b), 200 + n, 1'b0);
+        bench.push_event(LEFT, x, image_row(0, 3 + 2 * b), 200 + n, 1'b0);
         n++;
       end
     end
     n = 0;
     for (int r = 1; r < OWNED_ROWS; r += 2) begin
       for (int k = 0; k < V_COLUMNS; k++) begin
-        push_planned(v_event(v_column(k), image_row(2, r), 100 + 5 * n + n % 50, 5 + (7 * n) % 56));
+        bench.push_planned(v_event(v_column(k), image_row(2, r), 100 + 5 * n + n % 50, 5 + (7 * n) % 56));
         n++;
       end
     end
-    check_order_free("workload warm-up");
+    bench.check_order_free("workload warm-up");
     settle(400);
     take_snapshot("workload before the burst");
-    check_model_counters("workload before the burst");
-    accepted_before = snap[pc(1, CNT_ACCEPTED)];
-    busy_before     = snap[pc(1, CNT_BUSY)];
-    full_before     = snap[pc(1, CNT_EVL_FULL)];
+    bench.check_model_counters("workload before the burst");
+    accepted_before = bench.snap[pc(1, CNT_ACCEPTED)];
+    busy_before     = bench.snap[pc(1, CNT_BUSY)];
+    full_before     = bench.snap[pc(1, CNT_EVL_FULL)];
 
     // Full-rate burst from the left sensor into partition 1
     burst_events = 0;
     for (int b = 0; b < 24; b++) begin
       for (int x = 3; x <= 65; x++) begin
-        push_event(LEFT, x, image_row(1, 3 + 2 * b), 300 + burst_events * 700 / 1512, 1'b0);
+        bench.push_event(LEFT, x, image_row(1, 3 + 2 * b), 300 + burst_events * 700 / 1512, 1'b0);
         burst_events++;
       end
     end
     note($sformatf("burst of %0d events into partition 1", burst_events));
     settle(400);
     take_snapshot("workload after the burst");
-    accepted_delta   = snap[pc(1, CNT_ACCEPTED)] - accepted_before;
-    busy_delta       = snap[pc(1, CNT_BUSY)] - busy_before;
+    accepted_delta   = bench.snap[pc(1, CNT_ACCEPTED)] - accepted_before;
+    busy_delta       = bench.snap[pc(1, CNT_BUSY)] - busy_before;
     cycles_per_event = (accepted_delta == 0) ? 0.0 : real'(busy_delta) / real'(accepted_delta);
     $display("FIGURE core_cycles_per_event %0.3f", cycles_per_event);
-    check(accepted_delta == burst_events, $sformatf("workload: ACCEPTED rose by %0d for %0d burst events",
+    bench.check(accepted_delta == burst_events, $sformatf("workload: ACCEPTED rose by %0d for %0d burst events",
                                                     accepted_delta, burst_events));
-    check(snap[pc(1, CNT_EVL_FULL)] == full_before, "workload: burst events dropped at a full FIFO");
-    check(cycles_per_event <= 4.0, $sformatf("workload: %0.3f core cycles per event", cycles_per_event));
-    check(cycles_per_event >= 1.0, $sformatf("workload: BUSY delta %0d below the %0d accepted events",
+    bench.check(bench.snap[pc(1, CNT_EVL_FULL)] == full_before, "workload: burst events dropped at a full FIFO");
+    bench.check(cycles_per_event <= 4.0, $sformatf("workload: %0.3f core cycles per event", cycles_per_event));
+    bench.check(cycles_per_event >= 1.0, $sformatf("workload: BUSY delta %0d below the %0d accepted events",
                                              busy_delta, accepted_delta));
-    check_model_counters("workload after the burst");
-    $display("FIGURE map_dropped_matches %0d", snap[CNT_MAP_DROPPED]);
+    bench.check_model_counters("workload after the burst");
+    $display("FIGURE map_dropped_matches %0d", bench.snap[CNT_MAP_DROPPED]);
 
     // Map and the testbench's own count of burst events
     capture_frame("workload");
@@ -1227,14 +1428,14 @@ module sde_tb;
     n = 0;
     for (int b = 0; b < 24; b++) begin
       for (int x = 3; x <= 65; x++) begin
-        if (frame_pixel(image_row(1, 3 + 2 * b), x) == {2'b00, 6'(x - 2)}) present++;
+        if (bench.frame_pixel(image_row(1, 3 + 2 * b), x) == {2'b00, 6'(x - 2)}) present++;
         n++;
       end
     end
     $display("FIGURE burst_lost_events %0d", burst_events - present);
-    check(present == accepted_delta, $sformatf("workload: %0d burst events in the map, ACCEPTED rose by %0d",
+    bench.check(present == accepted_delta, $sformatf("workload: %0d burst events in the map, ACCEPTED rose by %0d",
                                                present, accepted_delta));
-    void'(compare_frame("workload"));
+    void'(bench.compare_frame("workload"));
   endtask
 
   // ==========================================================================
@@ -1253,41 +1454,51 @@ module sde_tb;
 
     // Words that the decoders drop, and a time-high word with reserved bits set
     for (int camera = 0; camera < CAMERAS; camera++) begin
-      push_word(camera, 32'h8000_0000, 1);
-      push_word(camera, 32'hC123_4567, 1);
-      push_word(camera, event_word(320, 10, 5, 1'b0, 2'd0), 1);
-      push_word(camera, event_word(10, 240, 5, 1'b0, 2'd0), 1);
-      push_word(camera, event_word(511, 255, 5, 1'b1, 2'd3), 1);
-      push_word(camera, 32'h7FFF_FFC0, 1);
+      bench.push_word(camera, 32'h8000_0000, 1);
+      bench.push_word(camera, 32'hC123_4567, 1);
+      bench.push_word(camera, event_word(320, 10, 5, 1'b0, 2'd0), 1);
+      bench.push_word(camera, event_word(10, 240, 5, 1'b0, 2'd0), 1);
+      bench.push_word(camera, event_word(511, 255, 5, 1'b1, 2'd3), 1);
+      bench.push_word(camera, 32'h7FFF_FFC0, 1);
     end
     settle(60);
 
     // Right events on both sides of each border and on the image edges
     foreach (borders[i]) begin
-      push_event(RIGHT, 100, borders[i] - 1, 100, 1'b0, 2'd0, 2);
-      push_event(RIGHT, 200, borders[i], 100, 1'b0, 2'd0, 2);
-      push_event(RIGHT, 130, borders[i], 100, 1'b0, 2'd0, 2);
+      bench.push_event(RIGHT, 100, borders[i] - 1, 100, 1'b0, 2'd0, 2);
+      bench.push_event(RIGHT, 200, borders[i], 100, 1'b0, 2'd0, 2);
+      bench.push_event(RIGHT, 130, borders[i], 100, 1'b0, 2'd0, 2);
     end
-    push_event(RIGHT, 100, 0, 100, 1'b0, 2'd0, 2);
-    push_event(RIGHT, 100, 239, 100, 1'b0, 2'd0, 2);
+    bench.push_event(RIGHT, 100, 0, 100, 1'b0, 2'd0, 2);
+    bench.push_event(RIGHT, 100, 239, 100, 1'b0, 2'd0, 2);
+
+    // Twenty events in one row: round-robin replacement keeps the last sixteen
+    for (int i = 0; i < 4; i++) bench.push_event(RIGHT, 100, 20, 100, 1'b0, 2'd0, 2);
+    for (int i = 0; i < 16; i++) bench.push_event(RIGHT, 110, 20, 100, 1'b0, 2'd1, 2);
     settle(200);
 
     // Left events that need the border copies, and ones that must not see them
     foreach (borders[i]) begin
-      push_event(LEFT, 110, borders[i], 120, 1'b0, 2'd0, 2);
-      push_event(LEFT, 215, borders[i] - 1, 120, 1'b0, 2'd0, 2);
-      push_event(LEFT, 110, borders[i] + 1, 120, 1'b0, 2'd0, 2);
-      push_event(LEFT, 215, borders[i] - 2, 120, 1'b0, 2'd0, 2);
-      push_event(LEFT, 140, borders[i], 120, 1'b0, 2'd0, 2);
+      bench.push_event(LEFT, 110, borders[i], 120, 1'b0, 2'd0, 2);
+      bench.push_event(LEFT, 215, borders[i] - 1, 120, 1'b0, 2'd0, 2);
+      bench.push_event(LEFT, 110, borders[i] + 1, 120, 1'b0, 2'd0, 2);
+      bench.push_event(LEFT, 215, borders[i] - 2, 120, 1'b0, 2'd0, 2);
+      bench.push_event(LEFT, 140, borders[i], 120, 1'b0, 2'd0, 2);
     end
-    push_event(LEFT, 110, 0, 120, 1'b0, 2'd0, 2);
-    push_event(LEFT, 110, 239, 120, 1'b0, 2'd0, 2);
+    bench.push_event(LEFT, 110, 0, 120, 1'b0, 2'd0, 2);
+    bench.push_event(LEFT, 110, 239, 120, 1'b0, 2'd0, 2);
+    bench.expect_outcome(plan_event(LEFT, 125, 20, 120), c, 15, "left event after twenty right inserts");
+    bench.push_event(LEFT, 125, 20, 120, 1'b0, 2'd0, 2);
+    for (int i = 0; i < 4; i++) bench.push_event(LEFT, 130, 24, 100, 1'b0, 2'd0, 2);
+    for (int i = 0; i < 16; i++) bench.push_event(LEFT, 120, 24, 100, 1'b0, 2'd1, 2);
     settle(200);
 
     // Right events that find the left border copies
+    bench.expect_outcome(plan_event(RIGHT, 105, 24, 120), c, 15, "right event after twenty left inserts");
+    bench.push_event(RIGHT, 105, 24, 120, 1'b0, 2'd0, 2);
     foreach (borders[i]) begin
-      push_event(RIGHT, 50, borders[i] - 1, 140, 1'b0, 2'd0, 2);
-      push_event(RIGHT, 180, borders[i], 140, 1'b0, 2'd0, 2);
+      bench.push_event(RIGHT, 50, borders[i] - 1, 140, 1'b0, 2'd0, 2);
+      bench.push_event(RIGHT, 180, borders[i], 140, 1'b0, 2'd0, 2);
     end
     settle(200);
 
@@ -1295,16 +1506,16 @@ module sde_tb;
     foreach (borders[i]) begin
       crossing.push_back(plan_event(LEFT, 310, borders[i] - 1, 300));
       crossing.push_back(plan_event(RIGHT, 300, borders[i], 300));
-      push_planned(crossing[2 * i], 20, -1, 1'b0);
-      push_planned(crossing[2 * i + 1], 20, -1, 1'b0);
+      bench.push_planned(crossing[2 * i], 20, -1, 1'b0);
+      bench.push_planned(crossing[2 * i + 1], 20, -1, 1'b0);
     end
     settle(300);
 
     capture_frame("border");
     foreach (borders[i]) begin
       for (int k = 0; k < 2; k++) begin
-        pixel = frame_pixel(borders[i] - 1 + k, 310);
-        check(pixel == STALE_PIXEL || pixel == 8'h0A,
+        pixel = bench.frame_pixel(borders[i] - 1 + k, 310);
+        bench.check(pixel == STALE_PIXEL || pixel == 8'h0A,
               $sformatf("border: crossing pair at row %0d gives pixel 0x%02h", borders[i] - 1 + k, pixel));
         model.image_event_unmatched(crossing[2 * i + k].y, to_event(crossing[2 * i + k]));
         if (pixel == 8'h0A) begin
@@ -1315,100 +1526,13 @@ module sde_tb;
         end
       end
     end
-    void'(compare_frame("border"));
+    void'(bench.compare_frame("border"));
     snapshot_and_check("border");
   endtask
 
   // ==========================================================================
   // Run: pairs
   // ==========================================================================
-
-  typedef struct {
-    int        offset;
-    bit [31:0] word;
-    int        ts;
-  } timed_word_t;
-
-  timed_word_t step_words [CAMERAS][$];
-  int          step_last [CAMERAS];
-
-  function automatic void at_offset(int camera, int offset, planned_t e);
-    timed_word_t t;
-    t.offset = offset;
-    t.word   = event_word(e.x, e.y, e.ts % 1024, e.polarity, e.orientation);
-    t.ts     = e.ts;
-    step_words[camera].push_back(t);
-  endfunction
-
-  // One time-high word on each link every STEP_CYCLES link cycles, then the step's words
-  function automatic void flush_step(int time_high, bit first);
-    timed_word_t sorted [$];
-    int          previous;
-    for (int camera = 0; camera < CAMERAS; camera++) begin
-      sorted = step_words[camera];
-      sorted.sort() with (item.offset);
-      push_time(camera, time_high, first ? 0 : STEP_CYCLES - 1 - step_last[camera]);
-      previous = 0;
-      foreach (sorted[i]) begin
-        if (sorted[i].offset <= previous || sorted[i].offset >= STEP_CYCLES) begin
-          fail($sformatf("plan: two words at link cycle %0d of a step", sorted[i].offset));
-        end
-        if ((sorted[i].ts >> 10) % 64 != time_high) begin
-          fail($sformatf("plan: timestamp %0d sent in time-high step %0d", sorted[i].ts, time_high));
-        end
-        push_word(camera, sorted[i].word, sorted[i].offset - previous - 1);
-        previous = sorted[i].offset;
-      end
-      step_last[camera] = previous;
-      step_words[camera].delete();
-    end
-  endfunction
-
-  int pair_slot;
-
-  // Slots in partitions 1 and 2: 30 rows of four regions 80 columns wide
-  function automatic void next_pair_slot(output int y, output int region);
-    int p;
-    int r;
-    p = 1 + pair_slot / 120;
-    r = (pair_slot % 120) / 4;
-    region = pair_slot % 4;
-    y = image_row(p, 1 + 2 * r);
-    pair_slot++;
-    if (pair_slot > 240) fail("plan: out of pair slots");
-  endfunction
-
-  // Right candidate first with the later timestamp, left event later (pol 0)
-  function automatic void right_first(int cand_ts, int event_ts, int d, output planned_t cand,
-                                      output planned_t ev);
-    int y;
-    int region;
-    next_pair_slot(y, region);
-    cand = plan_event(RIGHT, 80 * region + 10, y, cand_ts, 1'b0);
-    ev   = plan_event(LEFT, 80 * region + 10 + d, y, event_ts, 1'b0);
-  endfunction
-
-  // Left candidate first, right event later (pol 1)
-  function automatic void left_first(int cand_ts, int event_ts, int d, output planned_t cand,
-                                     output planned_t ev);
-    int y;
-    int region;
-    next_pair_slot(y, region);
-    cand = plan_event(LEFT, 80 * region + 70, y, cand_ts, 1'b1);
-    ev   = plan_event(RIGHT, 80 * region + 70 - d, y, event_ts, 1'b1);
-  endfunction
-
-  function automatic void expect_outcome(planned_t e, config_t c, int disparity, string label);
-    decision_t d;
-    d = model.peek_event(e.y, to_event(e), c);
-    if (disparity < 0) begin
-      check(!d.kept, {"plan: ", label, " would match"});
-    end else begin
-      check(d.kept && int'(d.best_bin) == disparity,
-            $sformatf("plan: %s gives kept %0d disparity %0d, intended %0d", label, d.kept, d.best_bin,
-                      disparity));
-    end
-  endfunction
 
   task automatic run_pairs();
     config_t  w1;
@@ -1419,6 +1543,8 @@ module sde_tb;
     planned_t ev;
     planned_t later [int][$];
     int       later_offset [int][$];
+    planned_t due [$];
+    int       due_offset [$];
     planned_t boundary [2];
     int       base;
     int       dt;
@@ -1429,33 +1555,33 @@ module sde_tb;
     main_set = make_config(7, 64, 8'h18);
     wide     = make_config(15, 64, 8'h18);
     start_up(w1);
-    pair_slot = 0;
+    bench.pair_slot = 0;
 
     // Directed winner cases in partition 3, local rows 41 to 51
-    push_event(RIGHT, 50, 222, 500, 1'b0, 2'd0, 2);
-    push_event(RIGHT, 20, 222, 500, 1'b0, 2'd0, 2);
-    push_event(RIGHT, 50, 224, 500, 1'b0, 2'd0, 2);
-    push_event(RIGHT, 20, 224, 628, 1'b0, 2'd0, 2);
-    push_event(RIGHT, 50, 226, 500, 1'b0, 2'd0, 2);
-    push_event(RIGHT, 49, 226, 500, 1'b0, 2'd0, 2);
-    push_wall(RIGHT, 40, 228, 500, 4, 1'b0, 2);
-    push_wall(RIGHT, 39, 228, 500, 3, 1'b0, 2);
-    push_wall(RIGHT, 15, 228, 500, 1, 1'b0, 2);
-    push_wall(RIGHT, 41, 230, 500, 3, 1'b0, 2);
-    push_wall(RIGHT, 40, 230, 500, 4, 1'b0, 2);
-    push_wall(RIGHT, 10, 230, 500, 1, 1'b0, 2);
+    bench.push_event(RIGHT, 50, 222, 500, 1'b0, 2'd0, 2);
+    bench.push_event(RIGHT, 20, 222, 500, 1'b0, 2'd0, 2);
+    bench.push_event(RIGHT, 50, 224, 500, 1'b0, 2'd0, 2);
+    bench.push_event(RIGHT, 20, 224, 628, 1'b0, 2'd0, 2);
+    bench.push_event(RIGHT, 50, 226, 500, 1'b0, 2'd0, 2);
+    bench.push_event(RIGHT, 49, 226, 500, 1'b0, 2'd0, 2);
+    bench.push_wall(RIGHT, 40, 228, 500, 4, 1'b0, 2);
+    bench.push_wall(RIGHT, 39, 228, 500, 3, 1'b0, 2);
+    bench.push_wall(RIGHT, 15, 228, 500, 1, 1'b0, 2);
+    bench.push_wall(RIGHT, 41, 230, 500, 3, 1'b0, 2);
+    bench.push_wall(RIGHT, 40, 230, 500, 4, 1'b0, 2);
+    bench.push_wall(RIGHT, 10, 230, 500, 1, 1'b0, 2);
     settle(200);
-    expect_outcome(plan_event(LEFT, 60, 220, 500), w1, -1, "event with no candidate");
-    expect_outcome(plan_event(LEFT, 60, 222, 500), w1, -1, "two equal peaks");
-    expect_outcome(plan_event(LEFT, 60, 224, 500), w1, 10, "peaks of 255 and 254");
-    expect_outcome(plan_event(LEFT, 60, 226, 500), w1, 10, "equal neighbour bins");
-    expect_outcome(plan_event(LEFT, 60, 228, 500), w2, 20, "runner-up beside the best bin");
-    expect_outcome(plan_event(LEFT, 60, 230, 500), w2, 20, "runner-up below the best bin");
-    for (int y = 220; y <= 226; y += 2) push_event(LEFT, 60, y, 500, 1'b0, 2'd0, 2);
+    bench.expect_outcome(plan_event(LEFT, 60, 220, 500), w1, -1, "event with no candidate");
+    bench.expect_outcome(plan_event(LEFT, 60, 222, 500), w1, -1, "two equal peaks");
+    bench.expect_outcome(plan_event(LEFT, 60, 224, 500), w1, 10, "peaks of 255 and 254");
+    bench.expect_outcome(plan_event(LEFT, 60, 226, 500), w1, 10, "equal neighbour bins");
+    bench.expect_outcome(plan_event(LEFT, 60, 228, 500), w2, 20, "runner-up beside the best bin");
+    bench.expect_outcome(plan_event(LEFT, 60, 230, 500), w2, 20, "runner-up below the best bin");
+    for (int y = 220; y <= 226; y += 2) bench.push_event(LEFT, 60, y, 500, 1'b0, 2'd0, 2);
     settle(200);
     apply_config(w2, "pairs ratio 2.0");
-    push_event(LEFT, 60, 228, 500, 1'b0, 2'd0, 2);
-    push_event(LEFT, 60, 230, 500, 1'b0, 2'd0, 2);
+    bench.push_event(LEFT, 60, 228, 500, 1'b0, 2'd0, 2);
+    bench.push_event(LEFT, 60, 230, 500, 1'b0, 2'd0, 2);
     settle(200);
     apply_config(main_set, "pairs main set");
 
@@ -1465,35 +1591,37 @@ module sde_tb;
 
       // Pairs due at this step
       if (later.exists(k)) begin
-        foreach (later[k][i]) at_offset(later[k][i].camera, later_offset[k][i], later[k][i]);
+        due = later[k];
+        due_offset = later_offset[k];
+        foreach (due[i]) bench.at_offset(due[i].camera, due_offset[i], due[i]);
       end
 
       // A right-first pair, the right event 1 to 300 ticks later than its partner
-      dt = (k == 0) ? 1 : random_range(1, 300);
-      d  = (k == 0) ? 10 : random_range(1, 60);
-      right_first(base + 200 + dt, base + 200, d, cand, ev);
-      at_offset(RIGHT, 10, cand);
-      at_offset(LEFT, 60, ev);
+      dt = (k == 0) ? 1 : bench.random_range(1, 300);
+      d  = (k == 0) ? 10 : bench.random_range(1, 60);
+      bench.right_first(base + 200 + dt, base + 200, d, cand, ev);
+      bench.at_offset(RIGHT, 10, cand);
+      bench.at_offset(LEFT, 60, ev);
 
       // A left-first pair
-      dt = random_range(1, 300);
-      d  = random_range(1, 60);
-      left_first(base + 400 + dt, base + 400, d, cand, ev);
-      at_offset(LEFT, 12, cand);
-      at_offset(RIGHT, 62, ev);
+      dt = bench.random_range(1, 300);
+      d  = bench.random_range(1, 60);
+      bench.left_first(base + 400 + dt, base + 400, d, cand, ev);
+      bench.at_offset(LEFT, 12, cand);
+      bench.at_offset(RIGHT, 62, ev);
 
       // Pairs 15 steps long, one across the wrap
       if (k == 3 || k == 20 || k == 40 || k == 49) begin
-        right_first(base + 600, ((k + 15) % 64) * 1024 + 550, 20, cand, ev);
-        at_offset(RIGHT, 100, cand);
+        bench.right_first(base + 600, ((k + 15) % 64) * 1024 + 550, 20, cand, ev);
+        bench.at_offset(RIGHT, 100, cand);
         later[k + 15].push_back(ev);
         later_offset[k + 15].push_back(100);
       end
 
       // In step, 20,000 ticks apart at time shift 7
       if (k == 1) begin
-        right_first(base + 100, base + 100 + 20000, 25, cand, ev);
-        at_offset(RIGHT, 110, cand);
+        bench.right_first(base + 100, base + 100 + 20000, 25, cand, ev);
+        bench.at_offset(RIGHT, 110, cand);
         later[20].push_back(ev);
         later_offset[20].push_back(110);
       end
@@ -1502,40 +1630,40 @@ module sde_tb;
       if (k == 2) begin
         boundary[0] = plan_event(RIGHT, 40, image_row(3, 1), base + 500);
         boundary[1] = plan_event(RIGHT, 40, image_row(3, 3), base + 500);
-        at_offset(RIGHT, 120, boundary[0]);
-        at_offset(RIGHT, 122, boundary[1]);
+        bench.at_offset(RIGHT, 120, boundary[0]);
+        bench.at_offset(RIGHT, 122, boundary[1]);
       end
       if (k == 18) begin
-        at_offset(LEFT, 20, plan_event(LEFT, 52, image_row(3, 1), 2548 + 16383));
-        at_offset(LEFT, 22, plan_event(LEFT, 52, image_row(3, 3), 2548 + 16384));
+        bench.at_offset(LEFT, 20, plan_event(LEFT, 52, image_row(3, 1), 2548 + 16383));
+        bench.at_offset(LEFT, 22, plan_event(LEFT, 52, image_row(3, 3), 2548 + 16384));
       end
 
       // Across the wrap
       if (k == 63) begin
-        right_first(65512, 5, 12, cand, ev);
-        at_offset(RIGHT, 130, cand);
+        bench.right_first(65512, 5, 12, cand, ev);
+        bench.at_offset(RIGHT, 130, cand);
         later[64].push_back(ev);
         later_offset[64].push_back(130);
-        left_first(65530, 10, 33, cand, ev);
-        at_offset(LEFT, 132, cand);
+        bench.left_first(65530, 10, 33, cand, ev);
+        bench.at_offset(LEFT, 132, cand);
         later[64].push_back(ev);
         later_offset[64].push_back(132);
       end
 
       // Quiet partition 0: a slot a whole wrap old, and a fresh pair beside it
-      if (k == 0) at_offset(RIGHT, 140, plan_event(RIGHT, 100, 30, 1000));
+      if (k == 0) bench.at_offset(RIGHT, 140, plan_event(RIGHT, 100, 30, 1000));
       if (k == 64) begin
-        at_offset(LEFT, 150, plan_event(LEFT, 110, 30, 1010));
-        at_offset(RIGHT, 160, plan_event(RIGHT, 100, 40, 1003));
-        at_offset(LEFT, 210, plan_event(LEFT, 110, 40, 1013));
+        bench.at_offset(LEFT, 150, plan_event(LEFT, 110, 30, 1010));
+        bench.at_offset(RIGHT, 160, plan_event(RIGHT, 100, 40, 1003));
+        bench.at_offset(LEFT, 210, plan_event(LEFT, 110, 40, 1013));
       end
-      flush_step(k % 64, k == 0);
-      while (link_backlog(LEFT) > 300 || link_backlog(RIGHT) > 300) @(posedge clk_core);
+      bench.flush_step(k % 64, k == 0);
+      while (bench.link_backlog(LEFT) > 300 || bench.link_backlog(RIGHT) > 300) @(posedge clk_core);
     end
     settle(600);
-    check(model.map[30][110] == STALE_PIXEL && model.map[40][110] == 8'h0A,
+    bench.check(model.map[30][110] == STALE_PIXEL && model.map[40][110] == 8'h0A,
           "plan: the model does not expect the quiet-partition outcome");
-    check(model.map[image_row(3, 1)][52] == 8'h0C && model.map[image_row(3, 3)][52] == STALE_PIXEL,
+    bench.check(model.map[image_row(3, 1)][52] == 8'h0C && model.map[image_row(3, 3)][52] == STALE_PIXEL,
           "plan: the model does not expect the 16,383 and 16,384 outcomes");
 
     // Right link reset: its time runs 15 to 20 steps ahead of the left link's
@@ -1544,62 +1672,36 @@ module sde_tb;
     #(RESET_NS);
     rst_evr_n = 1'b1;
     gap = first_word_gap(RIGHT);
-    push_time(RIGHT, 15, gap);
-    push_event(RIGHT, 100, image_row(3, 54), 15 * 1024 + 300, 1'b0, 2'd0, 2);
-    push_time(RIGHT, 16, STEP_CYCLES - 4);
-    push_event(RIGHT, 100, image_row(3, 56), 16 * 1024 + 500, 1'b0, 2'd0, 2);
-    push_event(RIGHT, 100, image_row(3, 58), 16 * 1024 + 500, 1'b0, 2'd0, 2);
-    push_time(RIGHT, 17, STEP_CYCLES - 7);
-    push_time(RIGHT, 18, STEP_CYCLES - 1);
-    push_time(RIGHT, 19, STEP_CYCLES - 1);
-    push_time(RIGHT, 20, STEP_CYCLES - 1);
-    push_event(RIGHT, 100, image_row(3, 60), 20 * 1024 + 300, 1'b0, 2'd0, 2);
+    bench.push_time(RIGHT, 15, gap);
+    bench.push_event(RIGHT, 100, image_row(3, 54), 15 * 1024 + 300, 1'b0, 2'd0, 2);
+    bench.push_time(RIGHT, 16, STEP_CYCLES - 4);
+    bench.push_event(RIGHT, 100, image_row(3, 56), 16 * 1024 + 500, 1'b0, 2'd0, 2);
+    bench.push_event(RIGHT, 100, image_row(3, 58), 16 * 1024 + 500, 1'b0, 2'd0, 2);
+    bench.push_time(RIGHT, 17, STEP_CYCLES - 7);
+    bench.push_time(RIGHT, 18, STEP_CYCLES - 1);
+    bench.push_time(RIGHT, 19, STEP_CYCLES - 1);
+    bench.push_time(RIGHT, 20, STEP_CYCLES - 1);
+    bench.push_event(RIGHT, 100, image_row(3, 60), 20 * 1024 + 300, 1'b0, 2'd0, 2);
     settle(200);
-    expect_outcome(plan_event(LEFT, 110, image_row(3, 54), 700), main_set, 10, "14,960 ticks at shift 7");
-    expect_outcome(plan_event(LEFT, 110, image_row(3, 60), 780), main_set, -1, "20,000 ticks at shift 7");
-    push_event(LEFT, 110, image_row(3, 54), 700, 1'b0, 2'd0, 2);
-    push_event(LEFT, 110, image_row(3, 60), 780, 1'b0, 2'd0, 2);
+    bench.expect_outcome(plan_event(LEFT, 110, image_row(3, 54), 700), main_set, 10, "14,960 ticks at shift 7");
+    bench.expect_outcome(plan_event(LEFT, 110, image_row(3, 60), 780), main_set, -1, "20,000 ticks at shift 7");
+    bench.push_event(LEFT, 110, image_row(3, 54), 700, 1'b0, 2'd0, 2);
+    bench.push_event(LEFT, 110, image_row(3, 60), 780, 1'b0, 2'd0, 2);
     settle(200);
     apply_config(wide, "pairs time shift 15");
-    expect_outcome(plan_event(LEFT, 110, image_row(3, 56), 501), wide, 10, "16,383 ticks at shift 15");
-    expect_outcome(plan_event(LEFT, 110, image_row(3, 58), 500), wide, -1, "16,384 ticks at shift 15");
-    push_event(LEFT, 110, image_row(3, 56), 501, 1'b0, 2'd0, 2);
-    push_event(LEFT, 110, image_row(3, 58), 500, 1'b0, 2'd0, 2);
+    bench.expect_outcome(plan_event(LEFT, 110, image_row(3, 56), 501), wide, 10, "16,383 ticks at shift 15");
+    bench.expect_outcome(plan_event(LEFT, 110, image_row(3, 58), 500), wide, -1, "16,384 ticks at shift 15");
+    bench.push_event(LEFT, 110, image_row(3, 56), 501, 1'b0, 2'd0, 2);
+    bench.push_event(LEFT, 110, image_row(3, 58), 500, 1'b0, 2'd0, 2);
     settle(300);
 
     capture_frame("pairs");
-    void'(compare_frame("pairs"));
+    void'(bench.compare_frame("pairs"));
     snapshot_and_check("pairs");
   endtask
   // ==========================================================================
   // Template slots
   // ==========================================================================
-
-  // Left template events sit at columns 60, 180 and 300 of odd local rows,
-  // right ones at 10, 130 and 250; candidates of one group never reach another.
-  function automatic planned_t template_event(int camera, int p, int index, int ts = 800);
-    int r;
-    int g;
-    r = 1 + 2 * (index / 3);
-    g = index % 3;
-    if (camera == LEFT) begin
-      return plan_event(LEFT, 60 + 120 * g, image_row(p, r), ts);
-    end
-    return plan_event(RIGHT, 10 + 120 * g, image_row(p, r), ts);
-  endfunction
-
-  function automatic void push_template(planned_t e, int gap = 0);
-    push_template_cands(e.camera, e.x, e.y, e.ts, e.polarity, gap);
-  endfunction
-
-  // One right candidate 10 columns left of a left event, dt 100
-  function automatic planned_t single_event(int p, int index);
-    return plan_event(LEFT, 100, image_row(p, 1 + 2 * index), 800);
-  endfunction
-
-  function automatic void push_single_cand(planned_t e, int gap = 0);
-    push_event(RIGHT, e.x - 10, e.y, e.ts - 100, e.polarity, 2'd0, gap);
-  endfunction
 
   // ==========================================================================
   // Run: config
@@ -1629,31 +1731,31 @@ module sde_tb;
     for (int i = 0; i < 90; i++) begin
       left_events.push_back(template_event(LEFT, 0, i));
       right_events.push_back(template_event(RIGHT, 2, i));
-      push_template(left_events[i]);
-      push_template(right_events[i]);
+      bench.push_template(left_events[i]);
+      bench.push_template(right_events[i]);
     end
     for (int i = 0; i < 10; i++) begin
       singles.push_back(single_event(1, i));
       singles.push_back(single_event(3, i));
-      push_single_cand(singles[2 * i]);
-      push_single_cand(singles[2 * i + 1]);
+      bench.push_single_cand(singles[2 * i]);
+      bench.push_single_cand(singles[2 * i + 1]);
     end
-    check_order_free("config candidates");
+    bench.check_order_free("config candidates");
     settle(500);
 
     // Set A holds: a single candidate of 255 stays under its min_score
     for (int i = 0; i < 10; i++) begin
-      expect_outcome(singles[2 * i], set_a, -1, "single candidate under set A");
-      push_planned(singles[2 * i], 2);
+      bench.expect_outcome(singles[2 * i], set_a, -1, "single candidate under set A");
+      bench.push_planned(singles[2 * i], 2);
     end
     settle(200);
     write_config(set_b);
 
     // Full traffic with two transfers in it
-    start_words = words_sent[LEFT];
-    foreach (left_events[i]) push_planned(left_events[i], 0, -1, 1'b0);
-    foreach (right_events[i]) push_planned(right_events[i], 0, -1, 1'b0);
-    while (words_sent[LEFT] < start_words + 20) @(posedge clk_core);
+    start_words = bench.words_sent[LEFT];
+    foreach (left_events[i]) bench.push_planned(left_events[i], 0, -1, 1'b0);
+    foreach (right_events[i]) bench.push_planned(right_events[i], 0, -1, 1'b0);
+    while (bench.words_sent[LEFT] < start_words + 20) @(posedge clk_core);
     ahb_ops.delete();
     op_write(REG_COMMIT, 32'h1);
     op_write(REG_MATCH_CFG, match_cfg_word(set_c));
@@ -1661,38 +1763,38 @@ module sde_tb;
     op_read(REG_STATUS);
     ahb_run();
     start = $realtime;
-    check(ahb_ops[3].rdata[STATUS_CFG_BUSY], "config: CFG_BUSY not set after the first COMMIT");
+    bench.check(ahb_ops[3].rdata[STATUS_CFG_BUSY], "config: CFG_BUSY not set after the first COMMIT");
     wait_status_clear(STATUS_CFG_BUSY, "config first transfer");
     set_1 = status_value[STATUS_SET];
     ahb_ops.delete();
     op_write(REG_COMMIT, 32'h1);
     op_read(REG_STATUS, 3'd2, 2);
     ahb_run();
-    check(ahb_ops[1].rdata[STATUS_CFG_BUSY], "config: CFG_BUSY not set after the second COMMIT");
+    bench.check(ahb_ops[1].rdata[STATUS_CFG_BUSY], "config: CFG_BUSY not set after the second COMMIT");
     wait_status_clear(STATUS_CFG_BUSY, "config second transfer");
     set_2 = status_value[STATUS_SET];
     note($sformatf("config: both transfers done %0.1f ns after the first COMMIT", $realtime - start));
-    check(link_queue[LEFT].size() != 0 && link_queue[RIGHT].size() != 0,
+    bench.check(bench.link_queue[LEFT].size() != 0 && bench.link_queue[RIGHT].size() != 0,
           "plan: the traffic ended before the second transfer");
-    check(set_1 != set_0 && set_2 == set_0, $sformatf("config: STATUS.SET went %b, %b, %b", set_0, set_1, set_2));
+    bench.check(set_1 != set_0 && set_2 == set_0, $sformatf("config: STATUS.SET went %b, %b, %b", set_0, set_1, set_2));
     settle(400);
 
     // Set C holds at the end
     model.cfg = set_c;
     for (int i = 0; i < 10; i++) begin
-      expect_outcome(singles[2 * i + 1], set_c, 10, "single candidate under set C");
-      push_planned(singles[2 * i + 1], 2);
+      bench.expect_outcome(singles[2 * i + 1], set_c, 10, "single candidate under set C");
+      bench.push_planned(singles[2 * i + 1], 2);
     end
     settle(300);
 
     capture_frame("config");
-    segments.delete();
-    add_segment(set_a, 1'b0, "A");
-    add_segment(set_b, 1'b0, "B");
-    add_segment(set_c, 1'b0, "C");
-    classify(left_events, "config partition 0");
-    classify(right_events, "config partition 2");
-    void'(compare_frame("config"));
+    bench.segments.delete();
+    bench.add_segment(set_a, 1'b0, "A");
+    bench.add_segment(set_b, 1'b0, "B");
+    bench.add_segment(set_c, 1'b0, "C");
+    bench.classify(left_events, "config partition 0");
+    bench.classify(right_events, "config partition 2");
+    void'(bench.compare_frame("config"));
     snapshot_and_check("config");
   endtask
 
@@ -1719,14 +1821,6 @@ module sde_tb;
     core_reset_pass(1, set_c);
   endtask
 
-  // Words to partition 1 sent only well inside the reset, so each is counted
-  function automatic void push_during_reset(int camera, int gap, int count, int pass);
-    for (int i = 0; i < count; i++) begin
-      push_event(camera, 20 + 10 * i + pass, image_row(1, 51 + 2 * camera), 900, 1'b0, 2'd0, (i == 0) ? gap : 0, -1,
-                 1'b0);
-    end
-  endfunction
-
   task automatic core_reset_pass(int pass, config_t registers);
     planned_t    first_left;
     planned_t    first_right;
@@ -1742,27 +1836,33 @@ module sde_tb;
     label = $sformatf("reset_core pass %0d", pass);
 
     // Walls in partition 0, left candidates in partition 2
-    for (int b = 0; b < 2; b++) push_wall(RIGHT, 100, image_row(0, 3 + 2 * b), 100, 2, 1'b0, 1);
+    for (int b = 0; b < 2; b++) bench.push_wall(RIGHT, 100, image_row(0, 3 + 2 * b), 100, 2, 1'b0, 1);
     for (int r = 1; r < 20; r += 2) begin
-      for (int k = 0; k < V_COLUMNS; k++) push_event(LEFT, v_column(k), image_row(2, r), 200, 1'b1, 2'd0, 1);
+      for (int k = 0; k < V_COLUMNS; k++) bench.push_event(LEFT, v_column(k), image_row(2, r), 200, 1'b1, 2'd0, 1);
     end
     settle(200);
     take_snapshot({label, " before"});
     for (int p = 0; p < PARTITIONS; p++) begin
-      evl_reset_before[p] = snap[pc(p, CNT_EVL_RESET)];
-      evr_reset_before[p] = snap[pc(p, CNT_EVR_RESET)];
+      evl_reset_before[p] = bench.snap[pc(p, CNT_EVL_RESET)];
+      evr_reset_before[p] = bench.snap[pc(p, CNT_EVR_RESET)];
     end
 
     // Traffic that runs into the reset
     n = 0;
     for (int b = 0; b < 2; b++) begin
-      for (int x = 101; x < 151; x++) push_event(LEFT, x, image_row(0, 3 + 2 * b), 150 + n++, 1'b0);
+      for (int x = 101; x < 151; x++) begin
+        bench.push_event(LEFT, x, image_row(0, 3 + 2 * b), 150 + n, 1'b0);
+        n++;
+      end
     end
     n = 0;
     for (int r = 1; r < 20; r += 2) begin
-      for (int k = 0; k < V_COLUMNS; k++) push_planned(v_event(v_column(k), image_row(2, r), 220, 5 + n++));
+      for (int k = 0; k < V_COLUMNS; k++) begin
+        bench.push_planned(v_event(v_column(k), image_row(2, r), 220, 5 + n));
+        n++;
+      end
     end
-    while (link_queue[LEFT].size() > 30) @(posedge clk_core);
+    while (bench.link_queue[LEFT].size() > 30) @(posedge clk_core);
     ready_mode = READY_STALL;
     core_cycles(3);
     if (pass == 0) begin
@@ -1775,9 +1875,9 @@ module sde_tb;
     rst_core_n = 1'b0;
     assert_time = $realtime;
     stream_hold_check = 1'b0;
-    flush_links();
-    push_during_reset(LEFT, 4, 8, pass);
-    push_during_reset(RIGHT, 4, 8, pass);
+    bench.flush_links();
+    bench.push_during_reset(LEFT, 4, 8, pass);
+    bench.push_during_reset(RIGHT, 4, 8, pass);
     expected_evl_reset[1] += 8;
     expected_evr_reset[1] += 8;
     fork
@@ -1788,26 +1888,26 @@ module sde_tb;
         model.cfg = registers;
         first_left  = plan_event(LEFT, 200, image_row(3, 11), 300);
         first_right = plan_event(RIGHT, 100, image_row(3, 21), 300);
-        push_planned(first_left, first_word_gap(LEFT));
-        push_planned(first_right, first_word_gap(RIGHT));
+        bench.push_planned(first_left, first_word_gap(LEFT));
+        bench.push_planned(first_right, first_word_gap(RIGHT));
         fork
           forbid_stream(256);
           begin
             core_cycles(80);
             read_status();
-            check(!status_value[STATUS_RUN], {label, ": STATUS.RUN is 1 before the sweeps end"});
+            bench.check(!status_value[STATUS_RUN], {label, ": STATUS.RUN is 1 before the sweeps end"});
           end
         join
       end
       begin
         #12;
         read_status();
-        check(!status_value[STATUS_RUN], {label, ": STATUS.RUN is 1 during the core reset"});
+        bench.check(!status_value[STATUS_RUN], {label, ": STATUS.RUN is 1 during the core reset"});
         if (pass == 0) begin
           ahb_write(REG_SNAP, 32'h1);
           #20;
           read_status();
-          check(status_value[STATUS_SNAP_BUSY], {label, ": SNAP_BUSY cleared while the core is in reset"});
+          bench.check(status_value[STATUS_SNAP_BUSY], {label, ": SNAP_BUSY cleared while the core is in reset"});
         end
       end
     join
@@ -1818,9 +1918,9 @@ module sde_tb;
     if (pass == 0) begin
       wait_status_clear(STATUS_SNAP_BUSY, label);
       read_counters();
-      for (int p = 0; p < PARTITIONS; p++) check_counter(pc(p, CNT_ACCEPTED), 0, {label, " snapshot in reset"});
-      check_counter(CNT_MAP_WRITTEN, 0, {label, " snapshot in reset"});
-      check_counter(CNT_FRAMES, 0, {label, " snapshot in reset"});
+      for (int p = 0; p < PARTITIONS; p++) bench.check_counter(pc(p, CNT_ACCEPTED), 0, {label, " snapshot in reset"});
+      bench.check_counter(CNT_MAP_WRITTEN, 0, {label, " snapshot in reset"});
+      bench.check_counter(CNT_FRAMES, 0, {label, " snapshot in reset"});
     end
     wait_run(label);
     wait_status_clear(STATUS_CFG_BUSY, label);
@@ -1828,45 +1928,45 @@ module sde_tb;
     ahb_expect(REG_MIN_SCORE, min_score_word(registers), label);
 
     // The first-cycle events were stored: each finds its partner
-    push_planned(plan_event(RIGHT, 185, first_left.y, 320), 2);
-    push_planned(plan_event(LEFT, 110, first_right.y, 320), 2);
+    bench.push_planned(plan_event(RIGHT, 185, first_left.y, 320), 2);
+    bench.push_planned(plan_event(LEFT, 110, first_right.y, 320), 2);
 
     // The reloaded set is the registers', not the reset values
     for (int i = 0; i < 6; i++) begin
       template_left.push_back(template_event(LEFT, 1, i));
-      push_template(template_left[i], 1);
+      bench.push_template(template_left[i], 1);
       singles.push_back(single_event(1, 10 + i));
-      push_single_cand(singles[i], 1);
+      bench.push_single_cand(singles[i], 1);
     end
     settle(200);
     for (int i = 0; i < 6; i++) begin
-      expect_outcome(template_left[i], registers, 30, "template under the reloaded set");
-      expect_outcome(singles[i], registers, 10, "single candidate under the reloaded set");
-      push_planned(template_left[i], 1);
-      push_planned(singles[i], 1);
+      bench.expect_outcome(template_left[i], registers, 30, "template under the reloaded set");
+      bench.expect_outcome(singles[i], registers, 10, "single candidate under the reloaded set");
+      bench.push_planned(template_left[i], 1);
+      bench.push_planned(singles[i], 1);
     end
     settle(300);
 
     if (pass == 1) begin
       capture_frame(label);
-      void'(compare_frame(label));
+      void'(bench.compare_frame(label));
     end
     frames_before = frames_since_reset;
     take_snapshot(label);
-    check_model_counters(label, 1'b0);
-    check_frames(frames_before, frames_since_reset, label);
+    bench.check_model_counters(label, 1'b0);
+    bench.check_frames(frames_before, frames_since_reset, label);
     for (int p = 0; p < PARTITIONS; p++) begin
-      check_counter(pc(p, CNT_EVL_FULL), 0, $sformatf("%s EVL_FULL[%0d]", label, p));
-      check_counter(pc(p, CNT_EVR_FULL), 0, $sformatf("%s EVR_FULL[%0d]", label, p));
+      bench.check_counter(pc(p, CNT_EVL_FULL), 0, $sformatf("%s EVL_FULL[%0d]", label, p));
+      bench.check_counter(pc(p, CNT_EVR_FULL), 0, $sformatf("%s EVR_FULL[%0d]", label, p));
     end
-    check(snap[pc(1, CNT_EVL_RESET)] - evl_reset_before[1] == 8,
+    bench.check(bench.snap[pc(1, CNT_EVL_RESET)] - evl_reset_before[1] == 8,
           $sformatf("%s: EVL_RESET[1] rose by %0d for 8 words inside the reset", label,
-                    snap[pc(1, CNT_EVL_RESET)] - evl_reset_before[1]));
-    check(snap[pc(1, CNT_EVR_RESET)] - evr_reset_before[1] == 8,
+                    bench.snap[pc(1, CNT_EVL_RESET)] - evl_reset_before[1]));
+    bench.check(bench.snap[pc(1, CNT_EVR_RESET)] - evr_reset_before[1] == 8,
           $sformatf("%s: EVR_RESET[1] rose by %0d for 8 words inside the reset", label,
-                    snap[pc(1, CNT_EVR_RESET)] - evr_reset_before[1]));
-    check(snap[pc(0, CNT_EVL_RESET)] - evl_reset_before[0] <= 10 && snap[pc(3, CNT_EVL_RESET)] == 0 &&
-          snap[pc(2, CNT_EVR_RESET)] - evr_reset_before[2] <= 10 && snap[pc(3, CNT_EVR_RESET)] == 0,
+                    bench.snap[pc(1, CNT_EVR_RESET)] - evr_reset_before[1]));
+    bench.check(bench.snap[pc(0, CNT_EVL_RESET)] - evl_reset_before[0] <= 10 && bench.snap[pc(3, CNT_EVL_RESET)] == 0 &&
+          bench.snap[pc(2, CNT_EVR_RESET)] - evr_reset_before[2] <= 10 && bench.snap[pc(3, CNT_EVR_RESET)] == 0,
           {label, ": reset drops counted for words sent before the reset"});
   endtask
 
@@ -1892,36 +1992,36 @@ module sde_tb;
     for (int i = 0; i < 90; i++) begin
       for (int p = 0; p < PARTITIONS; p++) begin
         events[p].push_back(template_event((p < 2) ? LEFT : RIGHT, p, i));
-        push_template(events[p][i]);
+        bench.push_template(events[p][i]);
       end
     end
-    check_order_free("reset_fab candidates");
+    bench.check_order_free("reset_fab candidates");
     settle(600);
 
     // The read-out waits mid-frame, so no frame starts while AGE_PERIOD is at its reset value
     ready_mode = READY_STALL;
     for (int i = 0; i < 90; i++) begin
-      push_planned(events[0][i], 3, -1, 1'b0);
-      push_planned(events[1][i], 3, -1, 1'b0);
-      push_planned(events[2][i], 3, -1, 1'b0);
-      push_planned(events[3][i], 3, -1, 1'b0);
+      bench.push_planned(events[0][i], 3, -1, 1'b0);
+      bench.push_planned(events[1][i], 3, -1, 1'b0);
+      bench.push_planned(events[2][i], 3, -1, 1'b0);
+      bench.push_planned(events[3][i], 3, -1, 1'b0);
     end
-    segments.delete();
-    add_segment(set_x, 1'b0, "X");
+    bench.segments.delete();
+    bench.add_segment(set_x, 1'b0, "X");
     core_cycles(100);
     for (int pass = 0; pass < 4; pass++) begin
       fab_reset_pass(pass, delays[pass], set_x, set_y);
-      add_segment(set_y, 1'b1, $sformatf("Y%0d", pass));
-      add_segment(set_d, 1'b0, $sformatf("reset values %0d", pass));
-      add_segment(set_x, 1'b0, $sformatf("X%0d", pass + 1));
+      bench.add_segment(set_y, 1'b1, $sformatf("Y%0d", pass));
+      bench.add_segment(set_d, 1'b0, $sformatf("reset values %0d", pass));
+      bench.add_segment(set_x, 1'b0, $sformatf("X%0d", pass + 1));
     end
-    drained_early = link_queue[LEFT].size() == 0 || link_queue[RIGHT].size() == 0;
-    check(!drained_early, "plan: the traffic ended before the last fab reset pass");
+    drained_early = bench.link_queue[LEFT].size() == 0 || bench.link_queue[RIGHT].size() == 0;
+    bench.check(!drained_early, "plan: the traffic ended before the last fab reset pass");
     settle(500);
     ready_mode = READY_ON;
     capture_frame("reset_fab");
-    for (int p = 0; p < PARTITIONS; p++) classify(events[p], $sformatf("reset_fab partition %0d", p));
-    void'(compare_frame("reset_fab"));
+    for (int p = 0; p < PARTITIONS; p++) bench.classify(events[p], $sformatf("reset_fab partition %0d", p));
+    void'(bench.compare_frame("reset_fab"));
     snapshot_and_check("reset_fab");
   endtask
 
@@ -1961,12 +2061,12 @@ module sde_tb;
     ahb_release_first = 1'b1;
     ahb_run();
     case (pass)
-      0: check(ahb_ops[1].rdata == ID_VALUE, $sformatf("%s: ID 0x%08h", label, ahb_ops[1].rdata));
-      1: check(ahb_ops[0].rdata == MIN_SCORE_RESET, $sformatf("%s: MIN_SCORE 0x%08h in the first cycle", label,
+      0: bench.check(ahb_ops[1].rdata == ID_VALUE, $sformatf("%s: ID 0x%08h", label, ahb_ops[1].rdata));
+      1: bench.check(ahb_ops[0].rdata == MIN_SCORE_RESET, $sformatf("%s: MIN_SCORE 0x%08h in the first cycle", label,
                                                               ahb_ops[0].rdata));
-      2: check(ahb_ops[1].rdata == CTRL_RUN, $sformatf("%s: CTRL 0x%08h after a first-cycle write", label,
+      2: bench.check(ahb_ops[1].rdata == CTRL_RUN, $sformatf("%s: CTRL 0x%08h after a first-cycle write", label,
                                                        ahb_ops[1].rdata));
-      default: check(ahb_ops[0].rdata == CTRL_RESET, $sformatf("%s: CTRL 0x%08h in the first cycle", label,
+      default: bench.check(ahb_ops[0].rdata == CTRL_RESET, $sformatf("%s: CTRL 0x%08h in the first cycle", label,
                                                                ahb_ops[0].rdata));
     endcase
     ahb_expect(REG_MATCH_CFG, MATCH_CFG_RESET, label);
@@ -1989,28 +2089,6 @@ module sde_tb;
   // ==========================================================================
 
   // Each partition: V rows at local 1, 5, ..., 57 and W rows at 3, 7, ..., 59
-  int v_slot [PARTITIONS];
-  int w_slot [PARTITIONS];
-
-  function automatic planned_t next_v(int p, int ts);
-    int r;
-    int k;
-    r = 1 + 4 * (v_slot[p] / V_COLUMNS);
-    k = v_slot[p] % V_COLUMNS;
-    v_slot[p]++;
-    if (r > 57) fail("plan: out of V slots");
-    return v_event(v_column(k), image_row(p, r), ts, 5 + (11 * v_slot[p]) % 50);
-  endfunction
-
-  function automatic planned_t next_w(int p, int ts);
-    int r;
-    int x;
-    r = 3 + 4 * (w_slot[p] / 63);
-    x = 101 + w_slot[p] % 63;
-    w_slot[p]++;
-    if (r > 59) fail("plan: out of W slots");
-    return plan_event(LEFT, x, image_row(p, r), ts);
-  endfunction
 
   planned_t lossy_events [$];
   int       lossy_window [$];
@@ -2018,20 +2096,23 @@ module sde_tb;
 
   task automatic run_reset_link();
     bit       present [$];
+    int       extra;
+    int       resets;
+    int unsigned frames;
     int       partitions [6];
     int       first_lost;
     int       count;
     start_up(default_config());
     partitions = '{1, 1, 1, 2, 3, 0};
     for (int p = 0; p < PARTITIONS; p++) begin
-      v_slot[p] = 0;
-      w_slot[p] = 0;
-      for (int r = 3; r < OWNED_ROWS; r += 4) push_wall(RIGHT, 100, image_row(p, r), 100, 2, 1'b0, 0);
+      bench.v_slot[p] = 0;
+      bench.w_slot[p] = 0;
+      for (int r = 3; r < OWNED_ROWS; r += 4) bench.push_wall(RIGHT, 100, image_row(p, r), 100, 2, 1'b0, 0);
       for (int r = 1; r < OWNED_ROWS; r += 4) begin
-        for (int k = 0; k < V_COLUMNS; k++) push_event(LEFT, v_column(k), image_row(p, r), 150, 1'b1, 2'd0, 0);
+        for (int k = 0; k < V_COLUMNS; k++) bench.push_event(LEFT, v_column(k), image_row(p, r), 150, 1'b1, 2'd0, 0);
       end
     end
-    check_order_free("reset_link candidates");
+    bench.check_order_free("reset_link candidates");
     settle(600);
 
     lossy_events.delete();
@@ -2042,23 +2123,39 @@ module sde_tb;
     settle(400);
 
     capture_frame("reset_link");
-    count = infer_present(lossy_events, present, "reset_link");
+    bench.infer_present(lossy_events, "reset_link", present, count);
     for (int w = 0; w < 6; w++) begin
       first_lost = -1;
       foreach (lossy_events[i]) begin
         if (lossy_window[i] != w) continue;
         if (!present[i] && first_lost < 0) first_lost = i;
         if (present[i] && first_lost >= 0) begin
-          fail($sformatf("reset_link window %0d: event %0d accepted after event %0d was lost", w, i, first_lost));
+          bench.fail($sformatf("reset_link window %0d: event %0d accepted after event %0d was lost", w, i, first_lost));
         end
-        if (present[i] && (!tag_time.exists(i) || tag_time[i] > window_assert[w])) begin
-          fail($sformatf("reset_link window %0d: event %0d driven after the reset asserted was accepted", w, i));
+        if (present[i] && (!bench.tag_time.exists(i) || bench.tag_time[i] > window_assert[w])) begin
+          bench.fail($sformatf("reset_link window %0d: event %0d driven after the reset asserted was accepted", w, i));
         end
       end
     end
     note($sformatf("reset_link: %0d of %0d events near the resets were accepted", count, lossy_events.size()));
-    void'(compare_frame("reset_link"));
-    snapshot_and_check("reset_link");
+    void'(bench.compare_frame("reset_link"));
+
+    // ACCEPTED counts grants, and a grant whose FIFO was reset before the
+    // acceptance leaves its slot empty: at most one such grant per reset
+    frames = frames_since_reset;
+    take_snapshot("reset_link");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      extra = int'(bench.snap[pc(p, CNT_ACCEPTED)]) - int'(model.accepted[p]);
+      resets = (p == 1) ? 3 : 1;
+      bench.check(extra >= 0 && extra <= resets, $sformatf("reset_link: ACCEPTED[%0d] is %0d for %0d accepted events", p,
+                                                     bench.snap[pc(p, CNT_ACCEPTED)], model.accepted[p]));
+      if (extra > 0) begin
+        note($sformatf("reset_link: %0d grants in partition %0d met a FIFO reset", extra, p));
+        model.accepted[p] += extra;
+      end
+    end
+    bench.check_model_counters("reset_link");
+    bench.check_frames(frames, frames_since_reset, "reset_link");
   endtask
 
   // One link reset at a phase of its clock while both cameras feed one partition
@@ -2079,15 +2176,15 @@ module sde_tb;
     // Lossy camera at full rate, the other one at half rate into the same partition
     first = lossy_events.size();
     for (int i = 0; i < 44; i++) begin
-      e = (camera == LEFT) ? next_w(p, 300) : next_v(p, 200);
+      e = (camera == LEFT) ? bench.next_w(p, 300) : bench.next_v(p, 200);
       lossy_events.push_back(e);
       lossy_window.push_back(w);
-      push_planned(e, 0, first + i, 1'b0);
+      bench.push_planned(e, 0, first + i, 1'b0);
     end
     for (int i = 0; i < 20; i++) begin
-      push_planned((other == LEFT) ? next_w(p, 300) : next_v(p, 200), 1);
+      bench.push_planned((other == LEFT) ? bench.next_w(p, 300) : bench.next_v(p, 200), 1);
     end
-    while (link_queue[camera].size() > 18) @(posedge clk_core);
+    while (bench.link_queue[camera].size() > 18) @(posedge clk_core);
     if (camera == LEFT) @(posedge clk_evl); else @(posedge clk_evr);
     #(phase);
     if (camera == LEFT) rst_evl_n = 1'b0; else rst_evr_n = 1'b0;
@@ -2097,21 +2194,21 @@ module sde_tb;
     fork
       begin
         #(RESET_NS);
-        link_queue[camera].delete();
-        link_gap[camera] = 0;
+        bench.link_queue[camera].delete();
+        bench.link_gap[camera] = 0;
         if (camera == LEFT) rst_evl_n = 1'b1; else rst_evr_n = 1'b1;
         gap = first_word_gap(camera);
         if (w % 3 == 1) begin
-          e = (camera == LEFT) ? next_w(p, 300) : next_v(p, 200);
-          push_planned(e, gap);
-          e = (camera == LEFT) ? next_w(p, 300) : next_v(p, 200);
-          push_planned(e);
-          push_time(camera, 0);
+          e = (camera == LEFT) ? bench.next_w(p, 300) : bench.next_v(p, 200);
+          bench.push_planned(e, gap);
+          e = (camera == LEFT) ? bench.next_w(p, 300) : bench.next_v(p, 200);
+          bench.push_planned(e);
+          bench.push_time(camera, 0);
         end else begin
-          push_time(camera, 0, gap);
+          bench.push_time(camera, 0, gap);
         end
         for (int i = 0; i < 10; i++) begin
-          push_planned((camera == LEFT) ? next_w(p, 300) : next_v(p, 200));
+          bench.push_planned((camera == LEFT) ? bench.next_w(p, 300) : bench.next_v(p, 200));
         end
       end
       begin
@@ -2120,18 +2217,18 @@ module sde_tb;
           ahb_write(REG_SNAP, 32'h1);
           #22;
           read_status();
-          check(status_value[STATUS_SNAP_BUSY], {label, ": SNAP_BUSY cleared while the left link is in reset"});
+          bench.check(status_value[STATUS_SNAP_BUSY], {label, ": SNAP_BUSY cleared while the left link is in reset"});
         end
       end
     join
     if (w == 0) begin
       wait_status_clear(STATUS_SNAP_BUSY, label);
       read_counters();
-      check_counter(CNT_LINK_L_DROPPED, 0, {label, " snapshot"});
-      check_counter(CNT_LINK_L_NOTIME, 0, {label, " snapshot"});
+      bench.check_counter(CNT_LINK_L_DROPPED, 0, {label, " snapshot"});
+      bench.check_counter(CNT_LINK_L_NOTIME, 0, {label, " snapshot"});
       for (int q = 0; q < PARTITIONS; q++) begin
-        check_counter(pc(q, CNT_EVL_FULL), 0, {label, " snapshot"});
-        check_counter(pc(q, CNT_EVL_RESET), 0, {label, " snapshot"});
+        bench.check_counter(pc(q, CNT_EVL_FULL), 0, {label, " snapshot"});
+        bench.check_counter(pc(q, CNT_EVL_RESET), 0, {label, " snapshot"});
       end
     end
     settle(400);
@@ -2155,29 +2252,29 @@ module sde_tb;
     int        kind;
     for (int camera = 0; camera < CAMERAS; camera++) begin
       for (int i = 0; i < 300; i++) begin
-        kind = random_range(0, 19);
+        kind = bench.random_range(0, 19);
         if (kind < 13) begin
-          word = event_word(random_range(0, 330), random_range(0, 245), random_range(0, 1023), next_random() % 2,
-                            2'(next_random()));
+          word = event_word(bench.random_range(0, 330), bench.random_range(0, 245), bench.random_range(0, 1023), bench.next_random() % 2,
+                            2'(bench.next_random()));
         end else if (kind < 15) begin
-          word = time_word(random_range(0, 63));
+          word = time_word(bench.random_range(0, 63));
         end else begin
-          word = next_random();
+          word = bench.next_random();
         end
-        push_word(camera, word, random_range(0, 2), -1, 1'b0);
+        bench.push_word(camera, word, bench.random_range(0, 2), -1, 1'b0);
       end
     end
     ready_mode = READY_TOGGLE;
     for (int i = 0; i < 24; i++) begin
-      case (random_range(0, 5))
-        0: ahb_write(REG_CTRL, next_random() | 32'h1);
-        1: ahb_write(REG_MATCH_CFG, next_random());
-        2: ahb_write(REG_MIN_SCORE, next_random());
+      case (bench.random_range(0, 5))
+        0: ahb_write(REG_CTRL, bench.next_random() | 32'h1);
+        1: ahb_write(REG_MATCH_CFG, bench.next_random());
+        2: ahb_write(REG_MIN_SCORE, bench.next_random());
         3: ahb_write(REG_COMMIT, 32'h1);
         4: ahb_write(REG_SNAP, 32'h1);
-        default: fab_cycles(random_range(1, 30));
+        default: fab_cycles(bench.random_range(1, 30));
       endcase
-      fab_cycles(random_range(0, 20));
+      fab_cycles(bench.random_range(0, 20));
     end
   endtask
 
@@ -2203,8 +2300,8 @@ module sde_tb;
     rst_evr_n  = 1'b0;
     stream_hold_check = 1'b0;
     ready_mode = READY_STALL;
-    flush_links();
-    model = new();
+    bench.flush_links();
+    new_model();
     fork
       begin
         repeat (FAB_RESET_CYCLES) @(posedge clk_fab);
@@ -2217,8 +2314,8 @@ module sde_tb;
         rst_evl_n  = 1'b1;
         rst_evr_n  = 1'b1;
         core_released();
-        push_time(LEFT, 0, first_word_gap(LEFT));
-        push_time(RIGHT, 0, first_word_gap(RIGHT));
+        bench.push_time(LEFT, 0, first_word_gap(LEFT));
+        bench.push_time(RIGHT, 0, first_word_gap(RIGHT));
         forbid_stream(256);
       end
     join
@@ -2235,28 +2332,31 @@ module sde_tb;
     planned_t singles [$];
     int       n;
     label = $sformatf("reset_all pass %0d", pass);
-    push_wall(RIGHT, 100, image_row(0, 9), 100, 2, 1'b0, 1);
-    for (int k = 0; k < V_COLUMNS; k++) push_event(LEFT, v_column(k), image_row(2, 9), 200, 1'b1, 2'd0, 1);
+    bench.push_wall(RIGHT, 100, image_row(0, 9), 100, 2, 1'b0, 1);
+    for (int k = 0; k < V_COLUMNS; k++) bench.push_event(LEFT, v_column(k), image_row(2, 9), 200, 1'b1, 2'd0, 1);
     for (int i = 0; i < 3; i++) begin
       template_left.push_back(template_event(LEFT, 3, i));
-      push_template(template_left[i], 1);
+      bench.push_template(template_left[i], 1);
       singles.push_back(single_event(3, 10 + i));
-      push_single_cand(singles[i], 1);
+      bench.push_single_cand(singles[i], 1);
     end
     settle(200);
     n = 0;
-    for (int x = 101; x < 141; x++) push_event(LEFT, x, image_row(0, 9), 120 + n++, 1'b0);
-    for (int k = 0; k < V_COLUMNS; k++) push_planned(v_event(v_column(k), image_row(2, 9), 210, 7 + 3 * k));
+    for (int x = 101; x < 141; x++) begin
+      bench.push_event(LEFT, x, image_row(0, 9), 120 + n, 1'b0);
+      n++;
+    end
+    for (int k = 0; k < V_COLUMNS; k++) bench.push_planned(v_event(v_column(k), image_row(2, 9), 210, 7 + 3 * k));
     for (int i = 0; i < 3; i++) begin
-      expect_outcome(template_left[i], default_config(), -1, "template under the reset values");
-      expect_outcome(singles[i], default_config(), 10, "single candidate under the reset values");
-      push_planned(template_left[i], 1);
-      push_planned(singles[i], 1);
+      bench.expect_outcome(template_left[i], default_config(), -1, "template under the reset values");
+      bench.expect_outcome(singles[i], default_config(), 10, "single candidate under the reset values");
+      bench.push_planned(template_left[i], 1);
+      bench.push_planned(singles[i], 1);
     end
     settle(300);
     if (check_map) begin
       capture_frame(label);
-      void'(compare_frame(label));
+      void'(bench.compare_frame(label));
     end
     snapshot_and_check(label);
   endtask
@@ -2278,30 +2378,30 @@ module sde_tb;
     for (int p = 0; p < parts; p++) begin
       strip    = (bank - p + 10) % 10;
       start[p] = 32 * strip;
-      push_wall(RIGHT, start[p] - 1, image_row(p, base_row), 100, 2, 1'b0);
+      bench.push_wall(RIGHT, start[p] - 1, image_row(p, base_row), 100, 2, 1'b0);
       for (int j = 0; j < 8; j++) begin
         for (int i = 0; i < 4; i++) begin
-          push_event(LEFT, start[p] + 4 + 8 * i, image_row(p, base_row + 2 + 2 * j), 100 + 250 * i, 1'b1);
+          bench.push_event(LEFT, start[p] + 4 + 8 * i, image_row(p, base_row + 2 + 2 * j), 100 + 250 * i, 1'b1);
         end
       end
     end
-    check_order_free({label, " candidates"});
+    bench.check_order_free({label, " candidates"});
     settle(300);
     for (int idx = 0; idx < 32; idx++) begin
       for (int q = 0; q < parts; q++) begin
         int p;
         p = q;
-        push_event(LEFT, start[p] + idx, image_row(p, base_row), 100 + idx, 1'b0);
+        bench.push_event(LEFT, start[p] + idx, image_row(p, base_row), 100 + idx, 1'b0);
         droppable_y.push_back(image_row(p, base_row));
         droppable_x.push_back(start[p] + idx);
         p = (q + 1) % parts;
-        push_event(RIGHT, start[p] + 2, image_row(p, base_row + 2 + 2 * (idx / 4)), 100 + 250 * (idx % 4) + idx % 8,
+        bench.push_event(RIGHT, start[p] + 2, image_row(p, base_row + 2 + 2 * (idx / 4)), 100 + 250 * (idx % 4) + idx % 8,
                    1'b1);
         droppable_y.push_back(image_row(p, base_row + 2 + 2 * (idx / 4)));
         droppable_x.push_back(start[p] + 4 + 8 * (idx % 4));
       end
     end
-    check_order_free(label);
+    bench.check_order_free(label);
     settle(500);
   endtask
 
@@ -2317,55 +2417,56 @@ module sde_tb;
     collide_phase(3, 5, 3);
     collide_phase(4, 7, 35);
     take_snapshot("collide after three and four partitions");
-    dropped_before = snap[CNT_MAP_DROPPED];
+    dropped_before = bench.snap[CNT_MAP_DROPPED];
     $display("collide: %0d matches dropped at MAP_BOUND with three and four partitions", dropped_before);
 
-    // Two partitions on bank 1: row 30 strip 1, then row 90 strip 0
-    push_wall(RIGHT, 31, 29, 100, 2, 1'b0);
-    push_wall(RIGHT, 31, 31, 100, 2, 1'b0);
-    push_wall(LEFT, 40, 29, 300, 2, 1'b1);
-    push_wall(LEFT, 56, 31, 550, 2, 1'b1);
-    push_wall(RIGHT, 0, 89, 100, 2, 1'b0);
-    push_wall(RIGHT, 0, 91, 100, 2, 1'b0);
-    push_wall(LEFT, 10, 89, 300, 2, 1'b1);
-    push_wall(LEFT, 26, 91, 550, 2, 1'b1);
-    check_order_free("collide bank 1 candidates");
+    // Two partitions on bank 1: row 30 strip 1, then row 90 strip 0. Left
+    // events write columns 32 to 47 (1 to 15), right events 50 and 58 (20 and 28).
+    bench.push_wall(RIGHT, 31, 29, 100, 2, 1'b0);
+    bench.push_wall(RIGHT, 31, 31, 100, 2, 1'b0);
+    bench.push_wall(LEFT, 50, 29, 300, 2, 1'b1);
+    bench.push_wall(LEFT, 58, 31, 550, 2, 1'b1);
+    bench.push_wall(RIGHT, 0, 89, 100, 2, 1'b0);
+    bench.push_wall(RIGHT, 0, 91, 100, 2, 1'b0);
+    bench.push_wall(LEFT, 20, 89, 300, 2, 1'b1);
+    bench.push_wall(LEFT, 28, 91, 550, 2, 1'b1);
+    bench.check_order_free("collide bank 1 candidates");
     settle(300);
     for (n = 0; n < 88; n++) begin
-      push_event(LEFT, 32 + n % 32, 30, 100 + n % 40, 1'b0, 2'd0, (n % 8 == 7) ? 1 : 0);
-      push_event(RIGHT, 30, 30, ((n % 2) ? 550 : 300) + n % 10, 1'b1, 2'd0, (n % 8 == 7) ? 1 : 0);
+      bench.push_event(LEFT, 32 + n % 16, 30, 100 + n % 40, 1'b0, 2'd0, (n % 8 == 7) ? 1 : 0);
+      bench.push_event(RIGHT, 30, 30, ((n % 2) ? 550 : 300) + n % 10, 1'b1, 2'd0, (n % 8 == 7) ? 1 : 0);
     end
     for (n = 0; n < 56; n++) begin
-      push_event(LEFT, 1 + n % 31, 90, 100 + n % 40, 1'b0, 2'd0, (n % 4 == 3) ? 1 : 0);
-      push_event(RIGHT, 5, 90, ((n % 2) ? 550 : 300) + n % 10, 1'b1, 2'd0, (n % 4 == 3) ? 1 : 0);
+      bench.push_event(LEFT, 1 + n % 15, 90, 100 + n % 40, 1'b0, 2'd0, (n % 4 == 3) ? 1 : 0);
+      bench.push_event(RIGHT, 5, 90, ((n % 2) ? 550 : 300) + n % 10, 1'b1, 2'd0, (n % 4 == 3) ? 1 : 0);
     end
-    check_order_free("collide bank 1");
+    bench.check_order_free("collide bank 1");
     settle(500);
     take_snapshot("collide after bank 1");
-    check(snap[CNT_MAP_DROPPED] == dropped_before,
-          $sformatf("collide: %0d matches dropped on bank 1 with two partitions", snap[CNT_MAP_DROPPED] - dropped_before));
+    bench.check(bench.snap[CNT_MAP_DROPPED] == dropped_before,
+          $sformatf("collide: %0d matches dropped on bank 1 with two partitions", bench.snap[CNT_MAP_DROPPED] - dropped_before));
 
     // Dropped matches leave their own pixel stale, and the count must agree
     capture_frame("collide");
     dropped = 0;
     foreach (droppable_y[i]) begin
-      if (frame_pixel(droppable_y[i], droppable_x[i]) == STALE_PIXEL && model.map[droppable_y[i]][droppable_x[i]] != STALE_PIXEL) begin
+      if (bench.frame_pixel(droppable_y[i], droppable_x[i]) == STALE_PIXEL && model.map[droppable_y[i]][droppable_x[i]] != STALE_PIXEL) begin
         dropped++;
         model.map[droppable_y[i]][droppable_x[i]] = STALE_PIXEL;
         model.map_written--;
       end
     end
-    check(dropped == int'(snap[CNT_MAP_DROPPED]),
-          $sformatf("collide: %0d stale pixels for %0d counted drops", dropped, snap[CNT_MAP_DROPPED]));
-    void'(compare_frame("collide"));
+    bench.check(dropped == int'(bench.snap[CNT_MAP_DROPPED]),
+          $sformatf("collide: %0d stale pixels for %0d counted drops", dropped, bench.snap[CNT_MAP_DROPPED]));
+    void'(bench.compare_frame("collide"));
     for (int p = 0; p < PARTITIONS; p++) begin
-      check_counter(pc(p, CNT_MATCHES), model.match_count[p], $sformatf("collide MATCHES[%0d]", p));
-      check_counter(pc(p, CNT_ACCEPTED), model.accepted[p], $sformatf("collide ACCEPTED[%0d]", p));
-      check_counter(pc(p, CNT_EVL_FULL), 0, $sformatf("collide EVL_FULL[%0d]", p));
-      check_counter(pc(p, CNT_EVR_FULL), 0, $sformatf("collide EVR_FULL[%0d]", p));
+      bench.check_counter(pc(p, CNT_MATCHES), model.match_count[p], $sformatf("collide MATCHES[%0d]", p));
+      bench.check_counter(pc(p, CNT_ACCEPTED), model.accepted[p], $sformatf("collide ACCEPTED[%0d]", p));
+      bench.check_counter(pc(p, CNT_EVL_FULL), 0, $sformatf("collide EVL_FULL[%0d]", p));
+      bench.check_counter(pc(p, CNT_EVR_FULL), 0, $sformatf("collide EVR_FULL[%0d]", p));
     end
-    check_counter(CNT_MAP_WRITTEN, model.map_written, "collide MAP_WRITTEN");
-    check_counter(CNT_MAP_REJECTED, model.map_rejected, "collide MAP_REJECTED");
+    bench.check_counter(CNT_MAP_WRITTEN, model.map_written, "collide MAP_WRITTEN");
+    bench.check_counter(CNT_MAP_REJECTED, model.map_rejected, "collide MAP_REJECTED");
   endtask
 
   // ==========================================================================
@@ -2386,13 +2487,13 @@ module sde_tb;
     int unsigned evr_full_before;
     start_up(default_config());
     rows = '{11, 21, 31, 41};
-    foreach (rows[i]) push_wall(RIGHT, 100, image_row(2, rows[i]), 100, 2, 1'b0, 1);
+    foreach (rows[i]) bench.push_wall(RIGHT, 100, image_row(2, rows[i]), 100, 2, 1'b0, 1);
     settle(200);
     take_snapshot("overflow before");
-    accepted_before = snap[pc(2, CNT_ACCEPTED)];
-    matches_before  = snap[pc(2, CNT_MATCHES)];
-    evl_full_before = snap[pc(2, CNT_EVL_FULL)];
-    evr_full_before = snap[pc(2, CNT_EVR_FULL)];
+    accepted_before = bench.snap[pc(2, CNT_ACCEPTED)];
+    matches_before  = bench.snap[pc(2, CNT_MATCHES)];
+    evl_full_before = bench.snap[pc(2, CNT_EVL_FULL)];
+    evr_full_before = bench.snap[pc(2, CNT_EVR_FULL)];
 
     // Both links at full rate into partition 2; right events find no candidate
     foreach (rows[i]) begin
@@ -2400,63 +2501,54 @@ module sde_tb;
         left_events.push_back(plan_event(LEFT, x, image_row(2, rows[i]), 150 + left_events.size() % 600));
       end
     end
-    foreach (left_events[i]) push_planned(left_events[i], 0, -1, 1'b0);
+    foreach (left_events[i]) bench.push_planned(left_events[i], 0, -1, 1'b0);
     right_sent = left_events.size();
     for (int i = 0; i < right_sent; i++) begin
-      push_event(RIGHT, (13 * i) % 320, image_row(2, 51 + 2 * (i % 5)), 150 + i % 600, 1'b1, 2'd0, 0, -1, 1'b0);
+      bench.push_event(RIGHT, (13 * i) % 320, image_row(2, 51 + 2 * (i % 5)), 150 + i % 600, 1'b1, 2'd0, 0, -1, 1'b0);
     end
     settle(600);
     take_snapshot("overflow after");
 
     capture_frame("overflow");
-    present_left   = infer_present(left_events, present, "overflow");
+    bench.infer_present(left_events, "overflow", present, present_left);
     lost_left      = left_events.size() - present_left;
-    right_accepted = int'(snap[pc(2, CNT_ACCEPTED)] - accepted_before) - present_left;
+    right_accepted = int'(bench.snap[pc(2, CNT_ACCEPTED)] - accepted_before) - present_left;
+    $display("overflow: ACCEPTED +%0d, MATCHES +%0d, EVL_FULL +%0d, EVR_FULL +%0d, MAP_WRITTEN %0d, MAP_DROPPED %0d",
+             bench.snap[pc(2, CNT_ACCEPTED)] - accepted_before, bench.snap[pc(2, CNT_MATCHES)] - matches_before,
+             bench.snap[pc(2, CNT_EVL_FULL)] - evl_full_before, bench.snap[pc(2, CNT_EVR_FULL)] - evr_full_before,
+             bench.snap[CNT_MAP_WRITTEN], bench.snap[CNT_MAP_DROPPED]);
     model.accepted[2] += right_accepted;
     $display("overflow: left %0d of %0d accepted, right %0d of %0d accepted", present_left, left_events.size(),
              right_accepted, right_sent);
-    check(lost_left > 0 && right_accepted < right_sent, "overflow: the FIFOs did not overflow");
-    check(snap[pc(2, CNT_EVL_FULL)] - evl_full_before == lost_left,
-          $sformatf("overflow: EVL_FULL rose by %0d for %0d lost left events", snap[pc(2, CNT_EVL_FULL)] - evl_full_before,
+    bench.check(lost_left > 0 && right_accepted < right_sent, "overflow: the FIFOs did not overflow");
+    bench.check(bench.snap[pc(2, CNT_EVL_FULL)] - evl_full_before == lost_left,
+          $sformatf("overflow: EVL_FULL rose by %0d for %0d lost left events", bench.snap[pc(2, CNT_EVL_FULL)] - evl_full_before,
                     lost_left));
-    check(int'(snap[pc(2, CNT_EVR_FULL)] - evr_full_before) == right_sent - right_accepted,
-          $sformatf("overflow: EVR_FULL rose by %0d for %0d lost right events", snap[pc(2, CNT_EVR_FULL)] - evr_full_before,
+    bench.check(int'(bench.snap[pc(2, CNT_EVR_FULL)] - evr_full_before) == right_sent - right_accepted,
+          $sformatf("overflow: EVR_FULL rose by %0d for %0d lost right events", bench.snap[pc(2, CNT_EVR_FULL)] - evr_full_before,
                     right_sent - right_accepted));
-    check(snap[pc(2, CNT_MATCHES)] - matches_before == present_left, "overflow: MATCHES differs from the map");
-    void'(compare_frame("overflow"));
+    bench.check(bench.snap[pc(2, CNT_MATCHES)] - matches_before == present_left, "overflow: MATCHES differs from the map");
+    void'(bench.compare_frame("overflow"));
 
     // Normal traffic afterwards, in partition 2 and beside it
-    push_wall(RIGHT, 200, image_row(2, 1), 100, 2, 1'b0, 1);
-    push_wall(RIGHT, 100, image_row(3, 5), 100, 2, 1'b0, 1);
-    for (int k = 0; k < V_COLUMNS; k++) push_event(LEFT, v_column(k), image_row(3, 9), 200, 1'b1, 2'd0, 1);
+    bench.push_wall(RIGHT, 200, image_row(2, 1), 100, 2, 1'b0, 1);
+    bench.push_wall(RIGHT, 100, image_row(3, 5), 100, 2, 1'b0, 1);
+    for (int k = 0; k < V_COLUMNS; k++) bench.push_event(LEFT, v_column(k), image_row(3, 9), 200, 1'b1, 2'd0, 1);
     settle(200);
-    for (int x = 201; x < 241; x++) push_event(LEFT, x, image_row(2, 1), 300, 1'b0);
-    for (int x = 101; x < 141; x++) push_event(LEFT, x, image_row(3, 5), 300, 1'b0);
-    for (int k = 0; k < V_COLUMNS; k++) push_planned(v_event(v_column(k), image_row(3, 9), 210, 9 + 4 * k));
+    for (int x = 201; x < 241; x++) bench.push_event(LEFT, x, image_row(2, 1), 300, 1'b0);
+    for (int x = 101; x < 141; x++) bench.push_event(LEFT, x, image_row(3, 5), 300, 1'b0);
+    for (int k = 0; k < V_COLUMNS; k++) bench.push_planned(v_event(v_column(k), image_row(3, 9), 210, 9 + 4 * k));
     settle(400);
     capture_frame("overflow recovery");
-    void'(compare_frame("overflow recovery"));
+    void'(bench.compare_frame("overflow recovery"));
     take_snapshot("overflow recovery");
-    check_model_counters("overflow recovery", 1'b0);
-    check(snap[pc(2, CNT_EVL_FULL)] - evl_full_before == lost_left, "overflow: EVL_FULL rose after the overflow");
+    bench.check_model_counters("overflow recovery", 1'b0);
+    bench.check(bench.snap[pc(2, CNT_EVL_FULL)] - evl_full_before == lost_left, "overflow: EVL_FULL rose after the overflow");
   endtask
 
   // ==========================================================================
   // Run: map_rule
   // ==========================================================================
-
-  // Pixel at column 160 of row y takes a sequence of disparities from walls
-  // of either polarity; a wall of three copies outweighs one of one copy.
-  function automatic void push_rule_wall(int y, int disparity, bit polarity, int copies);
-    push_wall(RIGHT, 160 - disparity, y, 100, copies, polarity, 1);
-  endfunction
-
-  function automatic void push_rule_event(int y, bit polarity, int disparity, string label);
-    planned_t e;
-    e = plan_event(LEFT, 160, y, 120, polarity);
-    expect_outcome(e, model.cfg, disparity, label);
-    push_planned(e, 2);
-  endfunction
 
   // Frames of a running stream, each compared and then aged as the model says
   task automatic watch_frames(int count, int age_period, string label, int skip_y = -1);
@@ -2464,7 +2556,7 @@ module sde_tb;
     for (int i = 0; i < count; i++) begin
       wait_frames(frames_since_reset + 1, label);
       f = frames_since_reset - 1;
-      void'(compare_frame($sformatf("%s frame %0d", label, f), skip_y, 2, 0, 63));
+      void'(bench.compare_frame($sformatf("%s frame %0d", label, f), skip_y, 2, 0, 63));
       if (age_period != 0 && (f + 1) % age_period == 0) begin
         model.age_map();
       end
@@ -2498,43 +2590,43 @@ module sde_tb;
     rule_rows = '{10, 14, 18, 22, 26, 30, 34};
 
     // Fresh pixels, within one, refused
-    push_rule_wall(10, 10, 1'b0, 1);
-    push_rule_wall(10, 11, 1'b1, 1);
-    push_rule_wall(14, 10, 1'b0, 1);
-    push_rule_wall(14, 9, 1'b1, 1);
-    push_rule_wall(18, 30, 1'b0, 1);
-    push_rule_wall(18, 5, 1'b1, 1);
-    push_rule_wall(22, 30, 1'b0, 1);
-    push_rule_wall(22, 5, 1'b1, 1);
-    push_rule_wall(26, 40, 1'b0, 1);
-    push_rule_wall(26, 42, 1'b1, 1);
-    push_rule_wall(30, 63, 1'b0, 1);
-    push_rule_wall(30, 62, 1'b1, 1);
-    push_rule_wall(34, 0, 1'b0, 1);
-    push_rule_wall(34, 1, 1'b1, 1);
+    bench.push_rule_wall(10, 10, 1'b0, 1);
+    bench.push_rule_wall(10, 11, 1'b1, 1);
+    bench.push_rule_wall(14, 10, 1'b0, 1);
+    bench.push_rule_wall(14, 9, 1'b1, 1);
+    bench.push_rule_wall(18, 30, 1'b0, 1);
+    bench.push_rule_wall(18, 5, 1'b1, 1);
+    bench.push_rule_wall(22, 30, 1'b0, 1);
+    bench.push_rule_wall(22, 5, 1'b1, 1);
+    bench.push_rule_wall(26, 40, 1'b0, 1);
+    bench.push_rule_wall(26, 42, 1'b1, 1);
+    bench.push_rule_wall(30, 63, 1'b0, 1);
+    bench.push_rule_wall(30, 62, 1'b1, 1);
+    bench.push_rule_wall(34, 0, 1'b0, 1);
+    bench.push_rule_wall(34, 1, 1'b1, 1);
     settle(200);
-    push_rule_event(10, 1'b0, 10, "A first");
-    push_rule_event(14, 1'b0, 10, "B first");
-    push_rule_event(18, 1'b0, 30, "C first");
-    push_rule_event(22, 1'b0, 30, "D first");
-    push_rule_event(26, 1'b0, 40, "E first");
-    push_rule_event(30, 1'b0, 63, "G first");
-    push_rule_event(34, 1'b0, 0, "H first");
+    bench.push_rule_event(10, 1'b0, 10, "A first");
+    bench.push_rule_event(14, 1'b0, 10, "B first");
+    bench.push_rule_event(18, 1'b0, 30, "C first");
+    bench.push_rule_event(22, 1'b0, 30, "D first");
+    bench.push_rule_event(26, 1'b0, 40, "E first");
+    bench.push_rule_event(30, 1'b0, 63, "G first");
+    bench.push_rule_event(34, 1'b0, 0, "H first");
     settle(200);
-    push_rule_event(10, 1'b1, 11, "A within one");
-    push_rule_event(14, 1'b1, 9, "B within one");
-    push_rule_event(26, 1'b1, 42, "E two apart");
-    push_rule_event(30, 1'b1, 62, "G within one");
-    push_rule_event(34, 1'b1, 1, "H within one");
+    bench.push_rule_event(10, 1'b1, 11, "A within one");
+    bench.push_rule_event(14, 1'b1, 9, "B within one");
+    bench.push_rule_event(26, 1'b1, 42, "E two apart");
+    bench.push_rule_event(30, 1'b1, 62, "G within one");
+    bench.push_rule_event(34, 1'b1, 1, "H within one");
     settle(200);
-    push_rule_wall(10, 20, 1'b0, 3);
+    bench.push_rule_wall(10, 20, 1'b0, 3);
     settle(100);
-    push_rule_event(10, 1'b0, 20, "A refused");
+    bench.push_rule_event(10, 1'b0, 20, "A refused");
     settle(300);
-    check(model.map[10][160] == 8'h0B && model.map[26][160] == 8'h28 && model.map[34][160] == 8'h01,
+    bench.check(model.map[10][160] == 8'h0B && model.map[26][160] == 8'h28 && model.map[34][160] == 8'h01,
           "plan: the model does not expect the update-rule outcomes");
     capture_frame("map_rule rule");
-    void'(compare_frame("map_rule rule"));
+    void'(bench.compare_frame("map_rule rule"));
 
     // Aging every second frame, the first of them under back-pressure
     stop_stream(0, "map_rule stop");
@@ -2546,51 +2638,51 @@ module sde_tb;
     stop_stream(2, "map_rule aging 2 stop");
 
     // Refused while aged but not stale
-    push_rule_event(22, 1'b1, 5, "D refused while young");
-    push_rule_wall(26, 45, 1'b0, 3);
+    bench.push_rule_event(22, 1'b1, 5, "D refused while young");
+    bench.push_rule_wall(26, 45, 1'b0, 3);
     settle(100);
-    push_rule_event(26, 1'b0, 45, "E refused while young");
+    bench.push_rule_event(26, 1'b0, 45, "E refused while young");
     settle(300);
 
     // Aging every frame until the written pixels are stale
     start_stream(1);
     watch_frames(2, 1, "map_rule aging 1");
     stop_stream(1, "map_rule aging 1 stop");
-    push_rule_event(18, 1'b1, 5, "C stale");
-    push_rule_wall(22, 20, 1'b0, 3);
-    push_rule_wall(10, 50, 1'b1, 3);
+    bench.push_rule_event(18, 1'b1, 5, "C stale");
+    bench.push_rule_wall(22, 20, 1'b0, 3);
+    bench.push_rule_wall(10, 50, 1'b1, 3);
     for (int i = 0; i < 4; i++) begin
       window_y[i] = 100 + i / 3;
       window_x[i] = 5 + 15 * (i % 3);
-      push_wall(RIGHT, 0, window_y[i], 100, 1, 1'b0, 1);
+      bench.push_wall(RIGHT, 0, window_y[i], 100, 1, 1'b0, 1);
     end
     settle(100);
-    push_rule_event(22, 1'b0, 20, "D stale");
-    push_rule_event(10, 1'b1, 50, "A stale");
+    bench.push_rule_event(22, 1'b0, 20, "D stale");
+    bench.push_rule_event(10, 1'b1, 50, "A stale");
     settle(300);
 
     // Matches while an aging frame waits at row 100
     start_stream(1);
     while (beat_index < 100 * ROW_BEATS) @(negedge clk_core);
     ready_mode = READY_STALL;
-    for (int i = 0; i < 4; i++) push_event(LEFT, window_x[i], window_y[i], 120, 1'b0, 2'd0, 2);
+    for (int i = 0; i < 4; i++) bench.push_event(LEFT, window_x[i], window_y[i], 120, 1'b0, 2'd0, 2);
     settle(300);
     ready_mode = READY_ON;
     watch_frames(1, 1, "map_rule window", 100);
     wait_frames(frames_since_reset + 1, "map_rule window");
     for (int i = 0; i < 4; i++) begin
-      pixel = frame_pixel(window_y[i], window_x[i]);
-      check(pixel[5:0] == 6'(window_x[i]) && pixel[7:6] <= 2'd1,
+      pixel = bench.frame_pixel(window_y[i], window_x[i]);
+      bench.check(pixel[5:0] == 6'(window_x[i]) && pixel[7:6] <= 2'd1,
             $sformatf("map_rule: match at row %0d col %0d during the aging frame gives 0x%02h", window_y[i],
                       window_x[i], pixel));
       model.map[window_y[i]][window_x[i]] = pixel;
     end
-    void'(compare_frame($sformatf("map_rule frame %0d", frames_since_reset - 1)));
+    void'(bench.compare_frame($sformatf("map_rule frame %0d", frames_since_reset - 1)));
     model.age_map();
     stop_stream(1, "map_rule final stop");
     take_snapshot("map_rule");
-    check_model_counters("map_rule");
-    check_counter(CNT_FRAMES, frames_since_reset, "map_rule FRAMES");
+    bench.check_model_counters("map_rule");
+    bench.check_counter(CNT_FRAMES, frames_since_reset, "map_rule FRAMES");
   endtask
 
   // ==========================================================================
@@ -2628,7 +2720,7 @@ module sde_tb;
     ahb_expect(REG_SNAP, 0, "SNAP reads 0");
     read_status();
     data = status_value;
-    check(data[STATUS_RUN] && !data[STATUS_CFG_BUSY] && !data[STATUS_SNAP_BUSY] && data[31:4] == 0,
+    bench.check(data[STATUS_RUN] && !data[STATUS_CFG_BUSY] && !data[STATUS_SNAP_BUSY] && data[31:4] == 0,
           $sformatf("STATUS 0x%08h while idle", data));
     expect_rw(REG_STATUS, 32'hFFFF_FFFF, data, "STATUS is read-only");
 
@@ -2656,7 +2748,7 @@ module sde_tb;
     op_read(12'h005, 3'd0);
     op_read(12'h00A, 3'd1);
     ahb_run();
-    check(ahb_ops[0].rdata == 32'h0000_3700 && ahb_ops[1].rdata == 32'h0000_1807,
+    bench.check(ahb_ops[0].rdata == 32'h0000_3700 && ahb_ops[1].rdata == 32'h0000_1807,
           $sformatf("byte and halfword reads give 0x%08h and 0x%08h", ahb_ops[0].rdata, ahb_ops[1].rdata));
 
     // Byte 1 of COMMIT holds no COMMIT bit, even with lane 0 at 1
@@ -2669,15 +2761,15 @@ module sde_tb;
     ahb_write(12'h019, 32'h0000_0101, 3'd0);
     fab_cycles(20);
     read_status();
-    check(status_value[STATUS_SET] == set_before && !status_value[STATUS_CFG_BUSY] &&
+    bench.check(status_value[STATUS_SET] == set_before && !status_value[STATUS_CFG_BUSY] &&
           !status_value[STATUS_SNAP_BUSY], "a write of COMMIT or SNAP byte 1 started a transfer");
     ahb_ops.delete();
     op_write(12'h010, 32'hFFFF_FF01, 3'd0);
     op_read(REG_STATUS, 3'd2, 2);
     ahb_run();
-    check(ahb_ops[1].rdata[STATUS_CFG_BUSY], "byte COMMIT did not set CFG_BUSY");
+    bench.check(ahb_ops[1].rdata[STATUS_CFG_BUSY], "byte COMMIT did not set CFG_BUSY");
     wait_status_clear(STATUS_CFG_BUSY, "byte COMMIT");
-    check(status_value[STATUS_SET] != set_before, "byte COMMIT did not switch the set");
+    bench.check(status_value[STATUS_SET] != set_before, "byte COMMIT did not switch the set");
 
     // Unmapped addresses read 0 and ignore writes, including aliases of the registers
     unmapped = '{'h01C, 'h020, 'h040, 'h0FC, 'h11C, 'h13C, 'h15C, 'h17C, 'h1A0, 'h1FC, 'h200, 'h404, 'h408, 'h80C,
@@ -2690,7 +2782,7 @@ module sde_tb;
     ahb_expect(REG_MATCH_CFG, MATCH_CFG_RESET, "MATCH_CFG after unmapped writes");
     ahb_expect(REG_MIN_SCORE, MIN_SCORE_RESET, "MIN_SCORE after unmapped writes");
     read_status();
-    check(!status_value[STATUS_CFG_BUSY] && !status_value[STATUS_SNAP_BUSY], "an unmapped write started a transfer");
+    bench.check(!status_value[STATUS_CFG_BUSY] && !status_value[STATUS_SNAP_BUSY], "an unmapped write started a transfer");
 
     // Back-to-back transfers, a read straight after a write to the same register
     ahb_ops.delete();
@@ -2707,32 +2799,32 @@ module sde_tb;
     op_write(REG_MATCH_CFG, MATCH_CFG_RESET);
     op_read(REG_MIN_SCORE);
     ahb_run();
-    check(ahb_ops[1].rdata == 32'h0000_0301, $sformatf("read after write of CTRL gives 0x%08h", ahb_ops[1].rdata));
-    check(ahb_ops[4].rdata == 32'h0000_1507 && ahb_ops[5].rdata == 32'h0000_0155 && ahb_ops[6].rdata == ID_VALUE,
+    bench.check(ahb_ops[1].rdata == 32'h0000_0301, $sformatf("read after write of CTRL gives 0x%08h", ahb_ops[1].rdata));
+    bench.check(ahb_ops[4].rdata == 32'h0000_1507 && ahb_ops[5].rdata == 32'h0000_0155 && ahb_ops[6].rdata == ID_VALUE,
           "back-to-back reads");
-    check(ahb_ops[8].rdata == CTRL_RUN && ahb_ops[11].rdata == MIN_SCORE_RESET, "back-to-back read after write");
+    bench.check(ahb_ops[8].rdata == CTRL_RUN && ahb_ops[11].rdata == MIN_SCORE_RESET, "back-to-back read after write");
     ahb_expect(REG_MATCH_CFG, MATCH_CFG_RESET, "MATCH_CFG after back-to-back writes");
 
     // SNAP: the snapshot holds until the next SNAP
-    push_wall(RIGHT, 100, image_row(1, 5), 100, 1, 1'b0, 1);
-    push_wall(RIGHT, 100, image_row(1, 9), 100, 1, 1'b0, 1);
+    bench.push_wall(RIGHT, 100, image_row(1, 5), 100, 1, 1'b0, 1);
+    bench.push_wall(RIGHT, 100, image_row(1, 9), 100, 1, 1'b0, 1);
     settle(100);
-    for (int x = 110; x < 116; x++) push_event(LEFT, x, image_row(1, 5), 200, 1'b0, 2'd0, 1);
+    for (int x = 110; x < 116; x++) bench.push_event(LEFT, x, image_row(1, 5), 200, 1'b0, 2'd0, 1);
     settle(200);
     snapshot_and_check("ahb first snapshot");
-    earlier = snap;
-    for (int x = 116; x < 122; x++) push_event(LEFT, x, image_row(1, 5), 200, 1'b0, 2'd0, 1);
+    earlier = bench.snap;
+    for (int x = 116; x < 122; x++) bench.push_event(LEFT, x, image_row(1, 5), 200, 1'b0, 2'd0, 1);
     settle(200);
     read_counters();
     for (int i = 0; i < COUNTERS; i++) begin
-      check(snap[i] == earlier[i], $sformatf("counter 0x%03h changed without a SNAP", counter_address(i)));
+      bench.check(bench.snap[i] == earlier[i], $sformatf("counter 0x%03h changed without a SNAP", counter_address(i)));
     end
     ahb_write(counter_address(pc(1, CNT_ACCEPTED)), 32'h0);
     ahb_expect(counter_address(pc(1, CNT_ACCEPTED)), earlier[pc(1, CNT_ACCEPTED)], "counter is read-only");
     snapshot_and_check("ahb second snapshot");
 
     // Transfers held in the address phase by another subordinate
-    for (int x = 122; x < 126; x++) push_event(LEFT, x, image_row(1, 5), 200, 1'b0, 2'd0, 1);
+    for (int x = 122; x < 126; x++) bench.push_event(LEFT, x, image_row(1, 5), 200, 1'b0, 2'd0, 1);
     settle(200);
     ahb_stalled_transfers();
 
@@ -2747,26 +2839,26 @@ module sde_tb;
     op_write(REG_COMMIT, 32'h1);
     op_read(REG_STATUS);
     ahb_run();
-    check(ahb_ops[4].rdata[STATUS_CFG_BUSY], "ahb: CFG_BUSY not set after COMMIT");
+    bench.check(ahb_ops[4].rdata[STATUS_CFG_BUSY], "ahb: CFG_BUSY not set after COMMIT");
     wait_status_clear(STATUS_CFG_BUSY, "ahb COMMIT while busy");
     fab_cycles(40);
     read_status();
-    check(status_value[STATUS_SET] != set_before, "ahb: the set did not switch once");
+    bench.check(status_value[STATUS_SET] != set_before, "ahb: the set did not switch once");
     model.cfg = set_x;
     ahb_expect(REG_MATCH_CFG, match_cfg_word(set_y), "MATCH_CFG keeps the value written while busy");
     for (int x = 110; x < 116; x++) begin
-      expect_outcome(plan_event(LEFT, x, image_row(1, 9), 200), set_x, x - 100, "ahb event under set X");
-      push_event(LEFT, x, image_row(1, 9), 200, 1'b0, 2'd0, 1);
+      bench.expect_outcome(plan_event(LEFT, x, image_row(1, 9), 200), set_x, x - 100, "ahb event under set X");
+      bench.push_event(LEFT, x, image_row(1, 9), 200, 1'b0, 2'd0, 1);
     end
     settle(200);
     matches_before = model.match_count[1];
     apply_config(set_y, "ahb set Y");
     for (int x = 116; x < 122; x++) begin
-      expect_outcome(plan_event(LEFT, x, image_row(1, 9), 200), set_y, -1, "ahb event under set Y");
-      push_event(LEFT, x, image_row(1, 9), 200, 1'b0, 2'd0, 1);
+      bench.expect_outcome(plan_event(LEFT, x, image_row(1, 9), 200), set_y, -1, "ahb event under set Y");
+      bench.push_event(LEFT, x, image_row(1, 9), 200, 1'b0, 2'd0, 1);
     end
     settle(200);
-    check(model.match_count[1] == matches_before, "plan: set Y should keep none");
+    bench.check(model.match_count[1] == matches_before, "plan: set Y should keep none");
     snapshot_and_check("ahb after the transfers");
 
     // SNAP while SNAP_BUSY is 1 is ignored and harmless
@@ -2776,7 +2868,7 @@ module sde_tb;
     ahb_run();
     wait_status_clear(STATUS_SNAP_BUSY, "ahb double SNAP");
     read_counters();
-    check_model_counters("ahb double SNAP");
+    bench.check_model_counters("ahb double SNAP");
   endtask
 
   // Another subordinate stretches its data phase (hready 0, junk on hwdata)
@@ -2814,7 +2906,7 @@ module sde_tb;
     bit        set_before;
     stalled_transfer(1'b1, REG_MIN_SCORE, 32'h0000_0123, 3, data);
     stalled_transfer(1'b0, REG_MIN_SCORE, 32'h0, 2, data);
-    check(data == 32'h0000_0123, $sformatf("read after a stalled address phase gives 0x%08h", data));
+    bench.check(data == 32'h0000_0123, $sformatf("read after a stalled address phase gives 0x%08h", data));
     ahb_expect(REG_MIN_SCORE, 32'h0000_0123, "write held in its address phase while hready was 0");
     ahb_expect(REG_CTRL, CTRL_RUN, "write to another subordinate");
     ahb_write(REG_MIN_SCORE, MIN_SCORE_RESET);
@@ -2822,16 +2914,16 @@ module sde_tb;
     // Taken early, these would see the all-ones hwdata and start a transfer
     read_status();
     set_before = status_value[STATUS_SET];
-    kept = snap;
+    kept = bench.snap;
     stalled_transfer(1'b1, REG_COMMIT, 32'h0, 3, data);
     stalled_transfer(1'b1, REG_SNAP, 32'h0, 3, data);
     fab_cycles(40);
     read_status();
-    check(status_value[STATUS_SET] == set_before && !status_value[STATUS_CFG_BUSY],
+    bench.check(status_value[STATUS_SET] == set_before && !status_value[STATUS_CFG_BUSY],
           "a COMMIT of 0 held while hready was 0 started a transfer");
     read_counters();
     for (int i = 0; i < COUNTERS; i++) begin
-      check(snap[i] == kept[i], $sformatf("a SNAP of 0 held while hready was 0 changed counter 0x%03h",
+      bench.check(bench.snap[i] == kept[i], $sformatf("a SNAP of 0 held while hready was 0 changed counter 0x%03h",
                                           counter_address(i)));
     end
   endtask
@@ -2843,20 +2935,13 @@ module sde_tb;
   initial begin
     real core_period;
     int  total_ps;
-    errors     = 0;
+    bench      = new();
     finished   = 1'b0;
-    plan_state = 32'h2545_F491;
     ready_state = 32'h8F3C_1D27;
-    idle_word[LEFT]  = 32'h1357_9BDF;
-    idle_word[RIGHT] = 32'h2468_ACE0;
-    link_gap[LEFT]   = 0;
-    link_gap[RIGHT]  = 0;
-    words_sent[LEFT]  = 0;
-    words_sent[RIGHT] = 0;
     beat_index = 0;
     frames_since_reset = 0;
     ready_mode = READY_STALL;
-    stream_hold_check = 1'b1;
+    stream_hold_check = 1'b0;
     stream_forbidden  = 1'b0;
     held_valid = 1'b0;
     ahb_release_first = 1'b0;
@@ -2887,7 +2972,7 @@ module sde_tb;
     clocks_on = 1'b1;
 
     if (model_self_check() != 0) begin
-      fail("reference model fails its worked cases");
+      bench.fail("reference model fails its worked cases");
     end
 
     start_runs = 1'b1;
@@ -2993,7 +3078,7 @@ module sde_tb;
   initial begin
     wait (start_runs);
     if (!(test_name == "workload" || test_name == "border" || test_name == "pairs" || test_name == "config" || test_name == "reset_core" || test_name == "reset_fab" || test_name == "reset_link" || test_name == "reset_all" || test_name == "collide" || test_name == "overflow" || test_name == "map_rule" || test_name == "ahb")) begin
-      fail({"unknown test ", test_name});
+      bench.fail({"unknown test ", test_name});
       finish_run();
     end
   end
@@ -3002,12 +3087,12 @@ module sde_tb;
   initial begin
     wait (clocks_on);
     #400000;
-    fail("watchdog: the run did not finish");
+    bench.fail("watchdog: the run did not finish");
     finish_run();
   end
 
   always @(posedge clk_fab) begin
-    if (errors > 150) begin
+    if (bench.errors > 150) begin
       finish_run();
     end
   end

@@ -19,7 +19,7 @@ and the design review doc/design_review.rst.
 ## Status
 
 The design is placed at full size at both levels. It is not routed and not
-signed off. The figures below come from commit 14e6a9f (RTL, bench and flow
+signed off. The placement figures below come from commit 14e6a9f and the bench figures from the commit that records the full bench pass (RTL, bench and flow
 as committed there); runs/README.rst keeps the run table and records.
 
 | Target | Limit | Measured | Run |
@@ -43,23 +43,22 @@ planned 65,000 (25,179 at 8, 29,884 at 12, 31,634 at 14). No logic is added
 to reach the planned size, so the block is about 175,000 cells in all,
 against the planned 290,000.
 
-What is closed: the lock and design checks of the sign-off command pass at
-both levels, ten of the twelve bench runs pass (the run at both levels
-ends SIGNOFF PARTIAL with the two others open), both levels are placed
-within the placed-timing target, and the floorplan checks pass on both
-placed layouts. The CI script passes on a fresh clone (11 passed, 0 failed).
+What is closed: the lock, design and bench checks of the sign-off command
+pass at both levels, with all twelve bench runs passing, both levels are
+placed within the placed-timing target, the early sign-off (constraints and
+taps) and the floorplan checks pass on both placed layouts, and the CI
+script passes on a fresh clone.
 
-What is open (signoff/pending lists each with its reason):
+What is open (signoff/pending lists the sign-off items with their reasons):
 
-- bench run collide: the two-partition bank case is planned so that its map
-  depends on the interleaving of the two links, and the bench stops at its
-  own order check. Zero drops at the 24-cycle bound were seen with three and
-  four partitions.
-- bench run reset_link: after link resets at several phases, 43 pixels and
-  three counters differ from the model. Not yet diagnosed.
 - mutants and coverage: not run yet.
-- map_ready feeds the read-out without an input register, against the rule
-  of the interface document (section 1). It meets timing after placement.
+- map_ready and the AHB-Lite address phase feed logic without an input
+  register, against the rule of the interface document (section 1). Both
+  meet timing after placement; the rule or the design still has to be
+  settled.
+- The workload's core clock runs at 695 ps, about 860 ppm slow rather than
+  200 ppm, because the bench's clock has a 1 ps step and may not run faster
+  than the period.
 - clock trees, scan stitching, routing, GDS, the hand-off views and the
   whole sign-off run are the next stage of the flow.
 
