@@ -19,7 +19,7 @@ and the design review doc/design_review.rst.
 ## Status
 
 The design is placed at full size at both levels. It is not routed and not
-signed off. The placement figures below come from commit 14e6a9f and the bench figures from the commit that records the full bench pass (RTL, bench and flow
+signed off. The placement figures below come from commit 14e6a9f and the bench figures from commit d6f67e9 (RTL, bench and flow
 as committed there); runs/README.rst keeps the run table and records.
 
 | Target | Limit | Measured | Run |
