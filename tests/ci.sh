@@ -39,7 +39,7 @@ signoff_step() {
 # lock, design and bench
 for level in sde_partition sde_top; do
   step "bench_$level" signoff_step "build/ci/bench_$level.signoff.log" \
-    "signoff/$level.toml" --only lock,design,bench
+    "signoff/$level.toml" --only lock,design,bench,mutants
 done
 
 # flow through placement

@@ -51,7 +51,9 @@ script passes on a fresh clone.
 
 What is open (signoff/pending lists the sign-off items with their reasons):
 
-- mutants and coverage: not run yet.
+- mutants: 16 of 30 caught at the partition and 19 of 30 at the top,
+  against 85%; control mutants pass at both levels. The survivors need
+  sharper tests. Coverage is not run yet.
 - map_ready and the AHB-Lite address phase feed logic without an input
   register, against the rule of the interface document (section 1). Both
   meet timing after placement; the rule or the design still has to be
