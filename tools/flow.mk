@@ -5,7 +5,12 @@
 FLOW_HOME    ?= /opt/orfs/flow
 LAYOUT_EXE   := /usr/local/bin/laypnr
 VIEWER_EXE   := $(shell command -v openroad)
-FLOW_THREADS := 4
+FLOW_THREADS := 8
+
+# Layout tool's own options: a skew bound for the clock trees (the flow's
+# CTS_ARGS add them) and the repair hook on the routed layout
+LAYOUT_CTS_ARGS   := -max_skew 40
+ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
 
 # Flow targets of one level: $(call flow_make,LEVEL,TARGETS[,EXECUTABLE])
 # The layout tool's own settings enter through the hook ahead of global placement.
@@ -17,6 +22,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/build/$(1)/orfs \
   OPENROAD_EXE=$(if $(3),$(3),$(LAYOUT_EXE)) NUM_CORES=$(FLOW_THREADS) \
   PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/layout_options.tcl \
+  LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)" ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
   -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc \
   $(2)
 
