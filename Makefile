@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
+include tools/scan_sim.mk
 include tools/synth.mk
 
 PARTITION := sde_partition
@@ -46,9 +47,12 @@ define level_rules
 $(1)_RESULTS := $$(call flow_results,$(1))
 $(1)_CONFIG  := flow/$(1)/config.mk
 
-.PHONY: floorplan-$(1) place-$(1) early-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) early-$(1)
 floorplan-$(1): build/$(1)/floorplan/floorplan.def
 place-$(1):     build/$(1)/place/placed.def
+cts-$(1):       build/$(1)/cts/cts.odb
+route-$(1):     build/$(1)/route/route.odb
+final-$(1):     build/$(1)/layout/final.def
 
 build/$(1)/stamps/floorplan.md5: build/$(1)/synth/synth.v constraints/$(1)_func.sdc $(2) tools/flow.mk FORCE
 	$$(call write_stamp,$$($(1)_CONFIG),Placement)
@@ -69,18 +73,58 @@ build/$(1)/floorplan/floorplan.def: build/$(1)/stamps/floorplan.md5
 	mv $$@.tmp $$@
 
 build/$(1)/stamps/place.md5: build/$(1)/floorplan/floorplan.def flow/place_repair.tcl flow/place_report.tcl \
+    flow/scan_stitch.tcl \
     tools/layout_options.tcl FORCE
 	$$(call write_stamp,$$($(1)_CONFIG),Clock tree)
 
 # The placement report hook writes placed.rpt and the DEF beside it.
 build/$(1)/place/placed.def: build/$(1)/stamps/place.md5
 	mkdir -p $$(@D)
-	rm -f $$(@D)/placed.rpt
+	rm -f $$(@D)/placed.rpt $$(@D)/scan_chains.rpt
 	$$(call flow_make,$(1),do-place)
+	test -s $$(@D)/scan_chains.rpt
 	cp $$($(1)_RESULTS)/3_place.odb $$(@D)/placed.odb
 	cp $$($(1)_RESULTS)/3_place.sdc $$(@D)/placed.sdc
 	test -s $$(@D)/placed.rpt
 	mv $$@.tmp $$@
+
+# Clock tree, with the macro clock pins moved onto the register tree
+build/$(1)/stamps/cts.md5: build/$(1)/place/placed.def flow/cts_pre.tcl flow/cts_post.tcl \
+    flow/shift_hold.tcl constraints/$(1)_shift.sdc FORCE
+	$$(call write_stamp,$$($(1)_CONFIG),Routing)
+
+build/$(1)/cts/cts.odb: build/$(1)/stamps/cts.md5
+	mkdir -p $$(@D)
+	$$(call flow_make,$(1),do-cts)
+	$$(call flow_script,$(1),$$(CURDIR)/flow/shift_hold.tcl,4_2_shift_hold, \
+	  ODB_FILE=$$($(1)_RESULTS)/4_cts.odb SHIFT_SDC=$$(CURDIR)/constraints/$(1)_shift.sdc)
+	cp $$($(1)_RESULTS)/4_cts.sdc $$(@D)/cts.sdc
+	cp $$($(1)_RESULTS)/4_cts.odb $$@
+
+# Global and detailed routing, repair on the extracted layout, fillers
+build/$(1)/stamps/route.md5: build/$(1)/cts/cts.odb tools/routed_repair.tcl FORCE
+	$$(call write_stamp,$$($(1)_CONFIG),Finishing)
+
+build/$(1)/route/route.odb: build/$(1)/stamps/route.md5
+	mkdir -p $$(@D)
+	$$(call flow_make,$(1),do-route)
+	cp $$($(1)_RESULTS)/5_route.sdc $$(@D)/route.sdc
+	cp $$($(1)_RESULTS)/5_route.odb $$@
+
+# Final database, DEF, netlist and GDS
+build/$(1)/stamps/final.md5: build/$(1)/route/route.odb FORCE
+	$$(call write_stamp,$$($(1)_CONFIG),End)
+
+build/$(1)/layout/final.def: build/$(1)/stamps/final.md5
+	mkdir -p $$(@D)
+	$$(call flow_make,$(1),do-finish do-gds)
+	cp $$($(1)_RESULTS)/6_final.v $$(@D)/final.v
+	cp $$($(1)_RESULTS)/6_final.sdc $$(@D)/final.sdc
+	cp $$($(1)_RESULTS)/6_final.odb $$(@D)/final.odb
+	cp $$($(1)_RESULTS)/6_final.gds $$(@D)/final.gds
+	cp $$($(1)_RESULTS)/6_final.def $$@
+
+build/$(1)/layout/final.gds: build/$(1)/layout/final.def
 
 build/$(1)/place/placed.png: build/$(1)/place/placed.def flow/picture.tcl
 	$$(call viewer_script,$(1),$$(CURDIR)/flow/picture.tcl,3_7_picture, \
@@ -98,6 +142,10 @@ early-$(1): build/$(1)/place/placed.def
 	signoff run signoff/$(1).toml --early $$<
 endef
 
+# Side files of the placement and final stages
+$(foreach level,$(LEVELS),build/$(level)/layout/final.v): %/final.v: %/final.def ;
+$(foreach level,$(LEVELS),build/$(level)/place/scan_chains.rpt): %/scan_chains.rpt: %/placed.def ;
+
 early:
 	$(MAKE) early-$(PARTITION)
 	$(MAKE) early-$(TOP)
@@ -110,6 +158,8 @@ TOP_INPUTS := flow/floorplan_top.tcl flow/macros_top.tcl flow/pins_top.tcl \
 $(eval $(call level_rules,$(PARTITION),$(PARTITION_INPUTS)))
 $(eval $(call level_rules,$(TOP),$(TOP_INPUTS)))
 
+include flow/measure.mk
+
 # -----------------------------------------------------------------------------
 # Partition views for the top
 # -----------------------------------------------------------------------------
@@ -117,15 +167,15 @@ $(eval $(call level_rules,$(TOP),$(TOP_INPUTS)))
 # takes another corner's clock-to-output or the port driver's delay.
 VIEW_CORNERS := ss:slow tt:typical ff:fast
 
-$(VIEW_DIR)/views.sdc: build/$(PARTITION)/place/placed.def
+$(VIEW_DIR)/views.sdc: build/$(PARTITION)/layout/final.def
 	mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' build/$(PARTITION)/place/placed.sdc > $@
+	grep -v '^[[:space:]]*set_driving_cell' build/$(PARTITION)/layout/final.sdc > $@
 
 $(VIEW_DIR)/$(PARTITION)_%.lib: $(VIEW_DIR)/views.sdc flow/views.tcl
 	$(call flow_script,$(PARTITION),$(CURDIR)/flow/views.tcl,3_9_views_$*, \
 	  CORNERS=$(word 2,$(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) \
 	  VIEW_SDC=$(CURDIR)/$< VIEW_NAME=$(PARTITION)_$* VIEW_LIB=$(CURDIR)/$@.tmp \
-	  ODB_FILE=$(CURDIR)/build/$(PARTITION)/place/placed.odb \
+	  ODB_FILE=$(CURDIR)/build/$(PARTITION)/layout/final.odb \
 	  $(if $(filter ss,$*),VIEW_LEF=$(CURDIR)/$(VIEW_DIR)/$(PARTITION).lef.tmp))
 	$(if $(filter ss,$*),mv $(VIEW_DIR)/$(PARTITION).lef.tmp $(VIEW_DIR)/$(PARTITION).lef)
 	mv $@.tmp $@

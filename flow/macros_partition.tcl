@@ -48,15 +48,19 @@ set ram_height [ord::dbu_to_microns [$ram getHeight]]
 set stack_y [expr {$pin_pitch * ceil($core_ly / $pin_pitch)}]
 set east_x [expr {$pin_pitch * floor(($core_ux - $ram_width) / $pin_pitch)}]
 
+# Abutted macros leave the router no room at the top pin of the lower one,
+# so each pair keeps a gap of a few M4 tracks
+set stack_gap $::env(MACRO_STACK_GAP)
+
 set y $stack_y
 foreach name $west_rams {
   place_macro -macro_name $name -location [list $core_lx $y] -orientation MY -exact
-  set y [expr {$y + $ram_height}]
+  set y [expr {$y + $ram_height + $stack_gap}]
 }
 set y $stack_y
 foreach name $east_rams {
   place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
-  set y [expr {$y + $ram_height}]
+  set y [expr {$y + $ram_height + $stack_gap}]
 }
 
 # FIFO macros

@@ -6,8 +6,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_FILE)
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # The model counts source latency into its arcs, so it must be 0 here
 set_clock_latency -source 0 [all_clocks]

@@ -65,7 +65,34 @@ modes  = ["func"]
 reason = "raw resets, asserted at any time and released through a synchronizer in each domain that they clear"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_left_fifo.read_gray", "u_left_fifo.write_gray", "u_right_fifo.read_gray", "u_right_fifo.write_gray"]
+reason = "FIFO pointers cross in Gray code, one bit changing at a time, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_left_fifo.core_flag", "u_left_fifo.link_flag", "u_right_fifo.core_flag", "u_right_fifo.link_flag"]
+reason = "each FIFO side tells the other that it is in reset through a level held until the other side answers"
+
+[[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_evl_n", "rst_evr_n"]
 modes  = ["shift"]
 reason = "test_mode holds every reset synchronizer output inactive in shift"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# Scan flops are swapped in after the floorplan and stitched after global
+# placement, so the chain ports are rewired in the layout alone
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout, after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

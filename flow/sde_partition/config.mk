@@ -52,6 +52,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_partition.tcl
 export ROW_MACROS_WEST     = *macro_gen?0?.* *macro_gen?1?.*
 export ROW_MACROS_EAST     = *macro_gen?2?.* *macro_gen?3?.*
 export MACRO_PLACE_HALO    = 2 2
+export MACRO_STACK_GAP     = 0.96
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
@@ -75,5 +76,57 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# Scan chains, stitched by location after global placement. Each chain starts
+# and ends on the core tree, whose clock times the scan ports in the flow.
+export SCAN_CHAINS      = 0 1 2 3
+export SCAN_IN_PORTS    = $(foreach chain,$(SCAN_CHAINS),scan_in[$(chain)])
+export SCAN_OUT_PORTS   = $(foreach chain,$(SCAN_CHAINS),scan_out[$(chain)])
+export SCAN_CLOCK_PORTS = clk_core clk_evl clk_evr
+export SCAN_PORT_CLOCK  = clk_core
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_REPORT      = $(LEVEL_DIR)/place/scan_chains.rpt
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Leaf clusters of at most 24 sinks within 30 um keep the register clock slew
+# under 60 ps at the typical corner
+export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 30
+export CLOCK_WIRE_LAYER     = M5
+export MACRO_CLOCK_PINS     = clk rclk wclk
+export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  $(LAYOUT_CTS_ARGS)
+export LEVEL_SDC            = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Hold is repaired at both corners to 15 ps, which covers the drift between
+# the partition alone and the partition in flat timing at the top
+export HOLD_SLACK_MARGIN    = 15
+export SETUP_SLACK_MARGIN   = 0
+export ROUTED_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+
+# Shift hold between trees is padded to the same margin, since the routed
+# repair times the functional mode alone
+export SHIFT_HOLD_MARGIN    = $(HOLD_SLACK_MARGIN)
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# The platform's adjustment of 0.25 on every layer, M2 to M6
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+# Fillers only: decap cells placed after routing can break spacing to wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export GDS_ALLOW_EMPTY = fake.*

@@ -45,7 +45,7 @@ export PLL_KEEPOUT         = 50
 export SPINE               = 11.88
 export COLUMN_CHANNEL      = 11.664
 export MAP_GAP             = 12
-export BANK_CHANNEL        = 15
+export BANK_CHANNEL        = 27
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_top.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 
@@ -78,5 +78,62 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# Scan chains, stitched by location after global placement. Each chain starts
+# and ends on the core tree, whose clock times the scan ports in the flow.
+export SCAN_CHAINS      = 16 17 18 19
+export SCAN_IN_PORTS    = $(foreach chain,$(SCAN_CHAINS),scan_in[$(chain)])
+export SCAN_OUT_PORTS   = $(foreach chain,$(SCAN_CHAINS),scan_out[$(chain)])
+export SCAN_CLOCK_PORTS = clk_core clk_evl clk_evr clk_fab
+export SCAN_PORT_CLOCK  = clk_core
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_REPORT      = $(LEVEL_DIR)/place/scan_chains.rpt
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The tree is balanced at the leaves: the partitions' clock pins enter with
+# their own insertion from the timing views, so each is driven that much early
+export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 30
+export CLOCK_WIRE_LAYER     = M5
+export MACRO_CLOCK_PINS     = clk
+export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  $(LAYOUT_CTS_ARGS)
+export LEVEL_SDC            = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Hold is repaired at both corners to 15 ps, as in the partition
+export HOLD_SLACK_MARGIN    = 15
+export SETUP_SLACK_MARGIN   = 0
+export ROUTED_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+
+# Shift hold between trees is padded to the same margin, since the routed
+# repair times the functional mode alone
+export SHIFT_HOLD_MARGIN    = $(HOLD_SLACK_MARGIN)
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# The platform's adjustment of 0.25 on every layer, M2 to M7
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+# Fillers only: decap cells placed after routing can break spacing to wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/sde_partition/layout/final.gds
+
+# The flow's own drop analysis stops on M8 and M9, which the platform gives
+# no resistance; the drop is judged at sign-off from the bump feed points
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,0 +1,120 @@
+# =============================================================================
+# cts_post.tcl : macro clocks on the register tree, then repair
+# =============================================================================
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Leaves of a clock tree
+# -----------------------------------------------------------------------------
+
+# A leaf net drives register clock pins. The walk passes only the tree's
+# buffers: a leaf behind a clock gate or an inverter would change what the
+# macro sees.
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+
+    set register_loads 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(DFF|SDF|DLL|DHL)} $master]} {
+        incr register_loads
+      }
+    }
+    if {$register_loads > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return {}
+}
+
+# -----------------------------------------------------------------------------
+# Macro clock pins on the nearest leaf
+# -----------------------------------------------------------------------------
+
+set hung 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set root [$block findNet $net_name]
+  set leaves [tree_leaves $root]
+  if {[llength $leaves] == 0} {
+    # No tree stands on this clock: the pin goes back on its own net
+    $iterm connect $root
+    continue
+  }
+
+  set pin_x [[$iterm getBBox] xMin]
+  set pin_y [[$iterm getBBox] yMin]
+  set best_net ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set location [driver_location $leaf]
+    if {$location eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$best_net eq "" || $distance < $best_distance} {
+      set best_net $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best_net
+  incr hung
+  puts [format "Macro clock %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
+    [$best_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+if {$hung != [llength $::macro_clock_pins]} {
+  puts "Macro clock pins back on their own nets: [expr {[llength $::macro_clock_pins] - $hung}]"
+}
+
+# -----------------------------------------------------------------------------
+# Constraints behind the tree and repair
+# -----------------------------------------------------------------------------
+
+# Port budgets follow the mean clock arrival once the tree stands, so the
+# constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,118 @@
+# =============================================================================
+# measure.mk : hold buffers, SLVT share, clock trees and flat timing
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Limits
+# -----------------------------------------------------------------------------
+HOLD_AREA_LIMIT      := 7
+SLVT_SHARE_LIMIT     := 32
+INSERTION_LIMIT      := 650
+BLOCK_SKEW_LIMIT     := 120
+PARTITION_SKEW_LIMIT := 60
+JUDGED_CLOCKS        := clk_core
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+# Cell areas come from the layout that sign-off is given. Netlists and
+# parasitics come from the sign-off run of each level, which writes one SPEF
+# for each corner (SS.spef, TT.spef and FF.spef).
+LAYOUT_DEF_$(PARTITION)  ?= build/$(PARTITION)/layout/final.def
+LAYOUT_DEF_$(TOP)        ?= build/$(TOP)/layout/final.def
+SIGNOFF_OUT_$(PARTITION) ?= build/signoff/$(PARTITION)
+SIGNOFF_OUT_$(TOP)       ?= build/signoff/$(TOP)
+
+PARTITION_COPIES := u_partition_0 u_partition_1 u_partition_2 u_partition_3
+MEASURE_CORNERS  := ss tt ff
+MEASURE_MODES    := func shift
+CORNER_NAME_ss   := SS
+CORNER_NAME_tt   := TT
+CORNER_NAME_ff   := FF
+
+# Figures that signoff/pending lists as misses, as flat_timing/setup/func/ss
+FLAT_TIMING_KNOWN_MISSES ?= $(shell sed -n 's|^flat_timing/\([^[:space:]]*\).*|\1|p' signoff/pending)
+
+# Platform Liberty of one corner (SS, TT or FF), every flavour, with the
+# macros' views. The partition's own view is left out, because its netlist is
+# linked in its place.
+MEASURE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MEASURE_GROUPS  := AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120
+measure_libs = $(foreach flavour,RVT LVT SLVT,$(foreach group,$(MEASURE_GROUPS), \
+  $(wildcard $(MEASURE_LIB_DIR)/asap7sc7p5t_$(firstword $(subst :, ,$(group)))_$(flavour)_$(1)_nldm_$(lastword $(subst :, ,$(group))).lib*))) \
+  $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_32x46,$(MEASURE_LIB_DIR)/$(macro).lib)
+
+# Flat design at one corner: $(call flat_inputs,CORNER)
+flat_inputs = \
+  TIMING_NETLISTS='$(CURDIR)/$(SIGNOFF_OUT_$(TOP))/layout/final.v $(CURDIR)/$(SIGNOFF_OUT_$(PARTITION))/layout/final.v' \
+  TIMING_SPEF=$(CURDIR)/$(SIGNOFF_OUT_$(TOP))/parasitics/$(CORNER_NAME_$(1)).spef \
+  PARTITION_SPEF=$(CURDIR)/$(SIGNOFF_OUT_$(PARTITION))/parasitics/$(CORNER_NAME_$(1)).spef \
+  PARTITION_COPIES='$(PARTITION_COPIES)' \
+  TIMING_LIBS='$(call measure_libs,$(CORNER_NAME_$(1)))'
+
+# -----------------------------------------------------------------------------
+# Cell counts of one level
+# -----------------------------------------------------------------------------
+define measure_level_rules
+.PHONY: check-hold-$(1) check-slvt-$(1)
+
+check-hold-$(1):
+	$$(call viewer_script,$(1),$$(CURDIR)/flow/hold_buffers.tcl,measure_hold_buffers, \
+	  DEF_FILE=$$(CURDIR)/$$(LAYOUT_DEF_$(1)) HOLD_AREA_LIMIT=$$(HOLD_AREA_LIMIT))
+
+check-slvt-$(1):
+	$$(call viewer_script,$(1),$$(CURDIR)/flow/slvt_share.tcl,measure_slvt_share, \
+	  DEF_FILE=$$(CURDIR)/$$(LAYOUT_DEF_$(1)) SLVT_SHARE_LIMIT=$$(SLVT_SHARE_LIMIT))
+endef
+
+$(eval $(call measure_level_rules,$(PARTITION)))
+$(eval $(call measure_level_rules,$(TOP)))
+
+# -----------------------------------------------------------------------------
+# Clock trees at SS
+# -----------------------------------------------------------------------------
+# The partition alone is held to its own share of the skew.
+.PHONY: check-clock-tree-$(PARTITION) check-clock-tree-$(TOP)
+check-clock-tree-$(PARTITION):
+	$(call flow_script,$(PARTITION),$(CURDIR)/flow/clock_tree.tcl,measure_clock_tree, \
+	  TIMING_NETLISTS=$(CURDIR)/$(SIGNOFF_OUT_$(PARTITION))/layout/final.v \
+	  TIMING_SPEF=$(CURDIR)/$(SIGNOFF_OUT_$(PARTITION))/parasitics/$(CORNER_NAME_ss).spef \
+	  PARTITION_SPEF= PARTITION_COPIES= TIMING_LIBS='$(call measure_libs,$(CORNER_NAME_ss))' \
+	  TIMING_SDC=$(CURDIR)/constraints/$(PARTITION)_func.sdc \
+	  INSERTION_LIMIT=$(INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) \
+	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS)')
+
+check-clock-tree-$(TOP):
+	$(call flow_script,$(TOP),$(CURDIR)/flow/clock_tree.tcl,measure_clock_tree, \
+	  $(call flat_inputs,ss) TIMING_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc \
+	  INSERTION_LIMIT=$(INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
+	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS)')
+
+# -----------------------------------------------------------------------------
+# Flat timing of the top
+# -----------------------------------------------------------------------------
+# One session for each mode and corner, each with its own parasitics
+FLAT_TIMING_CHECKS := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),check-flat-timing-$(mode)-$(corner)))
+
+.PHONY: check-flat-timing $(FLAT_TIMING_CHECKS)
+check-flat-timing: $(FLAT_TIMING_CHECKS)
+
+define flat_timing_rule
+check-flat-timing-$(1)-$(2):
+	$$(call flow_script,$$(TOP),$$(CURDIR)/flow/flat_timing.tcl,measure_flat_timing_$(1)_$(2), \
+	  $$(call flat_inputs,$(2)) TIMING_SDC=$$(CURDIR)/constraints/$$(TOP)_$(1).sdc \
+	  TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_KNOWN_MISSES='$$(FLAT_TIMING_KNOWN_MISSES)')
+endef
+
+$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
+  $(eval $(call flat_timing_rule,$(mode),$(corner)))))
+
+# -----------------------------------------------------------------------------
+# All measurements
+# -----------------------------------------------------------------------------
+# Sessions one after another, each on the flow's thread count
+.NOTPARALLEL: check-flat-timing measure
+
+.PHONY: measure
+measure: $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) check-clock-tree-$(level)) \
+  check-flat-timing
