@@ -7,9 +7,9 @@ LAYOUT_EXE   := /usr/local/bin/laypnr
 VIEWER_EXE   := $(shell command -v openroad)
 FLOW_THREADS := 8
 
-# Layout tool's own options: a skew bound for the clock trees (the flow's
+# Layout tool's own options: skew and slew bounds for the clock trees (the flow's
 # CTS_ARGS add them) and the repair hook on the routed layout
-LAYOUT_CTS_ARGS   := -max_skew 40
+LAYOUT_CTS_ARGS   := -max_skew 40 -max_slew 40
 ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
 
 # Flow targets of one level: $(call flow_make,LEVEL,TARGETS[,EXECUTABLE])
