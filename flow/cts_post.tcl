@@ -60,9 +60,12 @@ proc driver_location {net} {
 }
 
 # -----------------------------------------------------------------------------
-# Macro clock pins on the nearest leaf
+# Macro clock pins beside the nearest leaf
 # -----------------------------------------------------------------------------
-
+# An SRAM clock pin loads as much as some 30 flops, so it gets a buffer of its
+# own, a copy of the nearest leaf's driver on the same input net. The macro is
+# then clocked at the same depth as the leaf's registers, and the leaf keeps
+# its slew.
 set hung 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -90,13 +93,48 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best_net
+
+  set leaf_driver ""
+  foreach leaf_iterm [$best_net getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_driver [$leaf_iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    # A leaf driven straight from the port takes the pin on its own net
+    $iterm connect $best_net
+    incr hung
+    continue
+  }
+  set input_net [[lindex [lmap driver_iterm [$leaf_driver getITerms] {
+    if {![$driver_iterm isInputSignal]} continue
+    set driver_iterm
+  }] 0] getNet]
+
+  set buffer_name "clkbuf_macro_$hung"
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $buffer_name]
+  set macro_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $macro_net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect $input_net
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $macro_net
+    }
+  }
+  $iterm connect $macro_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
   incr hung
-  puts [format "Macro clock %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-    [$best_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "Macro clock %s/%s on %s, beside %s" $inst_name $pin_name $buffer_name [$best_net getName]]
 }
 if {$hung != [llength $::macro_clock_pins]} {
   puts "Macro clock pins back on their own nets: [expr {[llength $::macro_clock_pins] - $hung}]"
+}
+global_connect
+set macro_buffers [get_cells -quiet clkbuf_macro_*]
+if {[llength $macro_buffers] > 0} {
+  set_dont_touch $macro_buffers
 }
 
 # -----------------------------------------------------------------------------

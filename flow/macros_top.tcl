@@ -42,16 +42,17 @@ foreach name $partitions x [list $west_x $east_x $west_x $east_x] \
 }
 
 # Map banks
-# Four columns of three, three, two and two banks from the south edge. Each pair
-# faces across its bank channel. The two short columns stand at the east edge
-# under the read-out and bus logic.
+# Four columns of three, two, three and two banks from the south edge. Each
+# pair of columns faces across its bank channel, which holds the logic of five
+# banks. The short columns leave room above them: the read-out and bus logic
+# at the east edge, and a way for wires between the two channels.
 set banks [instances_of fakeram7_256x256]
 if {[llength $banks] != 10} {
   utl::error FLW 822 "Ten map banks expected, found [llength $banks]."
 }
 set column_x [expr {$east_x + $partition_width + $::env(MAP_GAP)}]
 set columns {}
-foreach {count orient gap} [list 3 MY $::env(BANK_CHANNEL) 3 R0 0 2 MY $::env(BANK_CHANNEL) 2 R0 0] {
+foreach {count orient gap} [list 3 MY $::env(BANK_CHANNEL) 2 R0 0 3 MY $::env(BANK_CHANNEL) 2 R0 0] {
   lappend columns [list $column_x $count $orient]
   set column_x [expr {$column_x + $ram_width + $gap}]
 }

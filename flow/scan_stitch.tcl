@@ -231,6 +231,10 @@ foreach entry [lsort -real -index 1 $tree_order] {
 # as fit inside it, and the rest of its length from the port tree, so a level
 # crosses each pair of neighbouring trees once.
 set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
+set port_buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+if {$port_buffer_master eq "NULL"} {
+  utl::error FLW 856 "No cell $::env(SCAN_PORT_BUFFER) for the scan output buffers."
+}
 if {$lockup_master eq "NULL"} {
   utl::error FLW 847 "Lockup cell $::env(SCAN_LOCKUP_CELL) is missing."
 }
@@ -338,7 +342,17 @@ foreach chain $chains {
       $tied rename "scan_out_${chain_name}_tie"
     }
   }
-  $out_bterm connect $source
+  # A buffer of its own keeps the port off the functional net of the last flop
+  set port_net [odb::dbNet_create $block "scan_out_${chain_name}"]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_out_${chain_name}_port"]
+  }
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_${chain_name}"]
+  [$port_buffer findITerm A] connect $source
+  [$port_buffer findITerm Y] connect $port_net
+  $port_buffer setLocation {*}[$previous getLocation]
+  $port_buffer setPlacementStatus PLACED
+  $out_bterm connect $port_net
   lappend report_lines [list $chain_name $in_port $out_port [llength $members] $lockups \
     [llength $members] [join $crossed ,]]
 }
@@ -396,6 +410,12 @@ foreach line $report_lines {
       if {!($pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* $load]))} continue
       set iterm
     }]
+    if {$next eq {}} {
+      set port_buffer [$block findInst "scan_out_buffer_${chain_name}"]
+      if {$port_buffer ne "NULL" && [[$port_buffer findITerm A] getNet] eq $net} {
+        set net [[$port_buffer findITerm Y] getNet]
+      }
+    }
     set at_port [expr {[lsearch -exact [$net getBTerms] $out_bterm] >= 0}]
     if {$at_port && $next eq {}} {
       break

@@ -86,6 +86,7 @@ export SCAN_OUT_PORTS   = $(foreach chain,$(SCAN_CHAINS),scan_out[$(chain)])
 export SCAN_CLOCK_PORTS = clk_core clk_evl clk_evr
 export SCAN_PORT_CLOCK  = clk_core
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_REPORT      = $(LEVEL_DIR)/place/scan_chains.rpt
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 export SKIP_REPORT_METRICS    = 1

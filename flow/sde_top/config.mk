@@ -45,7 +45,7 @@ export PLL_KEEPOUT         = 50
 export SPINE               = 11.88
 export COLUMN_CHANNEL      = 11.664
 export MAP_GAP             = 12
-export BANK_CHANNEL        = 27
+export BANK_CHANNEL        = 30
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_top.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 
@@ -88,6 +88,7 @@ export SCAN_OUT_PORTS   = $(foreach chain,$(SCAN_CHAINS),scan_out[$(chain)])
 export SCAN_CLOCK_PORTS = clk_core clk_evl clk_evr clk_fab
 export SCAN_PORT_CLOCK  = clk_core
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_REPORT      = $(LEVEL_DIR)/place/scan_chains.rpt
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 export SKIP_REPORT_METRICS    = 1
