@@ -57,11 +57,14 @@ foreach {count orient gap} [list 3 MY $::env(BANK_CHANNEL) 2 R0 0 3 MY $::env(BA
   set column_x [expr {$column_x + $ram_width + $gap}]
 }
 set bank_y [expr {0.048 * ceil($core_ly / 0.048)}]
+# Stacked banks keep a gap of a few M4 tracks, so that the router can reach
+# the top pins of the lower bank
+set stack_gap $::env(MACRO_STACK_GAP)
 set index 0
 foreach column $columns {
   lassign $column x count orient
   for {set row 0} {$row < $count} {incr row} {
-    set y [expr {$bank_y + $row * $ram_height}]
+    set y [expr {$bank_y + $row * ($ram_height + $stack_gap)}]
     place_macro -macro_name [lindex $banks $index] -location [list $x $y] -orientation $orient -exact
     incr index
   }
