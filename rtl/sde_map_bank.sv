@@ -64,6 +64,7 @@ module sde_map_bank (
   logic [4:0] op2_age;
 
   logic [255:0] read_word;
+  logic         read_return;
   logic [255:0] merged_word;
   logic [255:0] memory_read;
 
@@ -335,9 +336,18 @@ module sde_map_bank (
     end
   end
 
-  // Read-out interface
+  // Read-out interface; the word is zero outside the cycle of its return
   assign read_taken = op1_valid && op1_stream;
-  assign read_data  = read_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_return <= 1'b0;
+    end else begin
+      read_return <= read_taken;
+    end
+  end
+
+  assign read_data = read_word & {256{read_return}};
 
   // Macro port
   assign memory_enable = !rst && (sweeping || write_due || issue_match || issue_read);

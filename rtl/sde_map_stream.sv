@@ -51,7 +51,8 @@ module sde_map_stream (
 
   logic        return_valid;
   logic        return_last;
-  logic [3:0]  return_bank;
+  logic [255:0] west_word;
+  logic [255:0] east_word;
   logic [255:0] return_word;
 
   logic [1:0]  credits_used;
@@ -174,24 +175,22 @@ module sde_map_stream (
   end
 
   always_ff @(posedge clk) begin
-    return_bank <= request_bank;
     return_last <= request_last;
   end
 
+  // Returned word. A bank drives zeros except in the cycle in which it
+  // returns a word, so an OR selects it. Each bank channel ORs its own five
+  // banks, so that one word, not five, leaves the channel.
   always_comb begin
-    case (return_bank)
-      4'd0:    return_word = read_data[256*0 +: 256];
-      4'd1:    return_word = read_data[256*1 +: 256];
-      4'd2:    return_word = read_data[256*2 +: 256];
-      4'd3:    return_word = read_data[256*3 +: 256];
-      4'd4:    return_word = read_data[256*4 +: 256];
-      4'd5:    return_word = read_data[256*5 +: 256];
-      4'd6:    return_word = read_data[256*6 +: 256];
-      4'd7:    return_word = read_data[256*7 +: 256];
-      4'd8:    return_word = read_data[256*8 +: 256];
-      default: return_word = read_data[256*9 +: 256];
-    endcase
+    west_word = 256'd0;
+    east_word = 256'd0;
+    for (int k = 0; k < 5; k++) begin
+      west_word = west_word | read_data[256*k +: 256];
+      east_word = east_word | read_data[256*(k + 5) +: 256];
+    end
   end
+
+  assign return_word = west_word | east_word;
 
   // Credits: words requested and not yet streamed never exceed the buffer
   assign have_data   = buffer_count != 2'd0;
