@@ -84,8 +84,9 @@ set_layout_estimate -figures {leak_price 0.2}
 read_sdc -read_dir /opt/signoff $sdc
 
 # Medium effort left clk_core 70 ps short on the first partition RTL
-# (FLOW-044), and high effort met it
-synthesize -effort high
+# (FLOW-044), and high effort met it. The inner stages beside the netlist
+# guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out/stages
 
 # -----------------------------------------------------------------------------
 # Reports and netlist
