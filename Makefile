@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : Piapiac-SDE build from netlist to placement
+# Makefile : Piapiac-SDE build from RTL to GDS and sign-off
 # =============================================================================
 
 SHELL := /bin/bash
@@ -9,6 +9,8 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/scan_sim.mk
 include tools/synth.mk
+include tools/equiv.mk
+include tools/fourstate.mk
 
 PARTITION := sde_partition
 TOP       := sde_top
@@ -185,6 +187,30 @@ $(VIEW_DIR)/$(PARTITION).lef: $(VIEW_DIR)/$(PARTITION)_ss.lib
 # Views one after another, to keep to two runs at a time
 $(VIEW_DIR)/$(PARTITION)_tt.lib: | $(VIEW_DIR)/$(PARTITION)_ss.lib
 $(VIEW_DIR)/$(PARTITION)_ff.lib: | $(VIEW_DIR)/$(PARTITION)_tt.lib
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level, the partition first, and the project's own checks on the final
+# layouts. Every step runs; the target fails at the end if any failed.
+SIGNOFF_LEVEL_CHECKS := $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) \
+  check-clock-tree-$(level) fourstate-$(level))
+SIGNOFF_OWN_CHECKS   := scan-shift check-flat-timing $(SIGNOFF_LEVEL_CHECKS)
+
+.PHONY: signoff
+signoff: build/$(PARTITION)/layout/final.def $(VIEWS) build/$(TOP)/layout/final.def
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) equiv-$(PARTITION) NETLIST=build/$(PARTITION)/layout/final.v || status=1; \
+	$(MAKE) equiv-$(TOP) NETLIST=build/$(TOP)/layout/final.v || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) $$check NETLIST=build/$${check##*-}/layout/final.v \
+	    PARTITION_NETLIST=build/$(PARTITION)/layout/final.v || status=1; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -688,11 +688,11 @@ west strip      60.048 x 255.960        PLL keep-out of 50 x 50 at the southwest
 partitions      326.160 x 245.160       four partitions of 157.248 x 116.640 in a
                                         2 x 2 array, the spine (11.880) and the
                                         vertical channel (11.664)
-east region     175.0 x 255.960         ten map banks in four columns (3, 3, 2, 2),
+east region     205.0 x 255.960         ten map banks in four columns (3, 2, 3, 2),
                                         read-out and AHB-Lite logic above the short
                                         columns
 margins         5.4 north, 5.4 south    pin wiring along the edges
-die             562.032 x 255.960       143,858 um2
+die             591.840 x 255.960       151,487 um2
 ==============  ======================  ===============================================
 
 The placement of the partitions is given in the following table. The lower
@@ -710,11 +710,22 @@ u_partition_3  north-east   (228.960, 133.920)  MX           south
 =============  ===========  ==================  ===========  ==========
 
 The east region holds 4 x 33.25 um of bank columns, two bank channels of
-15 um and 12 um of gaps and margin, 175 um in all. The tall columns are
-3 x 84.0 = 252 um high, which sets the least die height. The two
-columns of each pair face each other across a bank channel, which holds the
-banks' read-modify-write pipelines. Above the short columns (168 um high)
-112 um remain for the read-out and the AHB-Lite logic.
+30 um and a 12 um gap to the partitions, 205 um in all. The columns hold
+three, two, three and two banks from the west, each pair facing across a
+bank channel that holds the read-modify-write pipelines of its five banks.
+The tall columns are 3 x 84.0 um high with two gaps of 0.96 um, which sets
+the least die height. Stacked macros keep that gap because the router
+cannot reach the top pins of the lower one when they abut. Above each short
+column (169 um high) 86 um remain: above the east one for the read-out and
+the AHB-Lite logic, and above the west one for wires between the two
+channels.
+
+A bank drives zeros on its read-out word except in the cycle in which it
+returns one, so the read-out selects the word with an OR, and each channel
+ORs its own five banks. One 256-bit word therefore leaves each channel. With
+the three tall and two short columns of the first floorplan and a
+selecting multiplexer at the read-out, six banks shared one 15 um channel,
+and the top's global route overflowed there (run record in runs/).
 
 Macros are placed only N or FS (pins west) or FN or S (pins east), because
 their pins are on M4 on one vertical edge. The partition routes M1 to M6

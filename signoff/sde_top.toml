@@ -74,3 +74,26 @@ scheme = "other"
 from   = ["rst_core_n", "rst_evl_n", "rst_evr_n"]
 modes  = ["shift"]
 reason = "test_mode holds every reset synchronizer output inactive in shift"
+
+# -----------------------------------------------------------------------------
+# Scan and constant outputs
+# -----------------------------------------------------------------------------
+
+# Scan flops are swapped in after the floorplan and the top's own chains are
+# stitched after global placement, so their ports are rewired in the layout
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the top's own chains are added in the layout, after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# The subordinate answers every transfer with zero wait states and OKAY
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "zero-wait subordinate that never signals an error, as the interface specifies"

@@ -55,9 +55,11 @@ export SCAN_FLOP_CELL      = SDFHx1_ASAP7_75t_R
 export SCAN_KEEP_REGISTERS = stage1 stage2 stage2_q
 
 # Macros, keep-out and taps
+# Rows keep 2 um from every macro: at 0.5 um the router left shorts on M6
+# beside the map banks' pin edges
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
 export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 0.5
+export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
 # Power grid
