@@ -686,6 +686,39 @@ package sde_tb_pkg;
       push_planned(e, 2);
     endfunction
 
+
+    // Local row of an image row in its owner partition
+    function int local_row(int y);
+      return y - OWNED_ROWS * (y / OWNED_ROWS) + 1;
+    endfunction
+
+    // Junk entries (all ones where a column, timestamp or orientation can
+    // hold them) that turn the row's write pointer back to slot 0 after at
+    // least one full turn, so that each later insert overwrites a used slot.
+    // Called with the link queues empty, since it reads the model's pointer.
+    function void push_junk(int camera, int y, int time_high);
+      int count;
+      count = ROW_DEPTH + (ROW_DEPTH - model.pointer[y / OWNED_ROWS][camera][local_row(y)]) % ROW_DEPTH;
+      for (int i = 0; i < count; i++) begin
+        push_event(camera, 319, y, 1024 * time_high + 1023, 1'b1, 2'd3, 1);
+      end
+    endfunction
+
+    // Plan check: a candidate sits in the slot the test names
+    function void expect_slot(int camera, int y, int slot, int x, bit polarity, string label);
+      slot_t s;
+      s = model.store[y / OWNED_ROWS][camera][local_row(y)][slot];
+      check(s.valid && int'(s.col) == x && s.polarity == polarity,
+            $sformatf("plan: %s is not in slot %0d of row %0d", label, slot, y));
+    endfunction
+
+    // Event of the other camera that sees a candidate at column x with disparity d
+    function planned_t probe_at(int candidate_camera, int x, int d, int y, int ts, bit polarity);
+      if (candidate_camera == RIGHT) begin
+        return plan_event(LEFT, x + d, y, ts, polarity);
+      end
+      return plan_event(RIGHT, x - d, y, ts, polarity);
+    endfunction
   endclass
 
 endpackage
@@ -919,10 +952,25 @@ module sde_tb;
   bit           held_valid;
   logic [127:0] held_data;
   logic         held_last;
+  bit           stream_frozen;
+  logic         frozen_valid;
+  logic [127:0] frozen_data;
+  logic         frozen_last;
+
+  // With no clock on the core (test mode and scan_clk at rest), no beat is
+  // taken and the port holds, whatever map_ready does
+  always @(negedge clk_core) begin
+    if (bench != null && model != null && stream_frozen) begin
+      if (map_valid !== frozen_valid || map_data !== frozen_data || map_last !== frozen_last) begin
+        bench.fail("the map stream moved in test mode with scan_clk at rest");
+      end
+      map_ready = (ready_mode == READY_ON);
+    end
+  end
 
   always @(negedge clk_core) begin
     bit ready;
-    if (bench != null && model != null) begin
+    if (bench != null && model != null && !stream_frozen) begin
       if (stream_forbidden && map_valid === 1'b1) begin
         bench.fail("map_valid is 1 before cfg_run can be 1");
       end
@@ -1298,6 +1346,7 @@ module sde_tb;
 
     @(posedge clk_evl);
     #0.7;
+    $asserton;
     rst_core_n = 1'b1;
     core_released();
     rst_evl_n = 1'b1;
@@ -1528,6 +1577,150 @@ module sde_tb;
     end
     void'(bench.compare_frame("border"));
     snapshot_and_check("border");
+
+    slot_sweep(1);
+    pointer_check(2);
+    capture_frame("border slot sweep");
+    void'(bench.compare_frame("border slot sweep"));
+    snapshot_and_check("border slot sweep");
+  endtask
+
+  // ==========================================================================
+  // Single candidates in every slot
+  // ==========================================================================
+
+  // Every partition tests every slot of both cameras. Right candidates sit in
+  // local rows 2, 6, 10 and 14, left ones in rows 30, 34, 38 and 42, four
+  // tested slots a row: two polarities in two column regions 129 columns
+  // apart, so that a probe sees one candidate alone. Probes run from
+  // d = -1 to 64 in the candidate's row and at four disparities from the rows
+  // beside it, each once just under min_score and once at it.
+  localparam int SWEEP_MIN = 85;
+  localparam int SWEEP_TS  = 200;
+
+  function automatic int sweep_row(int p, int camera, int group);
+    return image_row(p, 4 * group + ((camera == RIGHT) ? 2 : 30));
+  endfunction
+
+  function automatic int sweep_column(int p, int camera, int group, int tested);
+    return 64 + (5 * group + 7 * p + 3 * camera) % 16 + 129 * (tested % 2) + 2 * (tested / 2);
+  endfunction
+
+  // Two inserts in a row of every row and camera, A at the older slot and B
+  // at the next, then a probe that sees A alone. Rows alternate in polarity
+  // so that a probe never sees the rows beside its own.
+  task automatic pointer_check(int time_high);
+    int       ts;
+    bit       polarity;
+    planned_t probe;
+    ts = 1024 * time_high + 300;
+    bench.push_time(LEFT, time_high);
+    bench.push_time(RIGHT, time_high);
+
+    // Right A at column 100 and B at 200, then left probes at 105
+    for (int y = 0; y < MAP_ROWS; y++) begin
+      bench.push_event(RIGHT, 100, y, ts, y % 2);
+      bench.push_event(RIGHT, 200, y, ts, y % 2);
+    end
+    settle(100);
+    for (int y = 0; y < MAP_ROWS; y++) begin
+      probe = plan_event(LEFT, 105, y, ts, y % 2);
+      bench.expect_outcome(probe, model.cfg, 5, "pointer check left probe");
+      bench.push_planned(probe);
+    end
+
+    // Left A at column 30 and B at 300, of the other polarity, then right probes at 25
+    for (int y = 0; y < MAP_ROWS; y++) begin
+      polarity = (y + 1) % 2;
+      bench.push_event(LEFT, 30, y, ts, polarity);
+      bench.push_event(LEFT, 300, y, ts, polarity);
+    end
+    settle(100);
+    for (int y = 0; y < MAP_ROWS; y++) begin
+      probe = plan_event(RIGHT, 25, y, ts, (y + 1) % 2);
+      bench.expect_outcome(probe, model.cfg, 5, "pointer check right probe");
+      bench.push_planned(probe);
+    end
+    settle(100);
+  endtask
+
+  task automatic slot_sweep(int time_high);
+    config_t  s;
+    int       base;
+    int       y;
+    int       x;
+    int       dt;
+    int       want;
+    int       sent [CAMERAS];
+    int       offsets [3];
+    bit       polarity;
+    planned_t probe;
+    s       = make_config(0, SWEEP_MIN, 8'h10);
+    base    = 1024 * time_high;
+    offsets = '{0, -1, 1};
+    apply_config(s, "slot sweep set");
+    bench.push_time(LEFT, time_high);
+    bench.push_time(RIGHT, time_high);
+    settle(20);
+
+    // Junk first, so that every tested slot is overwritten
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        for (int g = 0; g < 4; g++) bench.push_junk(camera, sweep_row(p, camera, g), time_high);
+      end
+    end
+    settle(100);
+
+    // Tested candidates in slots g, g+4, g+8 and g+12, fillers far to the right
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        for (int g = 0; g < 4; g++) begin
+          y = sweep_row(p, camera, g);
+          for (int k = 0; k < ROW_DEPTH; k++) begin
+            if (k % 4 == g) begin
+              bench.push_event(camera, sweep_column(p, camera, g, k / 4), y, base + SWEEP_TS, k / 8, 2'd0, 1);
+            end else begin
+              bench.push_event(camera, 300 + k, y, base + SWEEP_TS, k % 2, 2'd0, 1);
+            end
+          end
+        end
+      end
+    end
+    settle(100);
+
+    // Probes. The two links visit the partitions two apart, so that no
+    // partition gets more than one link's rate.
+    sent = '{0, 0};
+    for (int q = 0; q < PARTITIONS; q++) begin
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        int p;
+        p = (camera == RIGHT) ? q : (q + 2) % PARTITIONS;
+        for (int g = 0; g < 4; g++) begin
+          y = sweep_row(p, camera, g);
+          for (int m = 0; m < 4; m++) begin
+            x        = sweep_column(p, camera, g, m);
+            polarity = m / 2;
+            bench.expect_slot(camera, y, g + 4 * m, x, polarity, "sweep candidate");
+            for (int o = 0; o < 3; o++) begin
+              for (int d = -1; d <= BINS; d++) begin
+                if (o != 0 && d % 21 != 0) continue;
+                // A score of 255 - dt, halved beside the row: 84 or 85 against min_score 85
+                for (int keep = 0; keep < 2; keep++) begin
+                  dt    = (o == 0) ? 171 - keep : 86 - keep;
+                  probe = bench.probe_at(camera, x, d, y + offsets[o], base + SWEEP_TS + dt, polarity);
+                  want  = (keep == 1 && d >= 0 && d < BINS) ? d : -1;
+                  bench.expect_outcome(probe, s, want, $sformatf("sweep slot %0d d %0d", g + 4 * m, d));
+                  bench.push_planned(probe, (sent[probe.camera] % 3 == 2) ? 1 : 0);
+                  sent[probe.camera]++;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+    note($sformatf("slot sweep: %0d left and %0d right probes", sent[LEFT], sent[RIGHT]));
+    settle(600);
   endtask
 
   // ==========================================================================
@@ -1698,6 +1891,97 @@ module sde_tb;
     capture_frame("pairs");
     void'(bench.compare_frame("pairs"));
     snapshot_and_check("pairs");
+
+    tree_cases(22);
+    capture_frame("pairs tree cases");
+    void'(bench.compare_frame("pairs tree cases"));
+    snapshot_and_check("pairs tree cases");
+  endtask
+
+  // ==========================================================================
+  // Runner-up cases across the comparison tree
+  // ==========================================================================
+
+  // A case row holds the best bin S1, neighbours just below and above it if
+  // asked, and a runner-up S2 k bins below the best (above for a negative
+  // k). Left probes at 64 columns move the best bin through every position of
+  // the tree. At ratio 17/16 a best of floor(17 S2 / 16) is rejected and one
+  // more is kept, so that a runner-up one count too small, or a neighbour
+  // taken for the runner-up, turns the decision.
+  typedef struct {
+    int k;
+    int runner;
+    bit low;
+    bit high;
+    bit tie;
+  } tree_case_t;
+
+  localparam int TREE_COLUMN = 100;
+  localparam int TREE_TS     = 600;
+
+  // Right candidates worth value in the bin of column x, each scoring at most 255
+  function automatic void push_bin(int x, int y, int value, int ts);
+    int left_over;
+    int score;
+    left_over = value;
+    while (left_over > 0) begin
+      score = (left_over > 255) ? 255 : left_over;
+      bench.push_event(RIGHT, x, y, ts - (255 - score), 1'b0, 2'd0, 1);
+      left_over -= score;
+    end
+  endfunction
+
+  task automatic tree_cases(int time_high);
+    config_t    c;
+    tree_case_t cases [18];
+    int         ts;
+    int         y;
+    int         w;
+    int         best;
+    int         low_value;
+    planned_t   probe;
+    c     = make_config(0, 1, 8'h11);
+    ts    = 1024 * time_high + TREE_TS;
+    cases = '{
+      '{2, 204, 1, 0, 0}, '{3, 150, 1, 0, 0}, '{4, 233, 1, 1, 0}, '{5, 117, 1, 0, 0}, '{9, 179, 1, 1, 0},
+      '{17, 90, 1, 0, 0}, '{33, 222, 1, 1, 0}, '{-2, 204, 0, 1, 0}, '{-3, 150, 0, 1, 0}, '{-4, 233, 1, 1, 0},
+      '{-5, 117, 0, 1, 0}, '{-9, 179, 1, 1, 0}, '{-17, 90, 0, 1, 0}, '{-33, 222, 1, 1, 0}, '{7, 100, 0, 1, 1},
+      '{-7, 60, 1, 1, 1}, '{6, 960, 1, 0, 0}, '{-6, 960, 1, 0, 0}
+    };
+    apply_config(c, "pairs tree set");
+    bench.push_time(LEFT, time_high);
+    bench.push_time(RIGHT, time_high);
+
+    // Candidates: bins b1, b1 - 1, b1 + 1 and b1 - k sit at columns 100, 101, 99 and 100 + k
+    foreach (cases[i]) begin
+      for (int keep = 0; keep < 2; keep++) begin
+        w         = 2 * i + keep;
+        y         = image_row(w % PARTITIONS, 5 + 2 * (w / PARTITIONS));
+        best      = 17 * cases[i].runner / 16 + keep;
+        low_value = cases[i].runner + (best - cases[i].runner) / 2;
+        push_bin(TREE_COLUMN, y, best, ts);
+        push_bin(TREE_COLUMN + cases[i].k, y, cases[i].runner, ts);
+        if (cases[i].low) push_bin(TREE_COLUMN + 1, y, low_value, ts);
+        if (cases[i].high) push_bin(TREE_COLUMN - 1, y, cases[i].tie ? best : best - 1, ts);
+      end
+    end
+    settle(100);
+
+    // Probes, with the intended outcome checked wherever every bin is in the window
+    foreach (cases[i]) begin
+      for (int keep = 0; keep < 2; keep++) begin
+        w = 2 * i + keep;
+        y = image_row(w % PARTITIONS, 5 + 2 * (w / PARTITIONS));
+        for (int b = 0; b < BINS; b++) begin
+          probe = plan_event(LEFT, TREE_COLUMN + b, y, ts);
+          if (b - cases[i].k >= 0 && b - cases[i].k < BINS && b >= 1 && b < BINS - 1) begin
+            bench.expect_outcome(probe, c, keep ? b : -1, $sformatf("tree case %0d best bin %0d", w, b));
+          end
+          bench.push_planned(probe);
+        end
+      end
+    end
+    settle(300);
   endtask
   // ==========================================================================
   // Template slots
@@ -1804,6 +2088,44 @@ module sde_tb;
 
   int unsigned expected_evl_reset [PARTITIONS];
   int unsigned expected_evr_reset [PARTITIONS];
+  int unsigned expected_full [CAMERAS][PARTITIONS];
+
+  localparam int FIFO_BURST = 40;
+
+  // Every row of both cameras in every partition filled, the right camera at
+  // column 150 with polarity 1 and the left at 150 with polarity 0, so that no
+  // fill event matches another. Whatever row a macro reads last, its read
+  // data then holds sixteen valid slots. The links feed partitions two apart.
+  task automatic fill_stores(int ts);
+    int n;
+    n = 0;
+    for (int i = 0; i < ROW_DEPTH; i++) begin
+      for (int y = 0; y < MAP_ROWS; y++) begin
+        bench.push_event(RIGHT, 150, y, ts, 1'b1, 2'd0, (n % 3 == 2) ? 1 : 0);
+        bench.push_event(LEFT, 150, (y + MAP_ROWS / 2) % MAP_ROWS, ts, 1'b0, 2'd0, (n % 3 == 2) ? 1 : 0);
+        n++;
+      end
+    end
+  endtask
+
+  // Events that would see any slot left behind by the sweep after a core
+  // reset: left probes over every column and polarity in local row 40, right
+  // ones in local row 44
+  task automatic push_leftover_probes(config_t c, string label);
+    planned_t probe;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          probe = plan_event(LEFT, 63 + 64 * k, image_row(p, 40), 300, polarity);
+          bench.expect_outcome(probe, c, -1, {label, " leftover probe"});
+          bench.push_planned(probe, 1);
+          probe = plan_event(RIGHT, 64 * k, image_row(p, 44), 300, polarity);
+          bench.expect_outcome(probe, c, -1, {label, " leftover probe"});
+          bench.push_planned(probe, 1);
+        end
+      end
+    end
+  endtask
 
   task automatic run_reset_core();
     config_t set_a;
@@ -1813,8 +2135,10 @@ module sde_tb;
     start_up(default_config());
     apply_config(set_a, "reset_core set A");
     for (int p = 0; p < PARTITIONS; p++) begin
-      expected_evl_reset[p] = 0;
-      expected_evr_reset[p] = 0;
+      expected_evl_reset[p]   = 0;
+      expected_evr_reset[p]   = 0;
+      expected_full[LEFT][p]  = 0;
+      expected_full[RIGHT][p] = 0;
     end
     write_config(set_c);
     core_reset_pass(0, set_c);
@@ -1833,7 +2157,16 @@ module sde_tb;
     bit [31:0]   data;
     string       label;
     int          n;
-    label = $sformatf("reset_core pass %0d", pass);
+    int          burst_camera;
+    int          burst_accepted;
+    label        = $sformatf("reset_core pass %0d", pass);
+    burst_camera = (pass == 0) ? LEFT : RIGHT;
+
+    // Full row stores, so that the sweep after the reset meets full read data
+    if (pass == 1) begin
+      fill_stores(300);
+      settle(400);
+    end
 
     // Walls in partition 0, left candidates in partition 2
     for (int b = 0; b < 2; b++) bench.push_wall(RIGHT, 100, image_row(0, 3 + 2 * b), 100, 2, 1'b0, 1);
@@ -1890,6 +2223,14 @@ module sde_tb;
         first_right = plan_event(RIGHT, 100, image_row(3, 21), 300);
         bench.push_planned(first_left, first_word_gap(LEFT));
         bench.push_planned(first_right, first_word_gap(RIGHT));
+
+        // A burst into partition 0 that fills a FIFO well before cfg_run, which
+        // then stays full with its link idle. The model learns the accepted
+        // count from ACCEPTED, and every other word must be counted as full.
+        for (int i = 0; i < FIFO_BURST; i++) begin
+          bench.push_event(burst_camera, 10 + 7 * i, image_row(0, (pass == 0) ? 55 : 51), 300, pass, 2'd0,
+                           (i == 0) ? 8 : 0, -1, 1'b0);
+        end
         fork
           forbid_stream(256);
           begin
@@ -1930,6 +2271,7 @@ module sde_tb;
     // The first-cycle events were stored: each finds its partner
     bench.push_planned(plan_event(RIGHT, 185, first_left.y, 320), 2);
     bench.push_planned(plan_event(LEFT, 110, first_right.y, 320), 2);
+    push_leftover_probes(registers, label);
 
     // The reloaded set is the registers', not the reset values
     for (int i = 0; i < 6; i++) begin
@@ -1953,11 +2295,18 @@ module sde_tb;
     end
     frames_before = frames_since_reset;
     take_snapshot(label);
+    burst_accepted = int'(bench.snap[pc(0, CNT_ACCEPTED)]) - int'(model.accepted[0]);
+    bench.check(burst_accepted >= 32 && burst_accepted < FIFO_BURST,
+                $sformatf("%s: %0d of %0d burst words accepted before cfg_run, FIFO of 32", label, burst_accepted,
+                          FIFO_BURST));
+    note($sformatf("%s: %0d of %0d burst words accepted", label, burst_accepted, FIFO_BURST));
+    model.accepted[0] += burst_accepted;
+    expected_full[burst_camera][0] += FIFO_BURST - burst_accepted;
     bench.check_model_counters(label, 1'b0);
     bench.check_frames(frames_before, frames_since_reset, label);
     for (int p = 0; p < PARTITIONS; p++) begin
-      bench.check_counter(pc(p, CNT_EVL_FULL), 0, $sformatf("%s EVL_FULL[%0d]", label, p));
-      bench.check_counter(pc(p, CNT_EVR_FULL), 0, $sformatf("%s EVR_FULL[%0d]", label, p));
+      bench.check_counter(pc(p, CNT_EVL_FULL), expected_full[LEFT][p], $sformatf("%s EVL_FULL[%0d]", label, p));
+      bench.check_counter(pc(p, CNT_EVR_FULL), expected_full[RIGHT][p], $sformatf("%s EVR_FULL[%0d]", label, p));
     end
     bench.check(bench.snap[pc(1, CNT_EVL_RESET)] - evl_reset_before[1] == 8,
           $sformatf("%s: EVL_RESET[1] rose by %0d for 8 words inside the reset", label,
@@ -2156,6 +2505,71 @@ module sde_tb;
     end
     bench.check_model_counters("reset_link");
     bench.check_frames(frames, frames_since_reset, "reset_link");
+
+    scrub_edge(LEFT, 1);
+    scrub_edge(RIGHT, 2);
+    capture_frame("reset_link scrub edge");
+    void'(bench.compare_frame("reset_link scrub edge"));
+    snapshot_and_check("reset_link scrub edge");
+  endtask
+
+  // ==========================================================================
+  // Scrub window edge
+  // ==========================================================================
+
+  // Sixteen slots of one camera in local row 20 of every partition, all at
+  // timestamp T = 1024 time_high + 1023. The other link, reset so that its
+  // time may jump, sends time-high time_high + 24 (newest 23,553 ticks after T)
+  // and then an entry at T + 24,576 to every partition, whose low ten bits are
+  // all ones. After an idle spell in which the scrub visits every row, each
+  // slot must be clear. The other link is reset again, returns to time_high
+  // and sends probes over every column at T, which must find nothing.
+  task automatic link_reset_pulse(int camera);
+    if (camera == LEFT) rst_evl_n = 1'b0; else rst_evr_n = 1'b0;
+    model.reset_link(camera);
+    #(RESET_NS);
+    if (camera == LEFT) rst_evl_n = 1'b1; else rst_evr_n = 1'b1;
+  endtask
+
+  task automatic scrub_edge(int camera, int time_high);
+    int       other;
+    int       ts;
+    planned_t probe;
+    other = 1 - camera;
+    ts    = 1024 * time_high + 1023;
+    settle(20);
+    bench.push_time(camera, time_high, STEP_CYCLES);
+    bench.push_time(other, time_high, STEP_CYCLES);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < ROW_DEPTH; k++) bench.push_event(camera, 10 + 19 * k, image_row(p, 20), ts, k % 2, 2'd0, 1);
+    end
+    settle(100);
+
+    // Newest time 24,576 ticks after the slots
+    link_reset_pulse(other);
+    bench.push_time(other, time_high + 24, first_word_gap(other));
+    for (int p = 0; p < PARTITIONS; p++) bench.push_event(other, 5, image_row(p, 58), ts + 24576, 1'b0, 2'd0, 1);
+    settle(400);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < ROW_DEPTH; k++) begin
+        bench.check(!model.store[p][camera][20][k].valid, "plan: the model keeps a slot at the scrub edge");
+      end
+    end
+
+    // Probes over every column and both polarities
+    link_reset_pulse(other);
+    bench.push_time(other, time_high, first_word_gap(other));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int j = 0; j < 5; j++) begin
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          probe = (other == LEFT) ? plan_event(LEFT, 63 + 64 * j, image_row(p, 20), ts, polarity)
+                                  : plan_event(RIGHT, 64 * j, image_row(p, 20), ts, polarity);
+          bench.expect_outcome(probe, model.cfg, -1, "scrub edge probe");
+          bench.push_planned(probe, 1);
+        end
+      end
+    end
+    settle(200);
   endtask
 
   // One link reset at a phase of its clock while both cameras feed one partition
@@ -2467,6 +2881,86 @@ module sde_tb;
     end
     bench.check_counter(CNT_MAP_WRITTEN, model.map_written, "collide MAP_WRITTEN");
     bench.check_counter(CNT_MAP_REJECTED, model.map_rejected, "collide MAP_REJECTED");
+
+    collide_aging(2, bench.snap[CNT_MAP_DROPPED]);
+  endtask
+
+  // Partitions 0 and 1 on every bank in turn while an aging frame streams the
+  // rows of partitions 2 and 3. Both links run at full rate, so the grants
+  // come two cycles apart, and the read-out's aging reads and write-backs
+  // fall between matches, which then wait in the bank's queue. When the
+  // window opens the rows of partitions 0 and 1 have been aged in this frame,
+  // so the model ages its map there, once.
+  localparam int COLLIDE_EVENTS = 24;
+
+  task automatic collide_aging(int time_high, int unsigned dropped_before);
+    config_t c;
+    int      ts;
+    int      strip;
+    int      h;
+    c  = make_config(0, 128, 8'h10);
+    ts = 1024 * time_high + 100;
+    apply_config(c, "collide aging set");
+    bench.push_time(LEFT, time_high);
+    bench.push_time(RIGHT, time_high);
+
+    // Bank k: right walls at the strip's first column in partition 0 rows
+    // 11+2k and 12+2k, and eight left candidates 30 ticks apart in partition 1
+    // rows 11+4k to 14+4k. Neighbouring rows differ in polarity.
+    for (int k = 0; k < 10; k++) begin
+      strip = k;
+      for (h = 0; h < 2; h++) bench.push_wall(RIGHT, 32 * strip, image_row(0, 11 + 2 * k + h), ts, 2, h, 1);
+      strip = (k + 9) % 10;
+      for (h = 0; h < 4; h++) begin
+        for (int j = 0; j < 8; j++) begin
+          bench.push_event(LEFT, 32 * strip + j, image_row(1, 11 + 4 * k + h), ts + 30 * j, h % 2, 2'd0, 1);
+        end
+      end
+    end
+    settle(200);
+
+    // Every frame ages from here. Two frames take matches.
+    stop_stream(0, "collide aging stop");
+    start_stream(1);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) wait_frames(frames_since_reset + 1, "collide aging");
+      while (beat_index < 120 * ROW_BEATS) @(negedge clk_core);
+      model.age_map();
+
+      // Left events of partition 0 and right events of partition 1, bank by
+      // bank. Each link sends a word every second or third link cycle in its
+      // own pattern, so that the two move against each other and some matches
+      // meet two cycles apart, right after an aging read.
+      for (int k = 0; k < 10; k++) begin
+        for (int i = 0; i < COLLIDE_EVENTS; i++) begin
+          h = i % 2;
+          bench.push_event(LEFT, 32 * k + 1 + i / 2, image_row(0, 11 + 2 * k + h), ts, h, 2'd0,
+                           (i % (3 + pass) == 2 - pass) ? 2 : 1);
+          h = i % 4;
+          strip = (k + 9) % 10;
+          bench.expect_outcome(plan_event(RIGHT, 32 * strip, image_row(1, 11 + 4 * k + h), ts + 30 * (i / 4), h % 2),
+                               c, i / 4, "collide aging right event");
+          bench.push_event(RIGHT, 32 * strip, image_row(1, 11 + 4 * k + h), ts + 30 * (i / 4), h % 2, 2'd0,
+                           (i % (4 - pass) == 3 - 3 * pass) ? 2 : 1);
+        end
+        wait_links_idle();
+      end
+      core_cycles(40);
+      bench.check(beat_index >= 120 * ROW_BEATS, "plan: the aging window closed before the last match");
+    end
+
+    // The next frame shows the matches, then ages them
+    wait_frames(frames_since_reset + 1, "collide aging");
+    watch_frames(1, 1, "collide aging");
+    stop_stream(1, "collide aging final stop");
+    take_snapshot("collide aging");
+    bench.check_counter(CNT_MAP_DROPPED, dropped_before, "collide aging MAP_DROPPED");
+    bench.check_counter(CNT_MAP_WRITTEN, model.map_written, "collide aging MAP_WRITTEN");
+    bench.check_counter(CNT_MAP_REJECTED, model.map_rejected, "collide aging MAP_REJECTED");
+    for (int q = 0; q < PARTITIONS; q++) begin
+      bench.check_counter(pc(q, CNT_MATCHES), model.match_count[q], $sformatf("collide aging MATCHES[%0d]", q));
+      bench.check_counter(pc(q, CNT_ACCEPTED), model.accepted[q], $sformatf("collide aging ACCEPTED[%0d]", q));
+    end
   endtask
 
   // ==========================================================================
@@ -2544,6 +3038,48 @@ module sde_tb;
     take_snapshot("overflow recovery");
     bench.check_model_counters("overflow recovery", 1'b0);
     bench.check(bench.snap[pc(2, CNT_EVL_FULL)] - evl_full_before == lost_left, "overflow: EVL_FULL rose after the overflow");
+
+    // The heads take turns, so equal bursts lose about as many on each side
+    bench.check(lost_left - (right_sent - right_accepted) <= OVERFLOW_SKEW &&
+                (right_sent - right_accepted) - lost_left <= OVERFLOW_SKEW,
+                $sformatf("overflow: %0d left and %0d right words lost from equal bursts", lost_left,
+                          right_sent - right_accepted));
+    overflow_pair(0);
+  endtask
+
+  // Equal bursts from both links into one partition, finding no candidate.
+  // Every word is accepted or counted, and the two FIFOs lose about as many.
+  localparam int OVERFLOW_SKEW = 8;
+
+  task automatic overflow_pair(int p);
+    int          accepted;
+    int          lost [CAMERAS];
+    int unsigned accepted_before;
+    int unsigned full_before [CAMERAS];
+    string       label;
+    label = $sformatf("overflow partition %0d", p);
+    take_snapshot({label, " before"});
+    accepted_before    = bench.snap[pc(p, CNT_ACCEPTED)];
+    full_before[LEFT]  = bench.snap[pc(p, CNT_EVL_FULL)];
+    full_before[RIGHT] = bench.snap[pc(p, CNT_EVR_FULL)];
+    for (int i = 0; i < 4 * 63; i++) begin
+      bench.push_event(LEFT, 101 + i % 63, image_row(p, 11 + 2 * (i / 63)), 500, 1'b0, 2'd0, 0, -1, 1'b0);
+      bench.push_event(RIGHT, 101 + i % 63, image_row(p, 31 + 2 * (i / 63)), 500, 1'b1, 2'd0, 0, -1, 1'b0);
+    end
+    settle(600);
+    take_snapshot(label);
+    accepted    = int'(bench.snap[pc(p, CNT_ACCEPTED)] - accepted_before);
+    lost[LEFT]  = int'(bench.snap[pc(p, CNT_EVL_FULL)] - full_before[LEFT]);
+    lost[RIGHT] = int'(bench.snap[pc(p, CNT_EVR_FULL)] - full_before[RIGHT]);
+    $display("%s: %0d accepted, %0d left and %0d right lost", label, accepted, lost[LEFT], lost[RIGHT]);
+    bench.check(lost[LEFT] > 0 && lost[RIGHT] > 0, {"plan: ", label, " did not overflow"});
+    bench.check(accepted + lost[LEFT] + lost[RIGHT] == 8 * 63,
+                $sformatf("%s: %0d accepted and %0d lost of %0d words", label, accepted, lost[LEFT] + lost[RIGHT], 8 * 63));
+    bench.check(lost[LEFT] - lost[RIGHT] <= OVERFLOW_SKEW && lost[RIGHT] - lost[LEFT] <= OVERFLOW_SKEW,
+                $sformatf("%s: %0d left and %0d right words lost from equal bursts", label, lost[LEFT], lost[RIGHT]));
+    model.accepted[p] += accepted;
+    bench.check_counter(pc(p, CNT_MATCHES), model.match_count[p], {label, " MATCHES"});
+    bench.check_counter(pc(p, CNT_ACCEPTED), model.accepted[p], {label, " ACCEPTED"});
   endtask
 
   // ==========================================================================
@@ -2869,6 +3405,52 @@ module sde_tb;
     wait_status_clear(STATUS_SNAP_BUSY, "ahb double SNAP");
     read_counters();
     bench.check_model_counters("ahb double SNAP");
+
+    test_mode_freeze();
+    capture_frame("ahb test mode");
+    void'(bench.compare_frame("ahb test mode"));
+    snapshot_and_check("ahb test mode");
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // test_mode moves only while every clock is low, so that no clock mux
+  // makes an edge of its own
+  task automatic set_test_mode(bit value);
+    while (clk_core || clk_evl || clk_evr || clk_fab || scan_clk) #0.01;
+    test_mode = value;
+  endtask
+
+  // In test mode every functional clock is scan_clk. With scan_clk at rest
+  // nothing is clocked: an AHB-Lite write, link words and map_ready are not
+  // taken, and the map stream holds.
+  task automatic test_mode_freeze();
+    settle(100);
+    ready_mode = READY_STALL;
+    core_cycles(4);
+    set_test_mode(1'b1);
+    frozen_valid  = map_valid;
+    frozen_data   = map_data;
+    frozen_last   = map_last;
+    stream_frozen = 1'b1;
+    ready_mode    = READY_ON;
+    ahb_write(REG_CTRL, 32'h0000_0300);
+    bench.push_event(LEFT, 130, image_row(1, 5), 200, 1'b0, 2'd0, 0, -1, 1'b0);
+    bench.push_event(RIGHT, 100, image_row(1, 5), 200, 1'b0, 2'd0, 0, -1, 1'b0);
+    bench.push_word(LEFT, 32'hC000_0000, 0, -1, 1'b0);
+    bench.push_word(RIGHT, 32'hC000_0000, 0, -1, 1'b0);
+    wait_links_idle();
+    core_cycles(20);
+
+    // map_ready falls before the clocks return, so that no beat goes uncounted
+    ready_mode = READY_STALL;
+    core_cycles(2);
+    set_test_mode(1'b0);
+    stream_frozen = 1'b0;
+    ready_mode    = READY_ON;
+    ahb_expect(REG_CTRL, CTRL_RUN, "CTRL after a write in test mode with scan_clk at rest");
   endtask
 
   // Another subordinate stretches its data phase (hready 0, junk on hwdata)
@@ -2943,6 +3525,7 @@ module sde_tb;
     ready_mode = READY_STALL;
     stream_hold_check = 1'b0;
     stream_forbidden  = 1'b0;
+    stream_frozen     = 1'b0;
     held_valid = 1'b0;
     ahb_release_first = 1'b0;
     fab_was_released  = 1'b0;
@@ -2959,6 +3542,10 @@ module sde_tb;
     ahb_hready = 1'b1;
     ahb_hwdata = '0;
     ahb_idle_bus();
+
+    // The design's assertions wait for the first reset, since a random start
+    // state may hold any pipeline contents until then
+    $assertoff;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.6944;
