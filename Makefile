@@ -25,7 +25,7 @@ synth:     $(foreach level,$(LEVELS),build/$(level)/synth/synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan/floorplan.def)
 place:     $(foreach level,$(LEVELS),build/$(level)/place/placed.def)
 views:     $(VIEWS)
-pictures:  $(foreach level,$(LEVELS),build/$(level)/place/placed.png)
+pictures:  $(foreach level,$(LEVELS),build/$(level)/place/placed.png build/$(level)/layout/final.png)
 check:     $(foreach level,$(LEVELS),build/$(level)/place/check.log)
 
 # -----------------------------------------------------------------------------
@@ -127,6 +127,10 @@ build/$(1)/layout/final.def: build/$(1)/stamps/final.md5
 	cp $$($(1)_RESULTS)/6_final.def $$@
 
 build/$(1)/layout/final.gds: build/$(1)/layout/final.def
+
+build/$(1)/layout/final.png: build/$(1)/layout/final.def flow/picture.tcl
+	$$(call viewer_script,$(1),$$(CURDIR)/flow/picture.tcl,6_9_picture, \
+	  DEF_FILE=$$(CURDIR)/$$< PICTURE_FILE=$$(CURDIR)/$$@)
 
 build/$(1)/place/placed.png: build/$(1)/place/placed.def flow/picture.tcl
 	$$(call viewer_script,$(1),$$(CURDIR)/flow/picture.tcl,3_7_picture, \

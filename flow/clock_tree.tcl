@@ -35,8 +35,8 @@ foreach copy $copies {
   read_spef -path $copy $::env(PARTITION_SPEF)
 }
 
-# Ties hold constants, and a driver without loads times nothing, so neither
-# needs parasitics. Any other driver without them means a SPEF that does not
+# Ties hold constants, and a driver without a net or loads times nothing, so
+# none needs parasitics. Any other driver without them means a SPEF that does not
 # fit the netlist.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set missing {}
@@ -55,7 +55,7 @@ foreach line [split $annotation "\n"] {
     set net [get_nets -quiet $name]
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {$net eq "" || [llength $loads] > 0} {
+  if {$net ne "" && [llength $loads] > 0} {
     lappend missing $name
   }
 }

@@ -12,7 +12,9 @@ set ram_width [ord::dbu_to_microns [$ram getWidth]]
 # Widths west to east: strip, two partition columns, map region of four bank
 # columns facing in pairs
 set map_region [expr {$::env(MAP_GAP) + 4 * $ram_width + 2 * $::env(BANK_CHANNEL)}]
-set die_width [expr {$::env(WEST_STRIP) + 2 * $partition_width + $::env(COLUMN_CHANNEL) \
+# The partitions start on the site and M5 grid, as macros_top.tcl places them
+set west_x [expr {0.432 * ceil($::env(WEST_STRIP) / 0.432)}]
+set die_width [expr {$west_x + 2 * $partition_width + $::env(COLUMN_CHANNEL) \
   + $map_region + $::env(CORE_MARGIN)}]
 set die_height [expr {2 * $::env(EDGE_MARGIN) + 2 * $partition_height + $::env(SPINE)}]
 

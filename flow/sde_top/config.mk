@@ -45,7 +45,7 @@ export PLL_KEEPOUT         = 50
 export SPINE               = 11.88
 export COLUMN_CHANNEL      = 11.664
 export MAP_GAP             = 12
-export BANK_CHANNEL        = 30
+export BANK_CHANNEL        = 40
 export MACRO_STACK_GAP     = 0.96
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_top.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
@@ -55,11 +55,11 @@ export SCAN_FLOP_CELL      = SDFHx1_ASAP7_75t_R
 export SCAN_KEEP_REGISTERS = stage1 stage2 stage2_q
 
 # Macros, keep-out and taps
-# Rows keep 2 um from every macro: at 0.5 um the router left shorts on M6
-# beside the map banks' pin edges
+# Rows keep 1 um from every macro: at 0.5 um the router left shorts on M6
+# beside the map banks' pin edges, and at 2 um the bank channels overflowed
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
 export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 2
 
 # Power grid

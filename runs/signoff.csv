@@ -1,0 +1,17 @@
+name,figure,value
+sde_partition,bench_burst_lost_events,0
+sde_partition,bench_core_cycles_per_event,3.998
+sde_partition,bench_map_dropped_matches,0
+sde_partition,cell_area_um2,5456.94
+sde_partition,core_area_um2,18046.8
+sde_partition,die_area_um2,18341.4
+sde_partition,excepted_endpoints,94
+sde_partition,exceptions,14
+sde_partition,hold_slack_ns,0.017032
+sde_partition,max_delays_ns,0.6944
+sde_partition,period_ns,0.6944
+sde_partition,power_mw,43.498
+sde_partition,setup_slack_ns,0.023085
+sde_partition,synth_cells,35275
+sde_partition,timed_endpoints,20041
+sde_partition,wire_length_um,320381
