@@ -104,12 +104,15 @@ build/$(1)/cts/cts.odb: build/$(1)/stamps/cts.md5
 	cp $$($(1)_RESULTS)/4_cts.odb $$@
 
 # Global and detailed routing, repair on the extracted layout, fillers
-build/$(1)/stamps/route.md5: build/$(1)/cts/cts.odb tools/routed_repair.tcl FORCE
+build/$(1)/stamps/route.md5: build/$(1)/cts/cts.odb tools/routed_repair.tcl flow/drc_eco.tcl FORCE
 	$$(call write_stamp,$$($(1)_CONFIG),Finishing)
 
 build/$(1)/route/route.odb: build/$(1)/stamps/route.md5
 	mkdir -p $$(@D)
 	$$(call flow_make,$(1),do-route)
+	$$(call flow_script,$(1),$$(CURDIR)/flow/drc_eco.tcl,5_4_drc_eco, \
+	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/5_route.sdc \
+	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)
 	cp $$($(1)_RESULTS)/5_route.sdc $$(@D)/route.sdc
 	cp $$($(1)_RESULTS)/5_route.odb $$@
 
@@ -191,6 +194,15 @@ $(VIEW_DIR)/$(PARTITION).lef: $(VIEW_DIR)/$(PARTITION)_ss.lib
 # Views one after another, to keep to two runs at a time
 $(VIEW_DIR)/$(PARTITION)_tt.lib: | $(VIEW_DIR)/$(PARTITION)_ss.lib
 $(VIEW_DIR)/$(PARTITION)_ff.lib: | $(VIEW_DIR)/$(PARTITION)_tt.lib
+
+# -----------------------------------------------------------------------------
+# Top feed points
+# -----------------------------------------------------------------------------
+# Committed as signoff/sde_top_bumps.toml and remade from the top's floorplan
+.PHONY: bumps
+bumps: build/$(TOP)/floorplan/floorplan.def flow/bump_points.tcl
+	$(call viewer_script,$(TOP),$(CURDIR)/flow/bump_points.tcl,2_9_bumps, \
+	  DEF_FILE=$(CURDIR)/$< BUMP_PITCH=50 BUMP_FILE=$(CURDIR)/signoff/sde_top_bumps.toml)
 
 # -----------------------------------------------------------------------------
 # Sign-off

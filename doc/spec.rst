@@ -688,11 +688,11 @@ west strip      60.048 x 255.960        PLL keep-out of 50 x 50 at the southwest
 partitions      326.160 x 245.160       four partitions of 157.248 x 116.640 in a
                                         2 x 2 array, the spine (11.880) and the
                                         vertical channel (11.664)
-east region     205.0 x 255.960         ten map banks in four columns (3, 2, 3, 2),
+east region     225.0 x 255.960         ten map banks in four columns (3, 2, 3, 2),
                                         read-out and AHB-Lite logic above the short
                                         columns
 margins         5.4 north, 5.4 south    pin wiring along the edges
-die             591.840 x 255.960       151,487 um2
+die             612.144 x 255.960       156,685 um2
 ==============  ======================  ===============================================
 
 The placement of the partitions is given in the following table. The lower
@@ -704,13 +704,13 @@ pins thus face the spine.
 Instance       Position     Origin (um)         Orientation  Pin edge
 =============  ===========  ==================  ===========  ==========
 u_partition_0  south-west   (60.048, 5.400)     R0           north
-u_partition_1  north-west   (60.048, 133.920)   MX           south
-u_partition_2  south-east   (228.960, 5.400)    R0           north
+u_partition_1  south-east   (228.960, 5.400)    R0           north
+u_partition_2  north-west   (60.048, 133.920)   MX           south
 u_partition_3  north-east   (228.960, 133.920)  MX           south
 =============  ===========  ==================  ===========  ==========
 
 The east region holds 4 x 33.25 um of bank columns, two bank channels of
-30 um and a 12 um gap to the partitions, 205 um in all. The columns hold
+40 um and a 12 um gap to the partitions, 225 um in all. The columns hold
 three, two, three and two banks from the west, each pair facing across a
 bank channel that holds the read-modify-write pipelines of its five banks.
 The tall columns are 3 x 84.0 um high with two gaps of 0.96 um, which sets
@@ -725,7 +725,9 @@ returns one, so the read-out selects the word with an OR, and each channel
 ORs its own five banks. One 256-bit word therefore leaves each channel. With
 the three tall and two short columns of the first floorplan and a
 selecting multiplexer at the read-out, six banks shared one 15 um channel,
-and the top's global route overflowed there (run record in runs/).
+and the top's global route overflowed there. Channels of 30 um still left
+detailed routing short of room beside the bank pins, so they are 40 um
+(run records in runs/).
 
 Macros are placed only N or FS (pins west) or FN or S (pins east), because
 their pins are on M4 on one vertical edge. The partition routes M1 to M6
@@ -870,7 +872,7 @@ The partition grid uses M1 and M2 rails and M5 and M6 straps, with its
 supply pins on M6. The top grid adds M8 and M9 straps over the whole die,
 joined to the partitions' M6 and to the macros' pins by via stacks through
 M7. The top's drop is judged from feed points on M9 at a 50 um pitch for
-each rail (12 x 6 over the die), like flip-chip bumps, not from all
+each rail (12 x 5 over the die), like flip-chip bumps, not from all
 straps.
 
 Static IR drop must stay within 2% per rail, and the drops of the two
@@ -989,8 +991,8 @@ in Piapiac-SDE design review.
 ------------------
 
 The checks that the sign-off command does not make are done by the
-project's own scripts, planned for the layout and given in the following
-table.
+project's own scripts on the final layouts (``make signoff``), given in the
+following table.
 
 ================================  =========================================  =====================
 Script                            Check                                      Limit
@@ -1006,3 +1008,25 @@ hold-buffer area                  hold buffers' share of the standard-cell   und
                                   area
 SLVT share                        SLVT cells' share of the cells             at most 32% a level
 ================================  =========================================  =====================
+
+11 RTL freeze
+=============
+
+The RTL is frozen from commit f3f46ba, whose last change made each map bank
+drive zeros on its read-out word outside its return cycle so that the
+read-out selects the word with an OR in each bank channel (section 7.1).
+A later RTL change needs a reason from a report, a review or a failing test.
+The outline at RTL freeze is given in the following table.
+
+====================================  ====================================
+Item                                  Value
+====================================  ====================================
+partition outline                     157.248 x 116.640 um
+partition utilization at the outline  61.9% of the core (62% targeted)
+spine (horizontal channel)            11.880 um
+vertical channel between partitions   11.664 um
+bank channels                         two of 40 um
+gap from partitions to map banks      12 um
+die                                   612.144 x 255.960 um
+die area                              156,685 um2
+====================================  ====================================

@@ -112,12 +112,91 @@ Both bench steps end SIGNOFF PARTIAL, with the two open runs listed, and
 both early sign-offs end SIGNOFF PARTIAL with lock, placement, sdc,
 constrained and exceptions passing.
 
-6 Not run yet
-=============
+6 Record: partition through routing (runs 8 to 10)
+==================================================
 
-Clock trees, scan stitching, routing, GDS, the partition's routed views,
-the whole sign-off run, mutants, coverage, gate-level simulation,
-equivalence and the project's own layout scripts (insertion and skew,
-hold-buffer area, SLVT share, flat timing, scan shift) have not been run.
-The partition views used by the top are written from the placed partition
-with ideal clocks.
+The first routed partition (run 8) left two router violations, both on M4
+at the top pin of the lower macro of a row-list pair::
+
+  violation type: Metal Spacing
+    srcs: net:_05099_ inst:u_row_store.macro_gen\[0\].u_sram.u_macro
+    bbox = (33.7540, 47.3760) - (33.7900, 47.4240) on Layer M4
+
+The two macros of each pair abutted, so the router had no room beside that
+pin. The pairs now keep a gap of 0.96 um (20 M4 tracks), and run 9 routed
+with no violation.
+
+The first whole sign-off of run 9 failed five checks. Shift-mode hold
+missed by up to 97.7 ps on 14 paths from the link FIFOs' Gray pointers into
+the core synchronizers, because one test clock drives trees of about 50 and
+190 ps and the flow times the functional mode alone. Clock slew at typical
+reached 66 ps (limit 60) on 53 register pins, on leaves that also carried
+an SRAM clock pin, which loads like some 30 flops. The drop at the FIFO
+macros read 0.84% against the partition's 0.5%, because a 6 um macro met
+only two M5 straps of each supply. scan_out[0] had no buffer of its own, and
+28 crossings had no entry in the configuration. The fixes were a shift-mode
+hold pass behind the tree (flow/shift_hold.tcl, 89 buffers), a buffer of
+its own for each SRAM clock pin beside the nearest leaf, a slew bound of
+40 ps for the tree, M5 straps four times as dense over the FIFO macros, a
+buffer at each scan output, and the crossing entries. Run 10 signs off.
+
+==========================  ===============  ===============
+Partition, sign-off         Run 9            Run 10
+==========================  ===============  ===============
+verdict                     FAIL (5 checks)  PASS
+hold, shift, SS             -97.7 ps         +39.3 ps
+hold, func and shift, FF    -                +17.0 ps
+setup, func, SS             +18.7 ps         +23.1 ps
+clock slew at TT            66.2 ps          26.0 ps
+static drop                 0.84%            0.35%
+router violations           0                0
+==========================  ===============  ===============
+
+The scan chains are stitched from run 9 on: four chains of 1,106 flops,
+three lockup latches in chain 0, where it passes the two link trees.
+
+7 Record: top global route and the map region (runs 11 to 17)
+==============================================================
+
+The first routed top (run 11) stopped in global routing::
+
+  [WARNING GRT-1285] 4555 nets must cross the edge of the area from
+  (430.4, 63.8) to (446.9, 189.2) um, but at these settings the router
+  counts 3387 tracks across it
+
+The area was the 15 um bank channel between the first two columns, which
+held the pipelines of six banks (6,055 cells), and the read-out words of
+all six left it: the ten-way multiplexer sat at the read-out, so 1,536
+read-out nets crossed the channel's edge, where only M6 passes over the
+macros. A 27 um channel (run 12) still failed (3196 nets for 2916 tracks).
+Run 13 took columns of three, two, three and two banks, so that each 30 um
+channel serves five banks and the short west column leaves a way between
+the channels. It routed globally, but detailed routing left 72 violations
+at the pins of abutted banks and setup at -210 ps on detoured wires. With a
+0.96 um gap between the banks of a column (run 14) the channels overflowed
+again (130%), because the read-out words still left each channel five at a
+time. A bank now drives zeros on its read-out word outside its return
+cycle, and each channel ORs its own five banks, so one word leaves a
+channel. Run 15 routed with setup at -33.7 ps and two violations: shorts on
+M6 beside a bank's pin edge, where rows stood 0.5 um from the macro, and
+one map pin outside the die, since 131 pins at 0.768 um did not fit above
+the short column. The map pins now stand 0.576 um apart. Rows 2 um from the
+macros (run 16) overflowed the channels (135%) and left 117 violations after
+the first detailed route, so that run was stopped. Run 17 keeps rows 1 um
+from the macros and widens the channels to 40 um, for a die of 612.144 x
+255.960 um.
+
+=======  ==============================  =================  ==========  ==========
+Run      Change                          Global route       Violations  Setup (ps)
+=======  ==============================  =================  ==========  ==========
+11       3, 3, 2, 2 columns, 15 um       failed, 257%       -           -
+12       27 um channels                  failed, 144%       -           -
+13       3, 2, 3, 2 columns, 30 um       routed, 127%       72          -210.0
+14       0.96 um gaps between banks      failed, 130%       -           -
+15       read-out OR in each channel     routed, 115%       2           -33.7
+16       rows 2 um from macros           routed, 135%       117         stopped
+=======  ==============================  =================  ==========  ==========
+
+Global route gives the fullest area as a share of what detailed routing can
+fill. Setup is the routed repair's figure at SS on its own extraction.
+

@@ -1,7 +1,7 @@
 # =============================================================================
 # sde_top.toml : sign-off configuration of the top level
 # =============================================================================
-include = "signoff/sde_top.limits.toml"
+include = ["signoff/sde_top.limits.toml", "signoff/sde_top_bumps.toml"]
 design  = "designs/sde_top.json"
 patience = 4
 

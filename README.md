@@ -9,60 +9,55 @@ neighbouring rows. Accepted matches update a disparity map of ten SRAMs,
 which streams out on a 128-bit valid/ready port. An AHB-Lite port holds the
 configuration and the counters.
 
-![sde_top after placement: link logic and the PLL keep-out on the west, four partitions, ten map banks on the east](runs/sde_top_placed.png)
+![routed sde_partition: row-list macros on both side edges, FIFO macros at the pin edge](runs/sde_partition_routed.png)
 
-The placed partition is in runs/sde_partition_placed.png.
-
-The specification is doc/spec.rst, the ports and registers doc/interface.rst,
-and the design review doc/design_review.rst.
+The placed top is in runs/sde_top_placed.png. The specification is
+doc/spec.rst, the ports and registers doc/interface.rst, and the design
+review doc/design_review.rst.
 
 ## Status
 
-The design is placed at full size at both levels. It is not routed and not
-signed off. The placement figures below come from commit 14e6a9f and the bench figures from commit d6f67e9 (RTL, bench and flow
-as committed there); runs/README.rst keeps the run table and records.
+TOP_STATUS
 
-| Target | Limit | Measured | Run |
+The RTL is frozen (specification, section 11). The outline is given there:
+partitions of 157.248 x 116.640 um at 62% utilization, a 11.880 um spine and
+a 11.664 um vertical channel, two 40 um bank channels, and a die of
+612.144 x 255.960 um (156,685 um2).
+
+The partition figures come from the sign-off run of the layout at commit
+59b304b (runs/sde_partition_signoff.txt, runs/signoff.csv). TOP_FIGURES
+runs/README.rst keeps the run table and the records.
+
+| Target | Limit | Partition | Top |
 |---|---|---|---|
-| core cycles per event, one-sensor burst | at most 4.0 | 3.998 | bench workload, sde_top |
-| burst lost events | 0 | 0 | bench workload, sde_top |
-| map dropped matches | (counted) | 0 | bench workload, sde_top |
-| partition cells (ROW_DEPTH 16) | planned 65,000, ceiling 130,000 | 35,281 synthesized, 37,623 placed | synthesis and placement, sde_partition |
-| top cells of its own | planned 30,000, ceiling 60,000 | 34,105 synthesized | synthesis, sde_top |
-| partition setup slack on clk_core at SS, placed | about -35 ps or better | +11.6 ps | placement, sde_partition |
-| partition utilization | 62% | 64.8% placed (61.6% at the outline) | placement, sde_partition |
-| SLVT share | at most 32% | 12.1% placed (partition) | placement, sde_partition |
-| top setup slack on clk_core at SS, placed | about -35 ps or better | -8.6 ps (one endpoint) | placement, sde_top |
-| top SLVT share | at most 32% | 8.7% of its own cells | placement, sde_top |
-| hold at SS, TT, FF in func and shift | met | not judged: no clock tree yet | |
-| insertion, skew, hold buffers, IR drop | requirements | not judged: no clock tree or routing yet | |
+| sign-off verdict | SIGNOFF PASS | PASS | TOP_VERDICT |
+| setup, func, SS, extracted | met | +23.1 ps | TOP_SETUP |
+| hold, func and shift, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | TOP_HOLD |
+| clk_core insertion to any flop, SS | at most 650 ps | 172.6 ps | TOP_INSERTION |
+| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.5 ps | TOP_SKEW |
+| hold buffers | under 7% of cell area | 2.47% | TOP_HOLDBUF |
+| SLVT share | at most 32% of cells | 18.4% | TOP_SLVT |
+| static IR drop | 0.5% partition, 1.5% top | 0.35% | TOP_IR |
+| router violations | 0 | 0 | TOP_DRC |
+| core cycles per event, one-sensor burst | at most 4.0 | 3.998 (bench workload) | |
+| burst lost events | 0 | 0 | |
+| map dropped matches | counted | 0 | |
+| mutants caught, general / control | 85% / 70% | 86.7% / 95% | 93.3% / 90% |
+| line and branch coverage | 90% | 100% / 100% | 98.9% / 99.3% |
+| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,763 placed | TOP_CELLS |
 
 ROW_DEPTH is 16, the largest allowed: the first synthesis at 16 gave about
 34,000 cells a partition, and every smaller depth moves further from the
-planned 65,000 (25,179 at 8, 29,884 at 12, 31,634 at 14). No logic is added
-to reach the planned size, so the block is about 175,000 cells in all,
-against the planned 290,000.
+planned 65,000. No logic is added to reach a size, so the block is about
+180,000 cells in all against the planned 290,000.
 
-What is closed: the lock, design and bench checks of the sign-off command
-pass at both levels, with all twelve bench runs passing, both levels are
-placed within the placed-timing target, the early sign-off (constraints and
-taps) and the floorplan checks pass on both placed layouts, and the CI
-script passes on a fresh clone.
+The insertion and skew figures are the project's own clock-tree script
+(flow/clock_tree.tcl) on the sign-off netlist and parasitics at SS, with
+derates removed. The sign-off command's own clock_skew_ns (119 ps at the
+partition) is a different quantity. The SRAM views are the kit's typical
+models with a 10% derate, so every SRAM timing figure is an estimate.
 
-What is open (signoff/pending lists the sign-off items with their reasons):
-
-- mutants: 16 of 30 caught at the partition and 19 of 30 at the top,
-  against 85%; control mutants pass at both levels. The survivors need
-  sharper tests. Coverage is not run yet.
-- map_ready and the AHB-Lite address phase feed logic without an input
-  register, against the rule of the interface document (section 1). Both
-  meet timing after placement; the rule or the design still has to be
-  settled.
-- The workload's core clock runs at 695 ps, about 860 ppm slow rather than
-  200 ppm, because the bench's clock has a 1 ps step and may not run faster
-  than the period.
-- clock trees, scan stitching, routing, GDS, the hand-off views and the
-  whole sign-off run are the next stage of the flow.
+OPEN_ITEMS
 
 ## Build and test
 
@@ -73,9 +68,10 @@ sign-off command `signoff`. Only SIGNOFF PASS counts as signed off.
 | Command | Result |
 |---|---|
 | `make` | synthesis, floorplan, placement, partition views, pictures and floorplan checks of both levels |
-| `make synth-sde_partition`, `make place-sde_partition` and so on | one stage of one level |
-| `make early` | early sign-off of both placed levels |
+| `make final-sde_partition views final-sde_top` | both levels to GDS, with the partition's LEF and Liberty at SS, TT and FF |
+| `make synth-sde_top`, `make cts-sde_partition`, `make route-sde_top` and so on | one stage of one level |
+| `make signoff` | every level to GDS, the sign-off command on each level, and the project's own checks |
+| `make scan-shift`, `make measure`, `make equiv-sde_top NETLIST=...`, `make fourstate-sde_top` | one of the project's own checks |
 | `make ci` | the continuous-integration test (tests/ci.sh); it ends with a line `N passed, N failed` |
-| `signoff run signoff/sde_top.toml --only lock,design,bench` | bench at the top level |
 
 Results go to build/, which is not committed.
