@@ -119,10 +119,10 @@ DR-16  serious   The map write came at cycle 21,      The rows are read from a r
                                                       leaves four cycles of wait. An
                                                       assertion checks every map write.
 
-DR-17  minor     Six compare-select levels and a      Four winner stages and two multiply  placed       planned
-                 14 x 8 multiply do not fit three     stages, with LVT or SLVT cells       timing at
-                 and one stages in RVT at SS.         counted against the 32% share.       SS and the
-                                                                                           SLVT share
+DR-17  minor     Six compare-select levels and a      Four winner stages and two multiply  routed       passes: partition setup
+                 14 x 8 multiply do not fit three     stages, with LVT or SLVT cells       timing at    +23.1 ps at SS, SLVT
+                 and one stages in RVT at SS.         counted against the 32% share.       SS and the   18.4% (partition) and
+                                                                                           SLVT share   17.5% (top)
                                                                                            script
 
 DR-18  minor     A status pulse can come every three  Each counter counts in the clock of  workload     passes, run workload   

@@ -64,10 +64,37 @@ output_pct = [0, 20]
 # -----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_evl_n", "rst_evr_n"]
+to     = ["u_partition_*"]
+modes  = ["func"]
+reason = "each partition takes the raw resets and releases them through its own synchronizers, which the partition's own run checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_evl_n", "rst_evr_n"]
 modes  = ["func"]
 reason = "raw resets, asserted at any time and released through a synchronizer in each domain that they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.snap_request", "u_config_sync.cfg_run", "u_config_sync.cfg_set", "u_config_sync.config_ack", "u_config_sync.config_request", "u_config_sync.control_request", "u_config_sync.control_seen", "u_core_counters.snap_done", "u_evl_counters.snap_done", "u_evr_counters.snap_done"]
+reason = "request and acknowledge levels of the configuration and snapshot handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fab_n_q"]
+reason = "the bus reset, registered in clk_fab, reaches the other domains only through their reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.config_word", "u_config_sync.control_word"]
+reason = "configuration words held still from the request until the synchronized acknowledge, and loaded only by it"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core_counters.snapshot", "u_evl_counters.snapshot", "u_evr_counters.snapshot"]
+reason = "counter snapshots are held still once taken, and software reads them only after STATUS.SNAP_BUSY has cleared, which the synchronized acknowledge drives"
 
 [[crossing]]
 scheme = "other"
@@ -91,6 +118,13 @@ reason = "scan flops and the top's own chains are added in the layout, after syn
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# No register has a field above bit 15, and htrans[1] alone tells an active
+# transfer (NONSEQ, SEQ) from IDLE and BUSY
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write data bits that no register field holds, and the transfer-type bit that only tells NONSEQ from SEQ"
 
 # The subordinate answers every transfer with zero wait states and OKAY
 [[allow]]
