@@ -17,7 +17,12 @@ review doc/design_review.rst.
 
 ## Status
 
-TOP_STATUS
+The partition is routed to GDS and signs off: its whole sign-off run ends
+SIGNOFF PASS. The top is routed to GDS with four copies of the partition
+but does not sign off yet: one router short is left on M6 beside a map
+bank's pin edge, the routed repair ends with setup at -20.4 ps on one
+endpoint, and 579 pins are at or over their slew or load limits
+(signoff/pending lists the items). The design is therefore not signed off.
 
 The RTL is frozen (specification, section 11). The outline is given there:
 partitions of 157.248 x 116.640 um at 62% utilization, a 11.880 um spine and
@@ -25,26 +30,29 @@ a 11.664 um vertical channel, two 40 um bank channels, and a die of
 612.144 x 255.960 um (156,685 um2).
 
 The partition figures come from the sign-off run of the layout at commit
-59b304b (runs/sde_partition_signoff.txt, runs/signoff.csv). TOP_FIGURES
+59b304b (runs/sde_partition_signoff.txt, runs/signoff.csv). The top
+figures come from the routed layout of commit 529b950: the flow's routed
+repair for setup and hold, and the project's own scripts for the rest.
+The whole sign-off run of the top did not finish in this session.
 runs/README.rst keeps the run table and the records.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | TOP_VERDICT |
-| setup, func, SS, extracted | met | +23.1 ps | TOP_SETUP |
-| hold, func and shift, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | TOP_HOLD |
-| clk_core insertion to any flop, SS | at most 650 ps | 172.6 ps | TOP_INSERTION |
-| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.5 ps | TOP_SKEW |
-| hold buffers | under 7% of cell area | 2.47% | TOP_HOLDBUF |
-| SLVT share | at most 32% of cells | 18.4% | TOP_SLVT |
-| static IR drop | 0.5% partition, 1.5% top | 0.35% | TOP_IR |
-| router violations | 0 | 0 | TOP_DRC |
+| sign-off verdict | SIGNOFF PASS | PASS | not signed off |
+| setup, func, SS, extracted | met | +23.1 ps | -20.4 ps (flow) |
+| hold, func and shift, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | +15.1 ps at FF (flow) |
+| clk_core insertion to any flop, SS | at most 650 ps | 172.6 ps | not measured |
+| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.5 ps | not measured |
+| hold buffers | under 7% of cell area | 2.47% | +15.1 ps at FF (flow)BUF |
+| SLVT share | at most 32% of cells | 18.4% | 17.5% |
+| static IR drop | 0.5% partition, 1.5% top | 0.35% | not measured |
+| router violations | 0 | 0 | 1 short |
 | core cycles per event, one-sensor burst | at most 4.0 | 3.998 (bench workload) | |
 | burst lost events | 0 | 0 | |
 | map dropped matches | counted | 0 | |
 | mutants caught, general / control | 85% / 70% | 86.7% / 95% | 93.3% / 90% |
 | line and branch coverage | 90% | 100% / 100% | 98.9% / 99.3% |
-| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,763 placed | TOP_CELLS |
+| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,763 placed | 34,108 synthesized |
 
 ROW_DEPTH is 16, the largest allowed: the first synthesis at 16 gave about
 34,000 cells a partition, and every smaller depth moves further from the
@@ -57,7 +65,31 @@ derates removed. The sign-off command's own clock_skew_ns (119 ps at the
 partition) is a different quantity. The SRAM views are the kit's typical
 models with a 10% derate, so every SRAM timing figure is an estimate.
 
-OPEN_ITEMS
+What is closed: the partition in full (sign-off PASS, with its own
+hold-buffer, SLVT, clock-tree, scan-shift, equivalence and four-state
+checks passing on the routed layout); at the top, the bench, coverage,
+mutants, gate-level simulation, equivalence, RTL comparison, structure,
+crossings and placement checks of the sign-off command, and the own
+hold-buffer, SLVT, scan-shift (all 20 chains), equivalence and four-state
+checks on the routed netlist.
+
+What is open:
+
+- The top's last router short, its setup miss and its slew and load
+  misses. The short sits beside the same pin edge of one map bank in every
+  run; rerouting its nets by script (flow/drc_eco.tcl) moved it.
+- The top's clock insertion and skew, its static drop from the M9 feed
+  points, and flat timing across the hierarchy were not measured on the
+  routed top in this session (the scripts are flow/clock_tree.tcl and
+  flow/flat_timing.tcl, and signoff/sde_top_bumps.toml holds the feed
+  points).
+- The continuous-integration script now takes both levels through
+  routing; it was not run from a fresh clone after that change.
+- map_ready and the AHB-Lite address phase feed logic without an input
+  register, against the rule of the interface document (section 1).
+- The workload's core clock runs at 695 ps, about 860 ppm slow rather than
+  200 ppm, because the bench's clock has a 1 ps step and may not run faster
+  than the period.
 
 ## Build and test
 
