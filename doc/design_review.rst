@@ -103,14 +103,13 @@ DR-14  minor     A core reset in mid-frame ends the   None in the design. The re
                  frame without map_last.              restarts at row 0, and the stream's
                                                       consumer must share rst_core_n.
 
-DR-15  serious   The far map banks are about 750 um   Balance at the leaves to about       insertion    planned
-                 of route from the southwest root,    520 ps at SS, hold each partition    and skew
-                 about 400 ps at SS, so partition     tree to about 250 ps, and drive      script
-                 pins matched at 300 ps cannot be     each partition pin at the target     (planned
-                 met, and bank flops would lead       less its measured insertion, on M6   with the
-                 partition flops by more than         and M7 with a non-default rule.      clock
-                 120 ps.                                                                   tree), flat
-                                                                                           timing
+DR-15  serious   The far map banks are about 750 um   Balance at the leaves to about       insertion    partition passes (172.6
+                 of route from the southwest root,    520 ps at SS, hold each partition    and skew     ps, 15.5 ps); top not
+                 about 400 ps at SS, so partition     tree to about 250 ps, and drive      script,      measured yet
+                 pins matched at 300 ps cannot be     each partition pin at the target     flat
+                 met, and bank flops would lead       less its measured insertion, on M6   timing
+                 partition flops by more than         and M7 with a non-default rule.
+                 120 ps.
 
 DR-16  serious   The map write came at cycle 21,      The rows are read from a registered  collide      passes, run collide
                  leaving three cycles of wait, fewer  FIFO head at acceptance and the

@@ -10,10 +10,9 @@ Piapiac-SDE runs
 ===========
 
 The following table lists the runs of the flow at full size. Slack is at
-SS with 5% OCV and the specification's uncertainty, after placement with
-estimated wires and ideal clocks. Hold at FF before the clock tree is
-given for reference only. No level is routed yet, so there is no router
-DRC count.
+SS with 5% OCV and the specification's uncertainty. Up to run 7 it is
+after placement with estimated wires and ideal clocks, and hold at FF
+before the clock tree is given for reference only.
 
 ===  =============  =========  =======  ========  ========  =======  =======  ========  =========  ======
 Run  Level          Stage      Commit   WNS (ps)  TNS (ps)  Hold SS  Hold FF  Overflow  Cell area  Cells
@@ -25,7 +24,16 @@ Run  Level          Stage      Commit   WNS (ps)  TNS (ps)  Hold SS  Hold FF  Ov
 5    sde_partition  placement  14e6a9f  +11.6     0         +16.1    -5.5     0.0990    5,271.8    37,623
 6    sde_top        synthesis  14e6a9f  -62.5     -         -        -        -         -          34,105
 7    sde_top        placement  14e6a9f  -8.6      -8.6      +28.5    +2.4     0.0989    6,420.6    40,675
+10   sde_partition  sign-off   59b304b  +23.1     0         +39.3    +17.0    0         5,456.9    39,763
+17   sde_top        routed     529b950  -20.4     -20.4     -        +15.1    119%      -          -
 ===  =============  =========  =======  ========  ========  =======  =======  ========  =========  ======
+
+Run 10 is the partition's whole sign-off run (SIGNOFF PASS; 0 router
+violations, drop 0.35%). Run 17 is the top after detailed routing and one
+scripted reroute, with the routed repair's own figures: one router short
+is left, and its overflow is global routing's fullest area. The whole
+sign-off run of the top did not finish in this session. Runs 8, 9 and 11
+to 16 are described in the records below.
 
 Runs 1 to 3 used the RTL of the working tree during integration, before the
 whole RTL was committed, so their commit reads working. Synthesis slack is
@@ -200,3 +208,15 @@ Run      Change                          Global route       Violations  Setup (p
 Global route gives the fullest area as a share of what detailed routing can
 fill. Setup is the routed repair's figure at SS on its own extraction.
 
+
+8 Not run yet
+=============
+
+The top's whole sign-off run was started on run 17 and had passed lock,
+size, design, equiv, rtl, bench, coverage, gatesim and placement, and
+failed lvs on the router short, when this record was written; its
+structure and crossings checks failed on missing entries that were added
+afterwards and then passed in a run of those two checks alone. The top's
+clock insertion and skew, its static drop and flat timing across the
+hierarchy were not measured on the routed layout. CI was not run from a
+fresh clone after it took both levels through routing.
