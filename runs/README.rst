@@ -209,14 +209,22 @@ Global route gives the fullest area as a share of what detailed routing can
 fill. Setup is the routed repair's figure at SS on its own extraction.
 
 
-8 Not run yet
-=============
+8 Top sign-off and what was not run
+===================================
 
-The top's whole sign-off run was started on run 17 and had passed lock,
-size, design, equiv, rtl, bench, coverage, gatesim and placement, and
-failed lvs on the router short, when this record was written; its
-structure and crossings checks failed on missing entries that were added
-afterwards and then passed in a run of those two checks alone. The top's
-clock insertion and skew, its static drop and flat timing across the
-hierarchy were not measured on the routed layout. CI was not run from a
-fresh clone after it took both levels through routing.
+The top's whole sign-off run on run 17 (excerpt in runs/sde_top_signoff.txt)
+had, when this record was written, passed lock, size, design, equiv, rtl,
+bench, coverage, gatesim, placement, parasitics, corners, grid and power.
+lvs failed on the router short. slack failed setup in func at SS by 33.9 ps
+on three SI pins behind the lockup latch of chain 16, and hold in shift by
+up to 451 ps (SS), 282 ps (TT) and 194 ps (FF) on about 50 paths from the
+link counters' snapshots into ahb_hrdata, which cross from the link trees
+to the bus tree under the one test clock. Its structure and crossings
+checks failed on entries that were added afterwards; a run of those two
+checks alone then passed. The project's clock-tree script on the top's
+sign-off netlist and parasitics gave 479.4 ps of insertion and 75.0 ps of
+skew across the block (15.5 ps in each partition copy). The first flat
+timing run gave -428 ps at a partition's FIFO pointer synchronizer, a
+crossing that the top's SDC alone does not bound, so the script needs the
+partition's crossing bounds in each copy before its figures stand. CI was
+not run from a fresh clone after it took both levels through routing.

@@ -20,9 +20,11 @@ review doc/design_review.rst.
 The partition is routed to GDS and signs off: its whole sign-off run ends
 SIGNOFF PASS. The top is routed to GDS with four copies of the partition
 but does not sign off yet: one router short is left on M6 beside a map
-bank's pin edge, the routed repair ends with setup at -20.4 ps on one
-endpoint, and 579 pins are at or over their slew or load limits
-(signoff/pending lists the items). The design is therefore not signed off.
+bank's pin edge, setup misses by 33.9 ps on three scan endpoints, hold in
+shift misses by up to 451 ps on about 50 paths between the link and bus
+trees, and the routed repair left 579 pins at or over their slew or load
+limits (signoff/pending lists the items). The design is therefore not
+signed off.
 
 The RTL is frozen (specification, section 11). The outline is given there:
 partitions of 157.248 x 116.640 um at 62% utilization, a 11.880 um spine and
@@ -31,19 +33,19 @@ a 11.664 um vertical channel, two 40 um bank channels, and a die of
 
 The partition figures come from the sign-off run of the layout at commit
 59b304b (runs/sde_partition_signoff.txt, runs/signoff.csv). The top
-figures come from the routed layout of commit 529b950: the flow's routed
-repair for setup and hold, and the project's own scripts for the rest.
-The whole sign-off run of the top did not finish in this session.
+figures come from the routed layout of commit 529b950, from the sign-off
+run of that layout (whose first checks are in runs/sde_top_signoff.txt)
+and the project's own scripts.
 runs/README.rst keeps the run table and the records.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | not signed off |
-| setup, func, SS, extracted | met | +23.1 ps | -20.4 ps (flow) |
-| hold, func and shift, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | +15.1 ps at FF (flow) |
-| clk_core insertion to any flop, SS | at most 650 ps | 172.6 ps | not measured |
-| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.5 ps | not measured |
-| hold buffers | under 7% of cell area | 2.47% | +15.1 ps at FF (flow)BUF |
+| setup, func, SS, extracted | met | +23.1 ps | -33.9 ps on 3 scan endpoints (sign-off) |
+| hold, func and shift, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | func met; shift -451 / -282 / -194 ps (sign-off) |
+| clk_core insertion to any flop, SS | at most 650 ps | 172.6 ps | 479.4 ps, flat |
+| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.5 ps | 75.0 ps across the block, 15.5 ps in each copy |
+| hold buffers | under 7% of cell area | 2.47% | 4.85% |
 | SLVT share | at most 32% of cells | 18.4% | 17.5% |
 | static IR drop | 0.5% partition, 1.5% top | 0.35% | not measured |
 | router violations | 0 | 0 | 1 short |
@@ -78,11 +80,9 @@ What is open:
 - The top's last router short, its setup miss and its slew and load
   misses. The short sits beside the same pin edge of one map bank in every
   run; rerouting its nets by script (flow/drc_eco.tcl) moved it.
-- The top's clock insertion and skew, its static drop from the M9 feed
-  points, and flat timing across the hierarchy were not measured on the
-  routed top in this session (the scripts are flow/clock_tree.tcl and
-  flow/flat_timing.tcl, and signoff/sde_top_bumps.toml holds the feed
-  points).
+- Flat timing across the hierarchy (flow/flat_timing.tcl) ran once on the
+  routed top and needs the partition's crossing bounds in each copy before
+  its figures mean anything; its first figures are in signoff/pending.
 - The continuous-integration script now takes both levels through
   routing; it was not run from a fresh clone after that change.
 - map_ready and the AHB-Lite address phase feed logic without an input
