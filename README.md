@@ -22,8 +22,9 @@ SIGNOFF PASS. The top is routed to GDS with four copies of the partition
 but does not sign off yet: one router short is left on M6 beside a map
 bank's pin edge, setup misses by 33.9 ps on three scan endpoints, hold in
 shift misses by up to 451 ps on about 50 paths between the link and bus
-trees, and the routed repair left 579 pins at or over their slew or load
-limits (signoff/pending lists the items). The design is therefore not
+trees, the static drop from the M9 feed points is 6.1% against 1.5%, and
+the routed repair left 579 pins at or over their slew or load limits
+(signoff/pending lists the items). The design is therefore not
 signed off.
 
 The RTL is frozen (specification, section 11). The outline is given there:
@@ -47,7 +48,7 @@ runs/README.rst keeps the run table and the records.
 | clk_core skew | 60 ps in a partition, 120 ps across the block | 15.5 ps | 75.0 ps across the block, 15.5 ps in each copy |
 | hold buffers | under 7% of cell area | 2.47% | 4.85% |
 | SLVT share | at most 32% of cells | 18.4% | 17.5% |
-| static IR drop | 0.5% partition, 1.5% top | 0.35% | not measured |
+| static IR drop | 0.5% partition, 1.5% top | 0.35% | 6.14% VDD, 4.92% VSS |
 | router violations | 0 | 0 | 1 short |
 | core cycles per event, one-sensor burst | at most 4.0 | 3.998 (bench workload) | |
 | burst lost events | 0 | 0 | |
