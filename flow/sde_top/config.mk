@@ -46,6 +46,8 @@ export SPINE               = 11.88
 export COLUMN_CHANNEL      = 11.664
 export MAP_GAP             = 12
 export BANK_CHANNEL        = 40
+# Die outline frozen with the RTL, held by the floorplan check
+export DIE_FROZEN          = 612.144 255.960
 export MACRO_STACK_GAP     = 0.96
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_top.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
@@ -118,6 +120,10 @@ export LEVEL_SDC            = $(RESULTS_DIR)/1_2_yosys.sdc
 export HOLD_SLACK_MARGIN    = 15
 export SETUP_SLACK_MARGIN   = 0
 export ROUTED_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+
+# Slew and load keep 10% in hand on the routed layout: the first routed top
+# left 19 pins over the 320 ps slew limit at sign-off's extraction
+export ROUTED_DESIGN_ARGS   = -slew_margin 10 -cap_margin 10
 
 # Shift hold between trees is padded to the same margin, since the routed
 # repair times the functional mode alone
