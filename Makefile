@@ -144,7 +144,8 @@ build/$(1)/place/placed.png: build/$(1)/place/placed.def flow/picture.tcl
 build/$(1)/place/check.log: build/$(1)/place/placed.def flow/check_floorplan.tcl $$($(1)_CONFIG) \
     signoff/$(1).limits.toml
 	$$(call viewer_script,$(1),$$(CURDIR)/flow/check_floorplan.tcl,3_8_check, \
-	  DEF_FILE=$$(CURDIR)/$$< REPORT_FILE=$$(CURDIR)/$$(@D)/placed.rpt) > $$@.tmp
+	  DEF_FILE=$$(CURDIR)/$$< REPORT_FILE=$$(CURDIR)/$$(@D)/placed.rpt) > $$@.tmp \
+	  || { grep -E '^(PASS|FAIL|Floorplan)' $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 
 # Sign-off runs one at a time on this machine, the early ones of other work
@@ -204,7 +205,7 @@ $(VIEW_DIR)/$(PARTITION)_ff.lib: | $(VIEW_DIR)/$(PARTITION)_tt.lib
 .PHONY: bumps
 bumps: build/$(TOP)/floorplan/floorplan.def flow/bump_points.tcl
 	$(call viewer_script,$(TOP),$(CURDIR)/flow/bump_points.tcl,2_9_bumps, \
-	  DEF_FILE=$(CURDIR)/$< BUMP_PITCH=50 BUMP_FILE=$(CURDIR)/signoff/sde_top_bumps.toml)
+	  DEF_FILE=$(CURDIR)/$< BUMP_PITCH=50 BUMP_PAD=16 BUMP_STEP=2 BUMP_FILE=$(CURDIR)/signoff/sde_top_bumps.toml)
 
 # -----------------------------------------------------------------------------
 # Sign-off

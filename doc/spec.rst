@@ -873,7 +873,15 @@ supply pins on M6. The top grid adds M8 and M9 straps over the whole die,
 joined to the partitions' M6 and to the macros' pins by via stacks through
 M7. The top's drop is judged from feed points on M9 at a 50 um pitch for
 each rail (12 x 5 over the die), like flip-chip bumps, not from all
-straps.
+straps. Each bump is taken as a 16 um square pad, which feeds the M9 straps
+of its net that lie under it at points 2 um apart along them; the VSS
+array sits 25 um east of the VDD array, so neighbouring pads keep 9 um
+apart. M8 and M9 carry no signal, so they form a dense mesh: straps of
+1.8 um with one strap of each rail every 8.64 um on both layers, below the
+layers' 2.0 um maximum width and the 1.805 um width above which a via needs
+two cuts. With single feed points on straps of 1.6 um every 21.6 um, the
+first routed top dropped 6.1%, nearly all of it in spreading each bump's
+current along M9 and M8.
 
 Static IR drop must stay within 2% per rail, and the drops of the two
 levels add. The partition takes 0.5% (3.5 mV at 0.7 V) and the top 1.5%
@@ -905,6 +913,17 @@ A chain that crosses from one clock tree to another gets a lockup latch
 (DLLx1) at the crossing. Clock gates are ICGx1 cells behind the clock-gate
 wrapper (sde_clock_gate), with scan_en on the test enable. No chain ends
 on the first stage of a synchronizer, and scan_en gets a buffer tree.
+
+In the shift mode every tree runs on scan_clk, so functional paths between
+domains become paths of one clock. Only the chain's own paths (into SI, the
+lockup latches and scan_out) carry shift data: with scan_en at 1 an SDFHx1
+loads SI, since its Liberty function takes D only while SE is 0. The held
+link-counter snapshots into the bus read-data register therefore have no
+hold check in shift (the first routed top missed it by up to 451 ps at SS
+there); in the functional mode they are a crossing with a bound of one core
+period.
+The scan shift simulation of section 10.3 shifts every chain through the
+routed netlist with these D inputs free.
 
 9 Sizing
 ========

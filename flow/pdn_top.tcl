@@ -12,14 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5 and M6 straps feed the top's own cells. M7 crosses the partitions
 # to pick up their M6 pins, and M8 and M9 span the whole die. V6 and V7 cuts
 # need 45 nm of space and V8 cuts 57 nm, more than the default via arrays keep.
+# M8 and M9 carry no signal, so they are a dense mesh: each feed point's
+# current spreads over it rather than along one strap. At 1.8 um the straps
+# stay under the LEF's 2.0 um maximum and the 1.805 um width that asks for two
+# cuts, and the pitch of 8.64 um puts a strap of each rail every 8.64 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.88 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.52 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.52 -pitch 8.64 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
