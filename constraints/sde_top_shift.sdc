@@ -78,3 +78,17 @@ set_output_delay {*}$test_clock -min    0 [get_ports {map_valid map_data* map_la
 set_max_delay 694.4 -ignore_clock_latency -from [get_ports {rst_core_n rst_evl_n rst_evr_n}]
 # Raw resets: synchronized in every domain that they clear, no hold relation
 set_false_path -hold -from [get_ports {rst_core_n rst_evl_n rst_evr_n}]
+
+# -----------------------------------------------------------------------------
+# Functional crossings under the one test clock
+# -----------------------------------------------------------------------------
+# The link counters' held snapshots reach the bus read-data register through
+# its functional D input. In shift scan_en is 1 (case analysis above), so each
+# of these scan flops loads SI and ignores D: the next state of SDFHx1 is D
+# only while SE is 0 (its Liberty function). The paths carry no shift data,
+# and in the functional mode they are a crossing with a bound and no hold
+# relation. The link trees and the bus tree share scan_clk only in shift, so
+# these D inputs get no hold check here; the chain's own paths between the two
+# trees end on SI pins and keep theirs.
+set_false_path -hold -from [get_cells {u_evl_counters.snapshot* u_evr_counters.snapshot*}] \
+  -to [get_pins {u_ahb_regs.ahb_hrdata*/D}]

@@ -209,11 +209,13 @@ if {$level eq "sde_partition"} {
 
 } else {
 
-  # Die shape and channels between the partitions
+  # Die: the outline frozen with the RTL (specification, section 11), wider
+  # than the plan's two to one because the bank channels are 40 um
   set width [expr {$die_x1 - $die_x0}]
   set height [expr {$die_y1 - $die_y0}]
-  set aspect [expr {$width / $height}]
-  check die_aspect [expr {$aspect >= 1.8 && $aspect <= 2.3}] [format "%.1f x %.1f um, %.2f" $width $height $aspect]
+  lassign $::env(DIE_FROZEN) frozen_width frozen_height
+  check die_outline [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
+    [format "%.3f x %.3f um, frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
 
   set boxes {}
   foreach inst [$block getInsts] {
@@ -236,7 +238,7 @@ if {$level eq "sde_partition"} {
   check column_channel [expr {$column_channel > 0 && $column_channel <= 12.0}] [format "%.3f um" $column_channel]
   check spine [expr {$spine > 0 && $spine <= 12.0}] [format "%.3f um" $spine]
 
-  # Map banks face each other in pairs across their channels
+  # Map banks face each other in pairs across their channels, BANK_CHANNEL wide
   foreach inst $rams {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     set east [expr {[$inst getOrient] in $pins_east}]
@@ -245,7 +247,7 @@ if {$level eq "sde_partition"} {
       lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
       set gap [expr {$east ? $ox0 - $x1 : $x0 - $ox1}]
       set other_east [expr {[$other getOrient] in $pins_east}]
-      if {$other_east != $east && $gap > 0 && $gap <= 15.001} {
+      if {$other_east != $east && $gap > 0 && $gap <= $::env(BANK_CHANNEL) + 0.001} {
         set partner 1
       }
     }
