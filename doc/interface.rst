@@ -27,7 +27,7 @@ Name                          Value    Meaning
 ROW_DEPTH                     16       events kept per row and camera (8 to 16)
 LOCAL_ROWS                    62       rows per partition (60 owned, 2 border)
 TIME_ROW                      63       local row code of a time-only entry
-FIFO_DEPTH                    32       entries per event FIFO
+FIFO_DEPTH                    34       entries an event FIFO holds before it drops one
 SLOT_CYCLES                   3        core cycles per event slot
 SCRUB_EVERY                   16       the scrub owns at least one slot in 16
 GRANT_TO_ACCEPT               2        cycles from acc_gnt to the acceptance
@@ -329,6 +329,16 @@ stat_evr_reset          out    as stat_evl_reset (clk_evr)
 match_valid rises exactly MATCH_LATENCY cycles after the owner event's
 acceptance. A match whose map column is above 319 is not sent.
 
+An event FIFO holds FIFO_DEPTH entries, the 32 words of its register-file
+macro and the head and next registers. The read side moves the two oldest
+entries out of the macro into those registers as soon as they are free,
+also while cfg_run is 0, and the write side counts only the words still in
+the macro. An entry that arrives while the FIFO holds FIFO_DEPTH entries is
+dropped and counted in stat_evl_full or stat_evr_full. The write side sees
+the read pointer through a two-flop synchronizer, up to three link cycles
+late, so while the arbiter takes entries a drop can also occur with fewer
+than FIFO_DEPTH entries held.
+
 4 Matching rules
 ================
 
@@ -340,6 +350,27 @@ For an owner event E of camera c at local row r, the candidates are the
 valid stored events of the other camera in rows r-1, r and r+1, as they are
 after every entry accepted before E has been inserted. E is inserted into
 its own camera's row r after the match reads; E is never its own candidate.
+
+The order of acceptance between the two cameras is set in each partition by
+a round-robin arbiter between the heads of its two event FIFOs, as follows:
+
+* After a core reset the turn is with the left FIFO, so when both heads
+  hold an entry the left one is taken first.
+* Every entry taken, of any kind, passes the turn to the other FIFO. A scrub
+  slot leaves the turn as it is. When only one FIFO holds an entry, its head
+  is taken whatever the turn.
+* An owner entry waits for a grant. acc_req is raised for the head that the
+  turn selects, and the acceptance takes the head of the FIFO for which the
+  granted request was raised. No other slot starts while a request can still
+  be granted, so an owner head that has the turn also holds back the other
+  FIFO.
+* A slot of any kind starts at most once every SLOT_CYCLES cycles. With
+  entries in both FIFOs and every grant given in the cycle after acc_req
+  rises, a slot starts every SLOT_CYCLES cycles, and the entries are taken
+  from the two FIFOs alternately.
+* At most SCRUB_EVERY - 1 owner and store-only slots follow each other. The
+  next slot is then a scrub slot or a time-only entry, which also serves the
+  scrub.
 
 For a left event at column xe and a right candidate at xc, d = xe - xc.
 For a right event, d = xc - xe. A candidate counts when 0 <= d <= 63 and
@@ -362,9 +393,23 @@ column is above 319.
 The background scrub clears every stored slot whose timestamp is 24,576
 to 32,767 ticks older than the partition's newest time (the timestamp of
 the latest accepted entry of any kind), and owns at least one slot in
-every SCRUB_EVERY slots. Because of the scoring limit at AGE_LIMIT, the
-scrub has no visible effect on matches as long as no owner event is more
-than 8,192 ticks older than its partition's newest time.
+every SCRUB_EVERY slots. Each scrub slot visits one local row, rows 0 to 61
+in turn, and clears the slots of both cameras that are in that range,
+taken modulo 2^16, at the visit. Because of the scoring limit at AGE_LIMIT,
+the scrub has no visible effect on matches as long as no owner event is
+more than 8,192 ticks older than its partition's newest time.
+
+When an owner event is more than 8,192 ticks older than the newest time, a
+slot in the clearing range can be less than AGE_LIMIT from the event. Its
+score then depends on whether the scrub has visited its row since the slot
+entered the range, which the ports do not show. Each such candidate may
+therefore count or not count, and the match may come out either way. A
+cleared slot changes no later insert, because the write pointer does not
+look at the valid bit. A slot that the scrub does not visit while it is in
+the clearing range stays valid, and once the 16-bit difference has wrapped
+it scores again for events 49,153 to 65,535 ticks after it. Under the
+time-high rule of section 2.2 the scrub visits every slot while the slot is
+in the range.
 
 At a partition border, the owner and the border copy of one event can be
 processed in a different order in the two partitions, so a pair of events
@@ -505,9 +550,29 @@ rst_fab_n      16 clk_fab      registers, snapshot and the configuration
 
 Every clock runs during a reset. An event FIFO treats itself as empty, on
 both sides, while either side is in reset, and neither pointer is cleared
-until the other side is known to be in reset. Entries written before a
-reset are lost uncounted. Entries that arrive while the write side is in
-reset are dropped and counted in stat_*_reset.
+until the other side is known to be in reset. Entries written before the
+write side is held in reset are lost uncounted.
+
+The write side of an event FIFO is held in reset by its link reset and by
+rst_core_n, each through a two-flop synchronizer in its link clock, and the
+partition's input register of that link is cleared by the link reset only.
+The write side's timing at the partition's event inputs is given in the
+following table. Edges are rising edges of the link clock, numbered from the
+first edge after the reset pin changes. A change that falls within the
+setup window of a synchronizer's first flop passes one edge later than the
+table gives.
+
+===========  ====================  ===========  ==========================  ================================
+Reset        Write side held from  Released on  First entry written         Entries while held
+===========  ====================  ===========  ==========================  ================================
+rst_core_n   edge 2 after the      edge 2       sampled by the input        dropped and counted in
+             fall                  after the    register on edge 2,         stat_*_reset
+                                   rise         written on edge 3
+rst_evl_n,   the fall, at once     edge 2       sampled by the input        ignored, because the input
+rst_evr_n                          after the    register on edge 3,         register is held clear. An
+                                   rise         written on edge 4           entry held in it at the fall is
+                                                                            dropped and counted.
+===========  ====================  ===========  ==========================  ================================
 
 Ports accept transfers as follows:
 
@@ -515,4 +580,5 @@ Ports accept transfers as follows:
 * a link word in the first link cycle after the link's synchronizer
   releases (2 link cycles after rst_*_n rises), subject to the time-high
   rule,
+* an entry at a partition's event inputs as the table above gives,
 * the map stream once cfg_run is 1.

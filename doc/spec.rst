@@ -115,7 +115,8 @@ partition that receives no events still sees time pass (section 3.3).
 Each partition has one event FIFO per camera (sde_event_fifo) around one
 fakeregfile_32x46 macro, written in the link clock and read in clk_core.
 Its pointers cross in Gray code. An entry is 35 bits wide: {store_only,
-row[5:0], col[8:0], ts[15:0], polarity, orientation[1:0]}. A full FIFO
+row[5:0], col[8:0], ts[15:0], polarity, orientation[1:0]}. A FIFO holds
+34 entries, the 32 macro words and the head and next registers. A full FIFO
 drops the entry and pulses stat_evl_full or stat_evr_full.
 
 The arbiter (sde_event_arbiter) picks between the two FIFO heads in round
@@ -131,8 +132,8 @@ partition takes one entry every three. The scrub keeps at least one slot in
 entries in 48 cycles, 3.2 cycles an entry. The 20% in hand covers a link
 clock faster than nominal and drains the backlog that builds up during a
 reset. At a
-full-rate input a full FIFO of 32 entries empties in about
-32 / (1/3.2 - 1/4) = 512 cycles.
+full-rate input a full FIFO of 34 entries empties in about
+34 / (1/3.2 - 1/4) = 544 cycles.
 
 3.2 Row store
 -------------
@@ -636,8 +637,8 @@ first owner acceptance   about 264         boundary register, acc_req, acc_gnt,
                                            then two cycles to the acceptance
 =======================  ================  =====================================
 
-The FIFO write sides leave reset about three link cycles after the core
-release and collect entries from then on. At a full-rate input a FIFO fills
+The FIFO write sides leave reset on the second link-clock edge after the
+core release and collect entries from then on. At a full-rate input a FIFO fills
 before cfg_run rises, and about half of the roughly 60 words that arrive
 in that time are dropped and counted in stat_evl_full or stat_evr_full.
 
@@ -655,8 +656,8 @@ link words (top)         first link cycle after the top's synchronizer    words 
 map stream               once cfg_run is 1 and STREAM_EN is 1, about      map_valid is 0
                          259 cycles after rst_core_n rises
 partition event inputs   first link cycle after the FIFO's write side     entries are dropped and
-                         leaves reset, 2 link cycles after a link reset   counted in stat_evl_reset or
-                         or about 3 link cycles after a core reset        stat_evr_reset
+                         leaves reset, 2 link cycles after a link or      counted in stat_evl_reset or
+                         core reset rises                                 stat_evr_reset
 acc_gnt                  only after acc_req, which stays 0 until cfg_run  no grant is given
                          is 1 and the row-store sweep has ended
 cfg_*                    registered in every cycle, and used by an event
@@ -960,47 +961,140 @@ the runs.
 10.2 Testbench runs
 -------------------
 
+Every run starts with all four resets asserted, reads every register and
+counter snapshot in the first clk_fab cycles after rst_fab_n rises, and
+loads its configuration before the core and links are released. It then
+checks that map_valid stays 0 for the map sweep and that STATUS.RUN rises no
+earlier than the end of the sweep. The reference model checks its own worked
+cases before the run begins. Each run prints its clock periods, and the core
+period is rounded up to whole picoseconds (695 ps). Throughout a run the
+testbench checks that map_data and map_last hold while map_ready is 0, that
+map_last marks the last beat of every frame and no other, and that every
+AHB-Lite data phase outside reset completes at once with OKAY. The design's
+assertions, which check the grant protocol in each arbiter and MAP_BOUND in
+each map bank, are enabled from the first core release. At its checkpoints a
+run compares a streamed frame with the model's map and reads every counter
+through a snapshot, compared with the model's count. Where the order of the
+two links could change a result, the testbench first checks with the model
+that both extreme interleavings of the queued words give the same map.
+
 The testbench has twelve runs, each selected by +test=NAME. They are given
 in the following table.
 
 ==========  ================================================================
 Run         Contents
 ==========  ================================================================
-workload    A full-rate burst from one sensor into one partition, with the
-            core clock 200 ppm slower than nominal. It prints
-            FIGURE core_cycles_per_event (core cycles per accepted event
-            while the FIFO holds entries, at most 4.0),
-            FIGURE burst_lost_events (0) and FIGURE map_dropped_matches. It
-            reads every counter through a snapshot and compares it with the
-            testbench's own count, and gives the activity for power.
-border      Events on rows 59, 60, 119, 120, 179 and 180, checked in both
-            partitions against the model, including the border-pair limit.
-pairs       A right event accepted before its left partner, timestamp wrap,
-            the age limit (a candidate 2^14 or more ticks old scores 0 at
-            every time_shift), a quiet partition while time advances
-            65,546 ticks, and directed winner cases (a runner-up beside the
-            best bin, an event with no candidate, two equal peaks).
-config      A configuration change in full traffic and a second COMMIT
-            right after the first, checked event by event so that no event
-            sees a mix of two sets.
-reset_core  rst_core_n alone in mid-traffic, an event in the first cycle
-            after the release, the sweeps, the configuration read back and
-            its effect, and the read-out restart.
-reset_fab   rst_fab_n alone in mid-traffic, with an AHB-Lite write and read
-            in the first cycle after the release, and the configuration
-            reload.
-reset_link  Each link reset alone, asserted at several phases while the core
-            accepts that camera's events, with every word accounted for.
-reset_all   All four resets together from a random start state, at the
-            minimum lengths.
-collide     Three and four partitions on one bank at the 24-cycle bound, and
-            two partitions on bank 1 (row 30, strip 1, then row 90, strip 0)
-            with no drop allowed.
-overflow    A full FIFO, with the drops counted.
-map_rule    The update rule, aging, the read-out order, back-pressure on
-            map_ready, map_last and CTRL.STREAM_EN.
-ahb         Every register: reset values, reads and writes, byte and
-            halfword writes, unmapped addresses, COMMIT and SNAP.
+workload    The run asks for a core period 200 ppm above nominal, which the
+            rounding to 695 ps already exceeds. After matches in partitions
+            0 and 2 from both cameras, a full-rate burst of 1,512 left
+            events goes into partition 1. ACCEPTED must rise by exactly the
+            burst, EVL_FULL must not rise, and every burst event must be in
+            the map. It prints FIGURE core_cycles_per_event (BUSY cycles per
+            accepted event, checked at most 4.0), FIGURE map_dropped_matches
+            (checked 0 with the other counters) and FIGURE burst_lost_events
+            (0).
+border      Words that the decoders drop (kinds 10 and 11, a column or row
+            out of range), a time-high word with reserved bits set, events
+            on both sides of each border and on rows 0 and 239 that need the
+            border copies or must not see them, and twenty inserts into one
+            row of each camera, of which the last sixteen must remain. A
+            pair across each border may match in its owner or in neither.
+            Under a set with time_shift 0 and min_score 85, every slot of
+            both cameras in every partition is then probed alone over
+            disparities -1 to 64 in its own row and at four disparities from
+            each row beside it, each once just under min_score and once at
+            it. Two inserts into every row of both cameras check that the
+            write pointer steps per row.
+pairs       Directed winner cases (no candidate, two equal peaks at ratio
+            1.0, peaks of 255 and 254, equal neighbour bins, a runner-up
+            beside and below the best bin at ratio 2.0). A walk of 65
+            time-high steps at the minimum spacing carries right-first and
+            left-first pairs, pairs 15 steps long, pairs across the wrap, a
+            pair 20,000 ticks apart, candidates 16,383 and 16,384 ticks old,
+            and a quiet partition 0 whose old slot must be gone after a
+            whole wrap while a fresh pair beside it matches. After a right
+            link reset the age limit is checked at time_shift 7 and 15.
+            Runner-up cases at ratio 17/16, each with the largest rejected
+            best sum and with one more, move the best bin through every
+            position of the comparison tree.
+config      Template events in partitions 0 and 2 and single candidates in
+            partitions 1 and 3. After set A, one COMMIT in full traffic
+            transfers set B while the registers are rewritten with set C,
+            and a second COMMIT follows as soon as CFG_BUSY clears.
+            STATUS.SET must toggle twice, single candidates must show the
+            minimum score of set A before and of set C after, and the
+            outcome of every event must fit one of the three sets, in order,
+            with each set used.
+reset_core  Two passes of rst_core_n alone at the minimum length in
+            mid-traffic with the read-out stalled, the registers holding a
+            set that was never committed. The first pass cuts a COMMIT and
+            takes a SNAP in the reset, which must finish after it with core
+            counters of 0. The second fills every row store first. In both,
+            probes check that the sweep left no slot behind. Eight words per
+            link sent inside the reset must raise EVL_RESET and EVR_RESET of
+            partition 1 by exactly 8. An event on each link right after the
+            release must be stored. STATUS.RUN must be 0 in the reset and
+            rise only after the map sweep, the reloaded set must decide
+            matches, and the read-out must restart at row 0. A burst of 40
+            words into one FIFO before cfg_run must be split exactly between
+            ACCEPTED (at least 32) and the full count. The run prints the
+            number of burst words accepted.
+reset_fab   Four passes of rst_fab_n alone at the minimum length, each
+            cutting a configuration transfer 0, 1, 3 or 6 clk_fab cycles
+            after its COMMIT while matching runs in all four partitions.
+            Each makes a write and a read, in four orders, starting in the
+            first clk_fab cycle after the release, and checks the reset
+            values, the cleared snapshot, the reload of the reset values and
+            a new transfer. The outcome of every event must fit the sets in
+            force, in order.
+reset_link  Six link resets at the minimum length, three of each link at
+            three phases of its clock, while that camera sends at full rate
+            and the other at half rate into the same partition. Of the
+            events near a reset, none may be accepted after an earlier one
+            was lost, nor one driven after the reset asserted. ACCEPTED may
+            exceed the model by at most one grant a reset, and events before
+            the first time-high word are counted as without time. A SNAP in
+            the first reset must wait for it. For each camera in turn, the
+            scrub edge then places sixteen slots in every partition exactly
+            24,576 ticks before the newest time, and probes at their own
+            time must find nothing.
+reset_all   Three passes of random words, register writes and read-out
+            stalls, then all four resets together at their minimum lengths
+            with a COMMIT or SNAP in flight. The reset values are read in
+            the first clk_fab cycles after the release, a time-high word
+            follows on each link right after it, and matches under the
+            reset-value set follow in every pass.
+collide     Three and then four partitions on one bank, where each dropped
+            match must leave its own pixel stale and the stale pixels must
+            equal MAP_DROPPED, which the run prints. Two partitions on bank
+            1 (row 30, strip 1, then row 90, strip 0) must drop none.
+            Partitions 0 and 1 then write every bank in turn while aging
+            frames stream the rows of partitions 2 and 3, so that matches
+            wait behind aging write-backs, and none may be dropped.
+overflow    Both links at full rate into partition 2, so that both FIFOs
+            overflow. EVL_FULL must equal the left events missing from the
+            map and EVR_FULL the right words not accepted, and the two links
+            may lose at most 8 words more than each other. Traffic in
+            partitions 2 and 3 afterwards must match the model, with no
+            further drop. Equal bursts into partition 0 must have every word
+            accepted or counted, within the same skew of 8. The run prints
+            the counts of each burst.
+map_rule    The update rule (a stale pixel, a disparity within one, two
+            apart, the ends 0 and 63), aging every second frame under random
+            back-pressure and every frame until pixels are stale, matches
+            made while an aging frame is stalled at row 100, which must be
+            kept, and CTRL.STREAM_EN stopping the stream at the end of a
+            frame. Every frame is compared, and FRAMES must equal the frames
+            seen.
+ahb         Every register field with ones and patterns, unused bits reading
+            0, read-only ID, STATUS and counters, byte and halfword writes
+            and reads, a COMMIT or SNAP byte 1 that starts nothing, fifteen
+            unmapped addresses, pipelined transfers with a read straight
+            after a write, a transfer held in its address phase by another
+            subordinate's data phase, and a COMMIT or SNAP written while
+            busy, which is ignored. A snapshot must hold until the next
+            SNAP. With test_mode at 1 and scan_clk at rest, an AHB-Lite
+            write and link words are not taken and the map stream holds.
 ==========  ================================================================
 
 The findings of the design review and the run that covers each are listed
