@@ -18,6 +18,10 @@ LEVELS    := $(PARTITION) $(TOP)
 VIEW_DIR  := build/$(PARTITION)/views
 VIEWS     := $(VIEW_DIR)/$(PARTITION).lef $(foreach corner,ss tt ff,$(VIEW_DIR)/$(PARTITION)_$(corner).lib)
 
+# Levels whose routed layout gets a shift-mode hold pass before the reroute of
+# the router's last violations
+ROUTED_SHIFT_HOLD_LEVELS := $(TOP)
+
 .PHONY: all synth floorplan place views pictures check early FORCE
 all: place views pictures check
 
@@ -104,12 +108,16 @@ build/$(1)/cts/cts.odb: build/$(1)/stamps/cts.md5
 	cp $$($(1)_RESULTS)/4_cts.odb $$@
 
 # Global and detailed routing, repair on the extracted layout, fillers
-build/$(1)/stamps/route.md5: build/$(1)/cts/cts.odb tools/routed_repair.tcl flow/drc_eco.tcl FORCE
+build/$(1)/stamps/route.md5: build/$(1)/cts/cts.odb tools/routed_repair.tcl flow/drc_eco.tcl \
+    $(if $(filter $(1),$(ROUTED_SHIFT_HOLD_LEVELS)),tools/routed_shift_hold.tcl) FORCE
 	$$(call write_stamp,$$($(1)_CONFIG),Finishing)
 
 build/$(1)/route/route.odb: build/$(1)/stamps/route.md5
 	mkdir -p $$(@D)
 	$$(call flow_make,$(1),do-route)
+	$(if $(filter $(1),$(ROUTED_SHIFT_HOLD_LEVELS)),$$(call flow_script,$(1),$$(CURDIR)/tools/routed_shift_hold.tcl,5_5_shift_hold, \
+	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SHIFT_SDC=$$(CURDIR)/constraints/$(1)_shift.sdc \
+	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt))
 	$$(call flow_script,$(1),$$(CURDIR)/flow/drc_eco.tcl,5_4_drc_eco, \
 	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/5_route.sdc \
 	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)
@@ -188,11 +196,18 @@ $(VIEW_DIR)/$(PARTITION)_%.lib: $(VIEW_DIR)/views.sdc flow/views.tcl
 	  CORNERS=$(word 2,$(subst :, ,$(filter $*:%,$(VIEW_CORNERS)))) \
 	  VIEW_SDC=$(CURDIR)/$< VIEW_NAME=$(PARTITION)_$* VIEW_LIB=$(CURDIR)/$@.tmp \
 	  ODB_FILE=$(CURDIR)/build/$(PARTITION)/layout/final.odb \
-	  $(if $(filter ss,$*),VIEW_LEF=$(CURDIR)/$(VIEW_DIR)/$(PARTITION).lef.tmp))
+	  $(if $(filter ss,$*),VIEW_LEF=$(CURDIR)/$(VIEW_DIR)/$(PARTITION).lef.tmp \
+	  PIN_PIECE=$(PIN_PIECE) PIN_PIECE_PHASE=$(PIN_PIECE_PHASE)))
 	$(if $(filter ss,$*),mv $(VIEW_DIR)/$(PARTITION).lef.tmp $(VIEW_DIR)/$(PARTITION).lef)
 	mv $@.tmp $@
 
 $(VIEW_DIR)/$(PARTITION).lef: $(VIEW_DIR)/$(PARTITION)_ss.lib
+
+# The abstract's supply straps are listed in pieces of the top's M7 pitch, cut
+# at 4.4 um within it: the top's M7 straps lie at 6.5 to 8.1 um over the west
+# partitions and 0.8 to 2.4 um over the east ones (flow/pdn_top.tcl)
+PIN_PIECE       := 10.88
+PIN_PIECE_PHASE := 4.4
 
 # Views one after another, to keep to two runs at a time
 $(VIEW_DIR)/$(PARTITION)_tt.lib: | $(VIEW_DIR)/$(PARTITION)_ss.lib

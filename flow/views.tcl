@@ -19,3 +19,47 @@ write_timing_model -scene $::env(CORNERS) -library_name $::env(VIEW_NAME) $::env
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+
+# Supply pins in pieces
+# A drop analysis of the top attaches a block's current at the centre of each
+# of its pin rectangles. Each M6 strap is therefore listed in pieces of
+# PIN_PIECE um, cut at PIN_PIECE_PHASE within each piece's pitch, so that the
+# current enters the top's grid over the whole partition rather than along its
+# middle column. The cuts must fall between the top's M7 straps, since a via
+# array across a cut would be split in two. The metal is unchanged.
+proc split_supply_rects {lef_file piece phase} {
+  set input [open $lef_file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set output [open $lef_file w]
+  set supply 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line]} {
+      set supply 1
+    } elseif {[regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} {
+      set supply 0
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    }
+    if {$supply && $layer eq "M6"
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set left $x0
+      set cut [expr {$phase + ceil(($x0 - $phase) / $piece) * $piece}]
+      while {$cut < $x1} {
+        if {$cut > $left} {
+          puts $output [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $cut $y1]
+          set left $cut
+        }
+        set cut [expr {$cut + $piece}]
+      }
+      puts $output [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $x1 $y1]
+      continue
+    }
+    puts $output $line
+  }
+  close $output
+}
+
+if {[info exists ::env(VIEW_LEF)]} {
+  split_supply_rects $::env(VIEW_LEF) $::env(PIN_PIECE) $::env(PIN_PIECE_PHASE)
+}
