@@ -92,3 +92,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_evl_n rst_evr_n}]
 # trees end on SI pins and keep theirs.
 set_false_path -hold -from [get_cells {u_evl_counters.snapshot* u_evr_counters.snapshot*}] \
   -to [get_pins {u_ahb_regs.ahb_hrdata*/D}]
+# The held configuration and control words cross from the bus to the core
+# registers that take them, through the same functional D inputs
+set_false_path -hold -from [get_cells {u_config_sync.config_word* u_config_sync.control_word*}] \
+  -to [get_pins {u_config_sync.cfg_*/D u_config_sync.stream_enable*/D u_config_sync.age_period*/D}]
+# Synchronizer first stages take an asynchronous input by design and are on no
+# chain; test_mode holds every synchronizer output inactive in shift
+set_false_path -hold -to [get_pins {*.stage1*/D}]

@@ -83,6 +83,8 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+# The repair dropped map_ready's port buffer in the first routed top
+export RESTORE_PORT_BUFFERS   = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 
 # Scan chains, stitched by location after global placement. Each chain starts
