@@ -884,6 +884,13 @@ two cuts. With single feed points on straps of 1.6 um every 21.6 um, the
 first routed top dropped 6.1%, nearly all of it in spreading each bump's
 current along M9 and M8.
 
+The drop analysis of the top attaches a partition's current at the centre
+of each rectangle of its supply pins. The partition's abstract therefore
+lists each M6 strap in pieces of the top's M7 pitch (10.88 um), cut 4.4 um
+into each pitch, where no top M7 strap lies over either partition column.
+With whole straps, the current entered along the partition's middle column
+and its pins read 2.1% while no top cell read over 0.84%.
+
 Static IR drop must stay within 2% per rail, and the drops of the two
 levels add. The partition takes 0.5% (3.5 mV at 0.7 V) and the top 1.5%
 (10.5 mV). A partition's current reaches each cell from its own M6 pins
@@ -919,10 +926,14 @@ In the shift mode every tree runs on scan_clk, so functional paths between
 domains become paths of one clock. Only the chain's own paths (into SI, the
 lockup latches and scan_out) carry shift data: with scan_en at 1 an SDFHx1
 loads SI, since its Liberty function takes D only while SE is 0. The held
-link-counter snapshots into the bus read-data register therefore have no
-hold check in shift (the first routed top missed it by up to 451 ps at SS
-there); in the functional mode they are a crossing with a bound of one core
-period.
+link-counter snapshots into the bus read-data register, and the held
+configuration and control words into the core registers that take them,
+therefore have no hold check in shift (the first routed top missed it by up to 451 ps at SS
+there); in the functional mode they are crossings with a bound of one core
+period. Nor have the synchronizers' first stages, which are on no chain and
+whose outputs test_mode holds inactive in shift. A shift-mode hold pass
+runs on the routed top as well as behind its clock tree, because the
+routed repair times the functional mode alone.
 The scan shift simulation of section 10.3 shifts every chain through the
 routed netlist with these D inputs free.
 
