@@ -70,6 +70,28 @@ foreach column $columns {
   }
 }
 
+# Stack gaps
+# A gap between stacked banks runs through both middle columns as a tunnel on
+# M1 to M4, and the router took it between the bank channels: its mouths
+# beside the pin edges of banks 4 and 6 were global routing's fullest place
+# and held every detailed-routing violation. Below M5 the gaps are closed
+# except for STACK_GAP_ACCESS um beside a pin edge, where they serve the
+# lower bank's top pins.
+set access $::env(STACK_GAP_ACCESS)
+foreach column $columns {
+  lassign $column x count orient
+  set x0 [expr {$orient eq "R0" ? $x + $access : $x}]
+  set x1 [expr {$orient eq "R0" ? $x + $ram_width : $x + $ram_width - $access}]
+  for {set row 1} {$row < $count} {incr row} {
+    set y1 [expr {$bank_y + $row * ($ram_height + $stack_gap)}]
+    set y0 [expr {$y1 - $stack_gap}]
+    foreach layer {M1 M2 M3 M4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

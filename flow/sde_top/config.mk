@@ -49,6 +49,7 @@ export BANK_CHANNEL        = 40
 # Die outline frozen with the RTL, held by the floorplan check
 export DIE_FROZEN          = 612.144 255.960
 export MACRO_STACK_GAP     = 0.96
+export STACK_GAP_ACCESS    = 4
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_top.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 
