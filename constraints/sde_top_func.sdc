@@ -103,18 +103,13 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_evr]
 set_max_delay 694.4 -ignore_clock_latency -from [get_clocks clk_evr] -to [get_clocks clk_fab]
 # Right link to fabric: synchronized, no hold relation
 set_false_path -hold -from [get_clocks clk_evr] -to [get_clocks clk_fab]
-# Core and links: the event FIFOs' pointers cross inside the partitions, which
-# bound them in their own constraints; at this level only the scan chains pass
-# between the core and link trees, through lockup latches, and carry nothing
-# while scan_en is 0. The same bound of one core period holds, so that flat
-# timing of the block reads the partitions' crossings as the partitions do.
+# Core to links: the event FIFOs' pointers cross inside the partitions, which
+# bound them in their own constraints. At this level only the scan chains pass
+# from the core tree to the link trees, through lockup latches, and carry
+# nothing while scan_en is 0. They keep the partitions' bound of one core period
 set_max_delay 694.4 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_evl clk_evr}]
-# Core to links: synchronized or scan only, no hold relation
+# Core to links: scan only here, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_evl clk_evr}]
-# Links to core: as above, the other way
-set_max_delay 694.4 -ignore_clock_latency -from [get_clocks {clk_evl clk_evr}] -to [get_clocks clk_core]
-# Links to core: synchronized or scan only, no hold relation
-set_false_path -hold -from [get_clocks {clk_evl clk_evr}] -to [get_clocks clk_core]
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets

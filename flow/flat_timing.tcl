@@ -69,6 +69,23 @@ set clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+# The partitions' own crossings (their FIFO pointers) are bounded in the
+# partition's constraints, by clock. Flat, every copy runs on the top's clocks
+# of the same names, so those bounds are read here too.
+set crossings 0
+if {$::env(PARTITION_SDC) ne ""} {
+  set partition_sdc [open $::env(PARTITION_SDC)]
+  foreach line [split [read $partition_sdc] "\n"] {
+    if {[regexp {^set_(max_delay|false_path) .*-from \[get_clocks [^]]+\] -to \[get_clocks [^]]+\]\s*$} $line]} {
+      eval $line
+      incr crossings
+    }
+  }
+  close $partition_sdc
+}
+check partition_crossings [expr {$crossings > 0 || $::env(TIMING_MODE) ne "func"}] \
+  "$crossings crossing bounds read from the partition's constraints"
+
 # -----------------------------------------------------------------------------
 # Worst paths
 # -----------------------------------------------------------------------------

@@ -101,6 +101,7 @@ define flat_timing_rule
 check-flat-timing-$(1)-$(2):
 	$$(call flow_script,$$(TOP),$$(CURDIR)/flow/flat_timing.tcl,measure_flat_timing_$(1)_$(2), \
 	  $$(call flat_inputs,$(2)) TIMING_SDC=$$(CURDIR)/constraints/$$(TOP)_$(1).sdc \
+	  PARTITION_SDC=$$(CURDIR)/constraints/$$(PARTITION)_$(1).sdc \
 	  TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_KNOWN_MISSES='$$(FLAT_TIMING_KNOWN_MISSES)')
 endef
 
