@@ -22,6 +22,11 @@ VIEWS     := $(VIEW_DIR)/$(PARTITION).lef $(foreach corner,ss tt ff,$(VIEW_DIR)/
 # the router's last violations
 ROUTED_SHIFT_HOLD_LEVELS := $(TOP)
 
+# Levels whose routed layout gets a last repair with margins (the ECO stage):
+# setup margin in ps, repair_design options, and the shift hold margin in ps
+ROUTED_ECO_LEVELS     := $(TOP)
+ECO_SHIFT_HOLD_MARGIN := 25
+
 .PHONY: all synth floorplan place views pictures check early FORCE
 all: place views pictures check
 
@@ -124,10 +129,29 @@ build/$(1)/route/route.odb: build/$(1)/stamps/route.md5
 	cp $$($(1)_RESULTS)/5_route.sdc $$(@D)/route.sdc
 	cp $$($(1)_RESULTS)/5_route.odb $$@
 
+# Last repair of the routed layout with margins, then its shift-mode hold
+# pass and the reroute of the router's last violations, on a copy of the
+# routed database
+build/$(1)/eco/eco.odb: build/$(1)/route/route.odb tools/routed_eco.tcl tools/routed_shift_hold.tcl \
+    flow/drc_eco.tcl $$($(1)_CONFIG)
+	mkdir -p $$(@D)
+	cp build/$(1)/route/route.odb $$($(1)_RESULTS)/5_route.odb
+	$$(call flow_script,$(1),$$(CURDIR)/tools/routed_eco.tcl,5_6_eco, \
+	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/5_route.sdc \
+	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)
+	$$(call flow_script,$(1),$$(CURDIR)/tools/routed_shift_hold.tcl,5_7_eco_shift_hold, \
+	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SHIFT_SDC=$$(CURDIR)/constraints/$(1)_shift.sdc \
+	  SHIFT_HOLD_MARGIN=$$(ECO_SHIFT_HOLD_MARGIN) \
+	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)
+	$$(call flow_script,$(1),$$(CURDIR)/flow/drc_eco.tcl,5_8_drc_eco, \
+	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/5_route.sdc \
+	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)
+	cp $$($(1)_RESULTS)/5_route.odb $$@
+
 # Final database, DEF, netlist and GDS. The flow's final report times on
 # estimated wires, because sign-off extracts the layout itself and the
 # layout tool's extraction refuses a layout that still has a router short.
-build/$(1)/stamps/final.md5: build/$(1)/route/route.odb FORCE
+build/$(1)/stamps/final.md5: $(if $(filter $(1),$(ROUTED_ECO_LEVELS)),build/$(1)/eco/eco.odb,build/$(1)/route/route.odb) FORCE
 	$$(call write_stamp,$$($(1)_CONFIG),End)
 
 build/$(1)/layout/final.def: build/$(1)/stamps/final.md5

@@ -141,6 +141,12 @@ export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------
+# The last repair aims 10 ps above setup and keeps 25% of the slew limit in
+# hand: sign-off read 7.8 ps of setup miss behind map_ready and slews of up
+# to 450 ps on four long nets between the bank channels
+export ECO_SETUP_MARGIN     = 10
+export ECO_DESIGN_ARGS      = -slew_margin 25 -cap_margin 10
+
 # Fillers only: decap cells placed after routing can break spacing to wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export GDS_ALLOW_EMPTY = fake.*
