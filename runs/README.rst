@@ -26,14 +26,20 @@ Run  Level          Stage      Commit   WNS (ps)  TNS (ps)  Hold SS  Hold FF  Ov
 7    sde_top        placement  14e6a9f  -8.6      -8.6      +28.5    +2.4     0.0989    6,420.6    40,675
 10   sde_partition  sign-off   59b304b  +23.1     0         +39.3    +17.0    0         5,456.9    39,763
 17   sde_top        routed     529b950  -20.4     -20.4     -        +15.1    119%      -          -
+18   sde_top        routed     d7630b5  +0.3      0         -        +15.1    111%      -          -
+19   sde_top        routed     3ff6f65  -14.4     -28.6     -        +15.1    116%      -          -
+20   sde_top        routed     c59587c  +0.9      0         -        +15.2    110%      -          -
+21   sde_top        ECO        68b8c2c  +10.9     0         -        +15.3    -         -          -
 ===  =============  =========  =======  ========  ========  =======  =======  ========  =========  ======
 
 Run 10 is the partition's whole sign-off run (SIGNOFF PASS; 0 router
 violations, drop 0.35%). Run 17 is the top after detailed routing and one
 scripted reroute, with the routed repair's own figures: one router short
 is left, and its overflow is global routing's fullest area. The whole
-sign-off run of the top did not finish in this session. Runs 8, 9 and 11
-to 16 are described in the records below.
+sign-off run of the top did not finish in this session. Runs 18 to 21 are
+the top after the routed repair (run 21 after the ECO stage), again with the
+repair's own figures. Runs 8, 9 and 11 to 16 and 18 to 21 are described in
+the records below.
 
 Runs 1 to 3 used the RTL of the working tree during integration, before the
 whole RTL was committed, so their commit reads working. Synthesis slack is
@@ -228,3 +234,60 @@ timing run gave -428 ps at a partition's FIFO pointer synchronizer, a
 crossing that the top's SDC alone does not bound, so the script needs the
 partition's crossing bounds in each copy before its figures stand. CI was
 not run from a fresh clone after it took both levels through routing.
+
+9 Record: top sign-off misses and their fixes (runs 18 to 21)
+=============================================================
+
+The build folder was lost with its machine, so both levels were rebuilt
+from the committed files. The partition's final DEF, netlist and GDS came
+out identical to those signed off at 59b304b, and its whole sign-off run
+again ended SIGNOFF PASS with the same figures. CI had failed on the top's
+floorplan check alone: the check still held the die to the plan's aspect
+of 1.8 to 2.3 and facing banks to 15 um, which the frozen outline (2.39,
+40 um bank channels) breaks. It now holds the die to the frozen outline and
+the banks to the configured channel.
+
+Run 18 took the first top misses on. The drop came almost entirely from
+spreading each single feed point's current along 1.6 um M9 and M8 straps
+21.6 um apart, so M8 and M9 became a mesh of 1.8 um straps 8.64 um apart,
+and each bump became a 16 um pad feeding the straps under it. The scan
+setup miss was a lockup latch timed as a synchronous path between clk_core
+and a link clock, which now have the partitions' crossing bound at the top
+too. The shift hold misses were functional D inputs between trees, which
+carry no data while scan_en is 1, and got hold exceptions with that reason.
+The routed repair kept 10% of slew and load in hand. Sign-off then read
+the top cells' drop at under 0.84%, but the partitions' pins at 2.12%: its
+analysis feeds a block at the centre of each pin rectangle, and the
+partition's 26 whole-width M6 straps put all of its current on one column.
+
+Run 19 listed those straps in pieces of the top's M7 pitch (the drop then
+passed), restored the port buffers that the setup repair had dropped, and
+added a shift-mode hold pass on the routed layout. Its route ended with 63
+violations that two reroutes did not clear. All lay beside the pin edges
+of banks 4 and 6 at the stack gap, and global routing's fullest place
+(116%) was there: the 0.96 um gap runs through both middle columns as a
+tunnel on M1 to M4, which the router used between the bank channels.
+
+Run 20 closed the gaps below M5 except 4 um beside each pin edge. The route
+ended clean, and the fullest place moved back to the spine (110%). A
+rebuild of that commit in a second work tree gave an identical DEF. Its
+sign-off run (stopped once the layout changed) passed lvs, power, crossings,
+structure, bench, coverage, mutants, gatesim, equiv and rtl, and failed on
+setup by 7.8 ps behind map_ready, shift hold by 0.6 ps at FF on the same
+port, and slew of up to 450 ps on four nets between the bank channels. Those
+nets run 264 to 352 um round the middle columns for a 75 um span, since the
+placer had put both ends beside the closed gap. Run 21 adds an ECO stage on
+the routed database with 10 ps of setup and 25% of slew in hand.
+
+The following table gives the sign-off figures of the top before and after.
+
+===========================  =====================  ==================  ==================
+Item                         Run 17                 Run 18              Run 20
+===========================  =====================  ==================  ==================
+router violations            1 short                0                   0
+setup, func, SS              -33.9 ps               met                 -7.8 ps
+hold, shift, worst corner    -451 ps (SS)           -43.1 ps (SS)       -0.6 ps (FF)
+slew over 320 ps             19 pins, 411.5 ps      none                4 pins, 450.1 ps
+port buffers                 map_ready missing      map_ready missing   met
+drop VDD / VSS               6.14% / 4.92%          2.12% / 2.12%       not read
+===========================  =====================  ==================  ==================
