@@ -716,7 +716,10 @@ three, two, three and two banks from the west, each pair facing across a
 bank channel that holds the read-modify-write pipelines of its five banks.
 The tall columns are 3 x 84.0 um high with two gaps of 0.96 um, which sets
 the least die height. Stacked macros keep that gap because the router
-cannot reach the top pins of the lower one when they abut. Above each short
+cannot reach the top pins of the lower one when they abut. Below M5 each
+gap is blocked except for 4 um beside the pin edge, because the router
+otherwise used the gaps through the two middle columns as a tunnel between
+the bank channels and left violations at its mouths. Above each short
 column (169 um high) 86 um remain: above the east one for the read-out and
 the AHB-Lite logic, and above the west one for wires between the two
 channels.

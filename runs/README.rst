@@ -279,6 +279,19 @@ nets run 264 to 352 um round the middle columns for a 75 um span, since the
 placer had put both ends beside the closed gap. Run 21 adds an ECO stage on
 the routed database with 10 ps of setup and 25% of slew in hand.
 
+The whole sign-off run of run 21 (excerpt in runs/sde_top_signoff.txt)
+passed 28 checks: setup +4.6 ps and hold +3.9 ps over both modes and all
+three corners, drop 0.60% (4.2 mV), 0 router violations, DRC and LVS. It
+failed only the record, which a run with --record writes, and left slew
+open on the same four nets (worst 451.1 ps), which the ECO had not changed.
+A try with every net extracted exactly in the ECO stage, in a second work
+tree, brought them to three pins, worst 411.0 ps, and was not adopted.
+Flat timing of run 21 (flow/flat_timing.tcl, now with the partition's
+crossing bounds) met setup and hold in five of its six sessions; setup in
+func at SS missed by 53.1 ps on ten endpoints at the partitions' ports
+(scan_out chain ends, the map stream behind map_ready, the acceptance
+grant), which sign-off through the partitions' timing views passes.
+
 The following table gives the sign-off figures of the top before and after.
 
 ===========================  =====================  ==================  ==================
@@ -291,3 +304,6 @@ slew over 320 ps             19 pins, 411.5 ps      none                4 pins, 
 port buffers                 map_ready missing      map_ready missing   met
 drop VDD / VSS               6.14% / 4.92%          2.12% / 2.12%       not read
 ===========================  =====================  ==================  ==================
+
+Run 21 after the ECO stage read setup +4.6 ps, shift hold +3.9 ps at FF,
+slew over the limit on the same 4 pins, and a drop of 0.60%.

@@ -11,7 +11,7 @@ configuration and the counters.
 
 ![routed sde_partition: row-list macros on both side edges, FIFO macros at the pin edge](runs/sde_partition_routed.png)
 
-The placed top is in runs/sde_top_placed.png. The specification is
+The routed top is in runs/sde_top_routed.png and the placed top in runs/sde_top_placed.png. The specification is
 doc/spec.rst, the ports and registers doc/interface.rst, and the design
 review doc/design_review.rst.
 
@@ -19,78 +19,92 @@ review doc/design_review.rst.
 
 The partition is routed to GDS and signs off: its whole sign-off run ends
 SIGNOFF PASS. The top is routed to GDS with four copies of the partition
-but does not sign off yet: one router short is left on M6 beside a map
-bank's pin edge, setup misses by 33.9 ps on three scan endpoints, hold in
-shift misses by up to 451 ps on about 50 paths between the link and bus
-trees, the static drop from the M9 feed points is 6.1% against 1.5%, and
-the routed repair left 579 pins at or over their slew or load limits
-(signoff/pending lists the items). The design is therefore not
-signed off.
+and passes every check of its whole sign-off run but one: slew exceeds the
+320 ps limit on four pins at SS (worst 451.1 ps), on 2-pin nets that run
+264 to 352 um round the middle bank columns between the two bank channels.
+That run ended SIGNOFF FAIL, on the slew (listed in signoff/pending) and on
+the missing record row, which a run with --record writes. The design is
+therefore not signed off. Flat timing across the hierarchy also misses
+setup at SS by 53.1 ps on ten endpoints at the partitions' ports, which the
+sign-off command, reading the partitions as timing views, passes.
 
 The RTL is frozen (specification, section 11). The outline is given there:
 partitions of 157.248 x 116.640 um at 62% utilization, a 11.880 um spine and
 a 11.664 um vertical channel, two 40 um bank channels, and a die of
 612.144 x 255.960 um (156,685 um2).
 
-The partition figures come from the sign-off run of the layout at commit
-59b304b (runs/sde_partition_signoff.txt, runs/signoff.csv). The top
-figures come from the routed layout of commit 529b950, from the sign-off
-run of that layout (whose first checks are in runs/sde_top_signoff.txt)
-and the project's own scripts.
-runs/README.rst keeps the run table and the records.
+The partition figures come from its sign-off run on the layout rebuilt at
+commit f62e0b6, which is identical to the one recorded at 59b304b
+(runs/sde_partition_signoff.txt, runs/signoff.csv). The top figures come
+from the whole sign-off run of the layout built at commit 68b8c2c
+(runs/sde_top_signoff.txt) and the project's own scripts on that run's
+netlist and parasitics. runs/README.rst keeps the run table and the
+records.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | not signed off |
-| setup, func, SS, extracted | met | +23.1 ps | -33.9 ps on 3 scan endpoints (sign-off) |
-| hold, func and shift, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | func met; shift -451 / -282 / -194 ps (sign-off) |
-| clk_core insertion to any flop, SS | at most 650 ps | 172.6 ps | 479.4 ps, flat |
-| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.5 ps | 75.0 ps across the block, 15.5 ps in each copy |
-| hold buffers | under 7% of cell area | 2.47% | 4.85% |
-| SLVT share | at most 32% of cells | 18.4% | 17.5% |
-| static IR drop | 0.5% partition, 1.5% top | 0.35% | 6.14% VDD, 4.92% VSS |
-| router violations | 0 | 0 | 1 short |
-| core cycles per event, one-sensor burst | at most 4.0 | 3.998 (bench workload) | |
-| burst lost events | 0 | 0 | |
-| map dropped matches | counted | 0 | |
+| sign-off verdict | SIGNOFF PASS | PASS | not signed off (slew, record) |
+| setup, func, SS, extracted | met | +23.1 ps | +4.6 ps (sign-off); -53.1 ps flat |
+| hold, func, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | +22.9 / +20.9 / +15.2 ps |
+| hold, shift, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | +22.9 / +19.4 / +3.9 ps |
+| flat timing, both modes, SS / TT / FF | met | | setup func SS -53.1 ps; all else met |
+| clk_core insertion to any flop, SS | at most 650 ps | 172.6 ps | 468.2 ps, flat |
+| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.5 ps | 66.8 ps across the block, 15.5 ps in each copy |
+| hold buffers | under 7% of cell area | 2.47% | 5.13% |
+| SLVT share | at most 32% of cells | 18.4% | 15.2% |
+| static IR drop | 0.5% partition, 1.5% top | 0.35% | 0.60% (estimate: SRAM power) |
+| slew | at most 320 ps | met | 4 pins over, worst 451.1 ps |
+| router violations | 0 | 0 | 0 |
+| power, workload | | 43.5 mW | 261.5 mW (estimate: SRAM power) |
+| core cycles per event, one-sensor burst | at most 4.0 | 3.998 (bench workload) | 3.998 |
+| burst lost events | 0 | 0 | 0 |
+| map dropped matches | counted | 0 | 0 |
 | mutants caught, general / control | 85% / 70% | 86.7% / 95% | 93.3% / 90% |
-| line and branch coverage | 90% | 100% / 100% | 98.9% / 99.3% |
-| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,763 placed | 34,108 synthesized |
+| line and branch coverage | 90% | 100% / 100% | 100% / 100% |
+| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,763 placed | 34,094 synthesized, 55,305 placed |
 
 ROW_DEPTH is 16, the largest allowed: the first synthesis at 16 gave about
 34,000 cells a partition, and every smaller depth moves further from the
 planned 65,000. No logic is added to reach a size, so the block is about
-180,000 cells in all against the planned 290,000.
+174,000 cells in all against the planned 290,000.
 
 The insertion and skew figures are the project's own clock-tree script
 (flow/clock_tree.tcl) on the sign-off netlist and parasitics at SS, with
-derates removed. The sign-off command's own clock_skew_ns (119 ps at the
-partition) is a different quantity. The SRAM views are the kit's typical
-models with a 10% derate, so every SRAM timing figure is an estimate.
+derates removed. The sign-off command's own clock_skew_ns is a different
+quantity. The SRAM views are the kit's typical models with a 10% derate, so
+every SRAM timing figure is an estimate, and their power is the
+specification's figure for each macro, so power and drop are estimates.
 
 What is closed: the partition in full (sign-off PASS, with its own
 hold-buffer, SLVT, clock-tree, scan-shift, equivalence and four-state
-checks passing on the routed layout); at the top, the bench, coverage,
-mutants, gate-level simulation, equivalence, RTL comparison, structure,
-crossings and placement checks of the sign-off command, and the own
-hold-buffer, SLVT, scan-shift (all 20 chains), equivalence and four-state
-checks on the routed netlist.
+checks passing on the routed layout). At the top, every sign-off check but
+slew and record: routing, DRC, LVS, setup and hold in both modes at SS, TT
+and FF, drop from the bump array, clocks, crossings, bench, coverage,
+mutants, gate-level simulation and equivalence. The own hold-buffer, SLVT,
+clock-tree, scan-shift (all 20 chains), equivalence and four-state checks
+pass on the routed top, and flat timing passes in five of its six sessions.
 
 What is open:
 
-- The top's last router short, its setup miss and its slew and load
-  misses. The short sits beside the same pin edge of one map bank in every
-  run; rerouting its nets by script (flow/drc_eco.tcl) moved it.
-- Flat timing across the hierarchy (flow/flat_timing.tcl) ran once on the
-  routed top and needs the partition's crossing bounds in each copy before
-  its figures mean anything; its first figures are in signoff/pending.
-- The continuous-integration script now takes both levels through
-  routing; it was not run from a fresh clone after that change.
+- Slew on four long nets between the bank channels. Three repairs missed
+  it: a 10% margin in the routed repair, an ECO stage with 25% in hand, and
+  an ECO with every net extracted exactly (3 pins, worst 411.0 ps, not
+  adopted). The placer puts both ends of these nets beside the closed stack
+  gap, and the router then takes them round the middle columns; the likely
+  fix is a repeater site or routing room between the middle columns.
+- Flat timing setup at SS: the partitions' chain ends at scan_out (to
+  -53.1 ps), the map stream behind map_ready (-26.9 ps) and the acceptance
+  grant (-20.9 ps). The partition's timing views read these port paths
+  faster than flat timing does.
+- The top's record row in runs/signoff.csv (a sign-off run with --record).
+- The continuous-integration script takes both levels through routing and
+  runs for well over its 30 minute aim (the top's route takes about
+  35 minutes). It was last run before the changes of this revision.
 - map_ready and the AHB-Lite address phase feed logic without an input
   register, against the rule of the interface document (section 1).
 - The workload's core clock runs at 695 ps, about 860 ppm slow rather than
   200 ppm, because the bench's clock has a 1 ps step and may not run faster
-  than the period.
+  than the period. No bench run toggles scan_clk.
 
 ## Build and test
 
