@@ -33,9 +33,11 @@ partitions of 157.248 x 116.640 um at 62% utilization, a 11.880 um spine and
 a 11.664 um vertical channel, two 40 um bank channels, and a die of
 612.144 x 255.960 um (156,685 um2).
 
-The partition figures come from its sign-off run on the layout rebuilt at
-commit f62e0b6, which is identical to the one recorded at 59b304b
-(runs/sde_partition_signoff.txt, runs/signoff.csv). The top figures come
+The partition figures come from its sign-off run on the layout recorded at
+commit 59b304b (runs/sde_partition_signoff.txt, runs/signoff.csv); the
+rebuild from commit bf92121, and again at 3ff6f65, gave an identical DEF,
+netlist and GDS, and its whole sign-off run again ended SIGNOFF PASS with
+the same figures. The top figures come
 from the whole sign-off run of the layout built at commit 68b8c2c
 (runs/sde_top_signoff.txt) and the project's own scripts on that run's
 netlist and parasitics. runs/README.rst keeps the run table and the
