@@ -291,6 +291,8 @@ crossing bounds) met setup and hold in five of its six sessions; setup in
 func at SS missed by 53.1 ps on ten endpoints at the partitions' ports
 (scan_out chain ends, the map stream behind map_ready, the acceptance
 grant), which sign-off through the partitions' timing views passes.
+A second whole run of the same layout with --record ended SIGNOFF OPEN
+(28 passed, slew open) and wrote the top's figures to runs/signoff.csv.
 
 The following table gives the sign-off figures of the top before and after.
 

@@ -22,9 +22,9 @@ SIGNOFF PASS. The top is routed to GDS with four copies of the partition
 and passes every check of its whole sign-off run but one: slew exceeds the
 320 ps limit on four pins at SS (worst 451.1 ps), on 2-pin nets that run
 264 to 352 um round the middle bank columns between the two bank channels.
-That run ended SIGNOFF FAIL, on the slew (listed in signoff/pending) and on
-the missing record row, which a run with --record writes. The design is
-therefore not signed off. Flat timing across the hierarchy also misses
+Its run with --record ended SIGNOFF OPEN (28 passed, slew open and listed
+in signoff/pending), and its figures stand in runs/signoff.csv. The design
+is therefore not signed off. Flat timing across the hierarchy also misses
 setup at SS by 53.1 ps on ten endpoints at the partitions' ports, which the
 sign-off command, reading the partitions as timing views, passes.
 
@@ -38,14 +38,14 @@ commit 59b304b (runs/sde_partition_signoff.txt, runs/signoff.csv); the
 rebuild from commit bf92121, and again at 3ff6f65, gave an identical DEF,
 netlist and GDS, and its whole sign-off run again ended SIGNOFF PASS with
 the same figures. The top figures come
-from the whole sign-off run of the layout built at commit 68b8c2c
-(runs/sde_top_signoff.txt) and the project's own scripts on that run's
+from the whole sign-off run, with --record, of the layout built at commit
+68b8c2c (runs/sde_top_signoff.txt, runs/signoff.csv) and the project's own scripts on that run's
 netlist and parasitics. runs/README.rst keeps the run table and the
 records.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | not signed off (slew, record) |
+| sign-off verdict | SIGNOFF PASS | PASS | OPEN, not signed off (slew) |
 | setup, func, SS, extracted | met | +23.1 ps | +4.6 ps (sign-off); -53.1 ps flat |
 | hold, func, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | +22.9 / +20.9 / +15.2 ps |
 | hold, shift, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | +22.9 / +19.4 / +3.9 ps |
@@ -80,7 +80,7 @@ specification's figure for each macro, so power and drop are estimates.
 What is closed: the partition in full (sign-off PASS, with its own
 hold-buffer, SLVT, clock-tree, scan-shift, equivalence and four-state
 checks passing on the routed layout). At the top, every sign-off check but
-slew and record: routing, DRC, LVS, setup and hold in both modes at SS, TT
+slew: routing, DRC, LVS, setup and hold in both modes at SS, TT
 and FF, drop from the bump array, clocks, crossings, bench, coverage,
 mutants, gate-level simulation and equivalence. The own hold-buffer, SLVT,
 clock-tree, scan-shift (all 20 chains), equivalence and four-state checks
@@ -98,7 +98,6 @@ What is open:
   -53.1 ps), the map stream behind map_ready (-26.9 ps) and the acceptance
   grant (-20.9 ps). The partition's timing views read these port paths
   faster than flat timing does.
-- The top's record row in runs/signoff.csv (a sign-off run with --record).
 - The continuous-integration script takes both levels through routing and
   runs for well over its 30 minute aim (the top's route takes about
   35 minutes). It was last run before the changes of this revision.
