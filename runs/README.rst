@@ -294,6 +294,12 @@ grant), which sign-off through the partitions' timing views passes.
 A second whole run of the same layout with --record ended SIGNOFF OPEN
 (28 passed, slew open) and wrote the top's figures to runs/signoff.csv.
 
+Both changed checks were seen to fail. The floorplan check, given a frozen
+outline of 612.000 um and a 30 um bank channel on the command line, failed
+die_outline and all ten banks. Flat timing in func at TT, given the
+partition's shift-mode constraints (which hold no clock-to-clock bound),
+failed partition_crossings with 0 bounds read and ended with exit code 2.
+
 The following table gives the sign-off figures of the top before and after.
 
 ===========================  =====================  ==================  ==================
