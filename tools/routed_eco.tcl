@@ -10,10 +10,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_FILE)
 
+# The port budgets' reference register is chosen again on the routed wires,
+# as sign-off chooses it, so the SDC is read after an extraction. The one
+# written after the clock tree names the register nearest the mean arrival
+# of the tree as it was estimated then.
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 remove_fillers
