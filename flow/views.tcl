@@ -10,6 +10,12 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# The timer takes the extraction through a SPEF, which keeps the wires in the
+# model's arcs
+set spef_file [file join [file dirname $::env(VIEW_LIB)] $::env(VIEW_NAME).spef]
+write_spef $spef_file
+read_spef $spef_file
+
 # The model counts source latency into its arcs, so it must be 0 here
 set_clock_latency -source 0 [all_clocks]
 
