@@ -51,8 +51,8 @@ module sde_map_stream (
 
   logic        return_valid;
   logic        return_last;
-  logic [255:0] west_word;
-  logic [255:0] east_word;
+  (* keep *) logic [255:0] west_word;
+  (* keep *) logic [255:0] east_word;
   logic [255:0] return_word;
 
   logic [1:0]  credits_used;
@@ -180,7 +180,9 @@ module sde_map_stream (
 
   // Returned word. A bank drives zeros except in the cycle in which it
   // returns a word, so an OR selects it. Each bank channel ORs its own five
-  // banks, so that one word, not five, leaves the channel.
+  // banks, so that one word, not five, leaves the channel. The two channel
+  // words are kept as nets, since synthesis would otherwise mix banks of both
+  // channels in one gate and send every bank's word across the middle columns.
   always_comb begin
     west_word = 256'd0;
     east_word = 256'd0;
