@@ -96,6 +96,11 @@ set_false_path -hold -from [get_cells {u_evl_counters.snapshot* u_evr_counters.s
 # registers that take them, through the same functional D inputs
 set_false_path -hold -from [get_cells {u_config_sync.config_word* u_config_sync.control_word*}] \
   -to [get_pins {u_config_sync.cfg_*/D u_config_sync.stream_enable*/D u_config_sync.age_period*/D}]
+# The map stream's ready input reaches the read-out registers through their
+# functional D inputs alone, which load nothing while scan_en is 1. The core
+# tree ends about 100 ps behind the test clock's mean arrival, so a hold check
+# here would put some 130 ps of padding on the functional ready path.
+set_false_path -hold -from [get_ports map_ready] -to [get_pins {u_map_stream.*/D}]
 # Synchronizer first stages take an asynchronous input by design and are on no
 # chain; test_mode holds every synchronizer output inactive in shift
 set_false_path -hold -to [get_pins {*.stage1*/D}]
