@@ -22,10 +22,10 @@ VIEWS     := $(VIEW_DIR)/$(PARTITION).lef $(foreach corner,ss tt ff,$(VIEW_DIR)/
 # the router's last violations
 ROUTED_SHIFT_HOLD_LEVELS := $(TOP)
 
-# Levels whose routed layout gets a last repair with margins (the ECO stage):
-# setup margin in ps, repair_design options, and the shift hold margin in ps
+# Levels whose routed layout gets a last repair with margins (the ECO stage).
+# Its margins are settings of the level's configuration (ECO_*), so that a
+# change of them redoes the stage.
 ROUTED_ECO_LEVELS     := $(TOP)
-ECO_SHIFT_HOLD_MARGIN := 25
 
 .PHONY: all synth floorplan place views pictures check early FORCE
 all: place views pictures check
@@ -131,17 +131,19 @@ build/$(1)/route/route.odb: build/$(1)/stamps/route.md5
 
 # Last repair of the routed layout with margins, then its shift-mode hold
 # pass and the reroute of the router's last violations, on a copy of the
-# routed database
+# routed database. The repair reads the level's own SDC, not the one written
+# after the clock tree, so that it picks the budgets' reference register anew.
+# $(1)_RESULTS/1_2_yosys.sdc is written with the floorplan and is kept.
 build/$(1)/eco/eco.odb: build/$(1)/route/route.odb tools/routed_eco.tcl tools/routed_shift_hold.tcl \
     flow/drc_eco.tcl $$($(1)_CONFIG)
 	mkdir -p $$(@D)
 	cp build/$(1)/route/route.odb $$($(1)_RESULTS)/5_route.odb
 	$$(call flow_script,$(1),$$(CURDIR)/tools/routed_eco.tcl,5_6_eco, \
-	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/5_route.sdc \
+	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/1_2_yosys.sdc \
 	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)
 	$$(call flow_script,$(1),$$(CURDIR)/tools/routed_shift_hold.tcl,5_7_eco_shift_hold, \
 	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SHIFT_SDC=$$(CURDIR)/constraints/$(1)_shift.sdc \
-	  SHIFT_HOLD_MARGIN=$$(ECO_SHIFT_HOLD_MARGIN) \
+	  SHIFT_HOLD_MARGIN='$$$$(ECO_SHIFT_HOLD_MARGIN)' \
 	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)
 	$$(call flow_script,$(1),$$(CURDIR)/flow/drc_eco.tcl,5_8_drc_eco, \
 	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/5_route.sdc \

@@ -147,6 +147,10 @@ export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 export ECO_SETUP_MARGIN     = 10
 export ECO_DESIGN_ARGS      = -slew_margin 25 -cap_margin 10
 
+# The shift-mode hold pass after it keeps the flow's hold margin. The budgets'
+# reference register is chosen on the routed wires there, as at sign-off.
+export ECO_SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # Fillers only: decap cells placed after routing can break spacing to wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export GDS_ALLOW_EMPTY = fake.*
