@@ -726,7 +726,11 @@ channels.
 
 A bank drives zeros on its read-out word except in the cycle in which it
 returns one, so the read-out selects the word with an OR, and each channel
-ORs its own five banks. One 256-bit word therefore leaves each channel. With
+ORs its own five banks. One 256-bit word therefore leaves each channel. The
+two channel words are kept as nets through synthesis, which otherwise mixes
+banks of both channels in one gate: over the middle columns only M6 runs
+east to west, and the 914 nets that then crossed there pushed long nets
+round the columns and over the slew limit. With
 the three tall and two short columns of the first floorplan and a
 selecting multiplexer at the read-out, six banks shared one 15 um channel,
 and the top's global route overflowed there. Channels of 30 um still left
@@ -934,7 +938,10 @@ configuration and control words into the core registers that take them,
 therefore have no hold check in shift (the first routed top missed it by up to 451 ps at SS
 there); in the functional mode they are crossings with a bound of one core
 period. Nor have the synchronizers' first stages, which are on no chain and
-whose outputs test_mode holds inactive in shift. A shift-mode hold pass
+whose outputs test_mode holds inactive in shift, nor the paths from map_ready
+to the read-out registers' D inputs: the core tree ends about 100 ps behind
+the test clock's mean arrival, and padding them for shift cost the
+functional ready path its setup at SS. A shift-mode hold pass
 runs on the routed top as well as behind its clock tree, because the
 routed repair times the functional mode alone.
 The scan shift simulation of section 10.3 shifts every chain through the
@@ -1143,6 +1150,9 @@ The RTL is frozen from commit f3f46ba, whose last change made each map bank
 drive zeros on its read-out word outside its return cycle so that the
 read-out selects the word with an OR in each bank channel (section 7.1).
 A later RTL change needs a reason from a report, a review or a failing test.
+The one change since then keeps the two channel words as nets (section
+7.1), because the top's routing report showed the banks' words crossing the
+middle columns. It changes no function.
 The outline at RTL freeze is given in the following table.
 
 ====================================  ====================================

@@ -30,6 +30,10 @@ Run  Level          Stage      Commit   WNS (ps)  TNS (ps)  Hold SS  Hold FF  Ov
 19   sde_top        routed     3ff6f65  -14.4     -28.6     -        +15.1    116%      -          -
 20   sde_top        routed     c59587c  +0.9      0         -        +15.2    110%      -          -
 21   sde_top        ECO        68b8c2c  +10.9     0         -        +15.3    -         -          -
+22   sde_top        sign-off   working  -17.4     -26.9     +39.5    +24.8    108%      -          -
+23   sde_top        sign-off   working  -38.0     -175.7    +39.5    +24.9    108%      -          -
+24   sde_top        sign-off   working  -13.0     -22.7     +39.5    +25.3    108%      -          -
+25   sde_top        sign-off   ad3ae01  +26.2     0         +39.5    +17.4    108%      7,125.2    53,492
 ===  =============  =========  =======  ========  ========  =======  =======  ========  =========  ======
 
 Run 10 is the partition's whole sign-off run (SIGNOFF PASS; 0 router
@@ -38,8 +42,10 @@ scripted reroute, with the routed repair's own figures: one router short
 is left, and its overflow is global routing's fullest area. The whole
 sign-off run of the top did not finish in this session. Runs 18 to 21 are
 the top after the routed repair (run 21 after the ECO stage), again with the
-repair's own figures. Runs 8, 9 and 11 to 16 and 18 to 21 are described in
-the records below.
+repair's own figures. Runs 22 to 25 give the sign-off command's setup and
+hold on the layout after the ECO stage, with the working tree of each step
+of record 10 (run 25 is its whole run). Runs 8, 9, 11 to 16 and 18 to 25
+are described in the records below.
 
 Runs 1 to 3 used the RTL of the working tree during integration, before the
 whole RTL was committed, so their commit reads working. Synthesis slack is
@@ -315,3 +321,58 @@ drop VDD / VSS               6.14% / 4.92%          2.12% / 2.12%       not read
 
 Run 21 after the ECO stage read setup +4.6 ps, shift hold +3.9 ps at FF,
 slew over the limit on the same 4 pins, and a drop of 0.60%.
+
+10 Record: slew between the bank channels, and the partition views (runs 22 to 25)
+=====================================================================================
+
+The four slow nets of run 21 were not alone. A count of the nets with pins
+on both sides of the two middle bank columns gave 914, of which 421 were
+read words of single banks and 303 were nodes of the read-out's OR tree.
+Over the macros only M6 runs east to west (M2 and M4 are blocked, M8
+carries power), so these nets filled M6 between y = 60 and 147 um and the
+router took the four 2-pin nets round that band. The read-out ORs the five
+banks of each channel into one word, but synthesis had merged the two trees
+and mixed banks of both channels in one gate. The channel words west_word
+and east_word are now kept as nets. Global routing's total congestion fell
+from 3,461 to 168 and its wire length from 885 to 747 mm, and sign-off slew
+passed on every pin (run 22).
+
+Run 22 missed setup by 17.4 ps behind map_ready, where the ECO stage had
+read +11.4 ps. Two causes were found. The layout tool's timer takes an
+extraction only through a SPEF (its message LPN-0014), so the ECO chose the
+budgets' reference register on a tree without wires. The partition's timing
+views were written the same way, without wires: their clock to scan_out arc
+read 184 ps where the wired partition gives 362 ps, which is why flat timing
+had missed at the partitions' ports while sign-off through the views passed.
+The views now read the extraction back through a SPEF, and the ECO hooks
+extract before they read the SDC.
+
+With true views (run 23) setup missed by 38.0 ps on map_ready alone. The
+port carried about 130 ps of hold buffers for shift mode, where the
+read-out registers load SI and the ready input reaches only their D
+inputs. A hold exception with that reason removed them (run 24). The last
+miss, 13.0 ps into the map macros' address pins, came from 5,941 hold
+buffers that the ECO's shift-hold pass added at its 25 ps margin, which had
+made up for the stale reference. At the flow's 15 ps margin it adds none
+(run 25).
+
+The following table gives the sign-off figures of the top before and after.
+
+===========================  ==================  ==================
+Item                         Run 21              Run 25
+===========================  ==================  ==================
+verdict                      OPEN (slew)         all checks pass
+setup, func, SS              +4.6 ps             +26.2 ps
+hold, worst mode and corner  +3.9 ps (shift FF)  +17.4 ps (FF)
+slew over 320 ps             4 pins, 451.1 ps    none
+flat timing, setup func SS   -53.1 ps            +17.4 ps
+wire length                  798 mm              648 mm
+hold buffers (own script)    5.13%               6.23%
+clk_core skew (own script)   66.8 ps             30.8 ps
+===========================  ==================  ==================
+
+The whole run of run 25 passed every check but levels, which failed
+because the partition's sign-off report predates the read-out change (the
+partition's design file lists every RTL file). The partition's sign-off
+was run again, and then the top's with --record (record 11).
+
