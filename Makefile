@@ -256,7 +256,7 @@ bumps: build/$(TOP)/floorplan/floorplan.def flow/bump_points.tcl
 # layouts. Every step runs; the target fails at the end if any failed.
 SIGNOFF_LEVEL_CHECKS := $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) \
   check-clock-tree-$(level) fourstate-$(level))
-SIGNOFF_OWN_CHECKS   := scan-shift check-flat-timing $(SIGNOFF_LEVEL_CHECKS)
+SIGNOFF_OWN_CHECKS   := scan-shift check-flat-timing check-shift-exceptions-$(TOP) $(SIGNOFF_LEVEL_CHECKS)
 
 .PHONY: signoff
 signoff: build/$(PARTITION)/layout/final.def $(VIEWS) build/$(TOP)/layout/final.def

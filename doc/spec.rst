@@ -945,7 +945,10 @@ functional ready path its setup at SS. A shift-mode hold pass
 runs on the routed top as well as behind its clock tree, because the
 routed repair times the functional mode alone.
 The scan shift simulation of section 10.3 shifts every chain through the
-routed netlist with these D inputs free.
+routed netlist with these D inputs free, and the shift-exception check of
+that section holds every endpoint of these exceptions on the routed top to
+a scan flop's D input whose SE follows scan_en, or to a synchronizer's
+first stage that feeds only its second stage.
 
 9 Sizing
 ========
@@ -1141,6 +1144,9 @@ insertion and skew                insertion to every flop, skew in a         650
 hold-buffer area                  hold buffers' share of the standard-cell   under 7% a level
                                   area
 SLVT share                        SLVT cells' share of the cells             at most 32% a level
+shift exceptions                  endpoints of the top's shift-mode hold     every endpoint
+                                  exceptions: scan D inputs on scan_en, or
+                                  synchronizer first stages
 ================================  =========================================  =====================
 
 11 RTL freeze

@@ -89,6 +89,18 @@ check-clock-tree-$(TOP):
 	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS)')
 
 # -----------------------------------------------------------------------------
+# Shift-mode hold exceptions of the top
+# -----------------------------------------------------------------------------
+# Each endpoint must be a scan flop's D input whose SE follows scan_en, or a
+# synchronizer first stage that feeds only its second stage
+SHIFT_SDC_$(TOP) ?= constraints/$(TOP)_shift.sdc
+
+.PHONY: check-shift-exceptions-$(TOP)
+check-shift-exceptions-$(TOP):
+	$(call viewer_script,$(TOP),$(CURDIR)/flow/shift_exceptions.tcl,measure_shift_exceptions, \
+	  DEF_FILE=$(CURDIR)/$(LAYOUT_DEF_$(TOP)) SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC_$(TOP)))
+
+# -----------------------------------------------------------------------------
 # Flat timing of the top
 # -----------------------------------------------------------------------------
 # One session for each mode and corner, each with its own parasitics
@@ -116,4 +128,4 @@ $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
 
 .PHONY: measure
 measure: $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) check-clock-tree-$(level)) \
-  check-flat-timing
+  check-shift-exceptions-$(TOP) check-flat-timing

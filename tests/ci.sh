@@ -73,6 +73,7 @@ for level in sde_partition sde_top; do
     PARTITION_NETLIST=build/sde_partition/layout/final.v
 done
 step scan_shift make scan-shift
+step shift_exceptions make check-shift-exceptions-sde_top
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
