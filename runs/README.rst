@@ -34,6 +34,7 @@ Run  Level          Stage      Commit   WNS (ps)  TNS (ps)  Hold SS  Hold FF  Ov
 23   sde_top        sign-off   working  -38.0     -175.7    +39.5    +24.9    108%      -          -
 24   sde_top        sign-off   working  -13.0     -22.7     +39.5    +25.3    108%      -          -
 25   sde_top        sign-off   ad3ae01  +26.2     0         +39.5    +17.4    108%      7,125.2    53,492
+26   sde_top        sign-off   ad3ae01  +26.2     0         +39.5    +17.4    108%      7,125.2    53,492
 ===  =============  =========  =======  ========  ========  =======  =======  ========  =========  ======
 
 Run 10 is the partition's whole sign-off run (SIGNOFF PASS; 0 router
@@ -44,8 +45,9 @@ sign-off run of the top did not finish in this session. Runs 18 to 21 are
 the top after the routed repair (run 21 after the ECO stage), again with the
 repair's own figures. Runs 22 to 25 give the sign-off command's setup and
 hold on the layout after the ECO stage, with the working tree of each step
-of record 10 (run 25 is its whole run). Runs 8, 9, 11 to 16 and 18 to 25
-are described in the records below.
+of record 10 (run 25 is its whole run, run 26 the whole run with --record
+of record 11). Runs 8, 9, 11 to 16 and 18 to 26 are described in the
+records below.
 
 Runs 1 to 3 used the RTL of the working tree during integration, before the
 whole RTL was committed, so their commit reads working. Synthesis slack is
@@ -375,4 +377,57 @@ The whole run of run 25 passed every check but levels, which failed
 because the partition's sign-off report predates the read-out change (the
 partition's design file lists every RTL file). The partition's sign-off
 was run again, and then the top's with --record (record 11).
+
+11 Record: both levels signed off (run 26)
+==========================================
+
+The partition's whole sign-off run, repeated because its design file lists
+the changed read-out file, ended SIGNOFF PASS with the figures of run 10
+(29 checks). The top's whole run with --record then ended::
+
+    PASS  slack        39 of 39 items passed, 1141 s
+    PASS  electrical   13 of 13 items passed, 1136 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS sde_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in runs/signoff.csv and an excerpt in
+runs/sde_top_signoff.txt. The project's own checks on the same layout all
+pass: hold buffers 6.23% of the standard-cell area, SLVT 11.44% of the
+cells, clk_core insertion 457.0 ps and skew 30.8 ps (15.5 ps in each copy),
+flat timing in all six sessions (worst setup +17.4 ps, func SS), scan shift
+through all 20 chains, four-state reset, equivalence of the routed netlist
+(EQUIVALENT), and the new shift-exception check, which was also seen to
+fail on an SDC with an added exception to the synchronizers' second stages.
+
+Sign-off notes that the false paths inside one clock at lines 93, 97 and
+106 of the shift constraints need the project's proof. The shift-exception
+check is a structural argument on the routed netlist, not a formal proof:
+it holds each endpoint to a scan D input on scan_en (whose Liberty function
+takes D only while SE is 0) or to a first synchronizer stage.
+
+Four mutants survive at the top and five at the partition, within both
+bars (top 28 of 30 and 18 of 20, partition 26 of 30 and 19 of 20). A trace
+of every top-level output over the twelve runs, compared with the design
+without the mutant, showed no difference for any of them. They are given
+in the following table with the reason that no bench check was added.
+
+========================================  ======================================================
+Survivor                                  Reason
+========================================  ======================================================
+top 1, 108: map bank match queue selects  act only with two matches queued, which the acceptance
+                                          grant never allows (queue never held two in any run)
+top 14: bit 30 of a counter snapshot      needs about 2^30 busy cycles
+top 106: row_valid without its reset      recomputed from reset stages from the second cycle of
+                                          any reset, far shorter than the shortest reset
+partition 7: core synchronizer stage 1    releases one cycle early; the FIFO read side and
+without reset                             cfg_run hold the core longer, so no port shows it
+partition 11: inverted pointer clock of   the pointer steps half a cycle early with the same
+one row group                             values; slots start at least 3 cycles apart
+partition 12: right FIFO read enable      the FIFO uses read data only after a real read
+stuck at 1
+partition 29: a write-pointer bit         changes the slot order only; every row still keeps its
+inverted                                  16 latest events
+partition 107: test_mode mask of the      shows only with scan_clk edges in test mode after a
+core reset stuck                          reset, and no bench run toggles scan_clk
+========================================  ======================================================
 

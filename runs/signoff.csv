@@ -18,16 +18,16 @@ sde_partition,wire_length_um,320381
 sde_top,bench_burst_lost_events,0
 sde_top,bench_core_cycles_per_event,3.998
 sde_top,bench_map_dropped_matches,0
-sde_top,cell_area_um2,7516.81
+sde_top,cell_area_um2,7125.23
 sde_top,core_area_um2,155748
 sde_top,die_area_um2,156684
-sde_top,excepted_endpoints,529
-sde_top,exceptions,25
-sde_top,hold_slack_ns,0.003943
+sde_top,excepted_endpoints,538
+sde_top,exceptions,26
+sde_top,hold_slack_ns,0.017376
 sde_top,max_delays_ns,0.6944
 sde_top,period_ns,0.6944
-sde_top,power_mw,261.508
-sde_top,setup_slack_ns,0.004611
-sde_top,synth_cells,34094
+sde_top,power_mw,260.834
+sde_top,setup_slack_ns,0.026202
+sde_top,synth_cells,34520
 sde_top,timed_endpoints,38473
-sde_top,wire_length_um,798432
+sde_top,wire_length_um,647706
