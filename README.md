@@ -85,8 +85,9 @@ What is open or not checked:
 - Nine mutants survive within the bars (runs/README.rst, record 11). One
   of them (the test_mode mask of the core reset) needs a bench run that
   toggles scan_clk, which no run does.
-- The continuous-integration script was last run on a fresh clone before
-  the changes of this revision.
+- The continuous-integration script passed on a fresh clone of commit
+  77b55ce with an empty HOME (19 passed, 0 failed), but took 3,110 s
+  against its 30 minute aim.
 - map_ready and the AHB-Lite address phase feed logic without an input
   register, against the rule of the interface document (section 1).
 - The workload's core clock runs at 695 ps, about 860 ppm slow rather than
