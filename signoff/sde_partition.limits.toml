@@ -48,3 +48,9 @@ max = 4.0
 [[goal]]
 figure = "bench_burst_lost_events"
 max = 0
+
+# outline at RTL freeze: 62% utilization of the frozen netlist, with the
+# die ring and the snapping of the outline to the top's pin tracks
+[[goal]]
+figure = "die_area_um2"
+max = 19100

@@ -73,3 +73,10 @@ max = 4.0
 [[goal]]
 figure = "bench_burst_lost_events"
 max = 0
+
+# outline at RTL freeze: four partitions at 62% utilization, channels of at
+# most 12 um, the west strip with the PLL keep-out and the map region, in a
+# die about twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 170000
