@@ -477,6 +477,31 @@ that clock's tree at the top and the partitions' clock pins. The partition
 has no mux of its own. In shift, test_mode and scan_en are held at 1 by
 case analysis, and in func both are held at 0.
 
+At RTL, test_mode has the following effects, and scan_en and the scan ports
+have no others. The chains exist only in the netlists, so scan_in is not
+read and scan_out is 0.
+
+* While test_mode is 1, clk_core, clk_evl, clk_evr and clk_fab are each
+  replaced by scan_clk, in both levels.
+* While test_mode is 1, the output of every reset synchronizer is 0,
+  whatever the reset pin and the synchronizer's stages hold. This covers
+  the synchronizers of rst_core_n, rst_evl_n and rst_evr_n in each domain
+  that they clear, and the copies of rst_fab_n that reach the core and link
+  domains. A pin asserted in test mode does not clear the stages of an
+  asynchronously asserted synchronizer, which load the released value on
+  each scan_clk edge.
+* When test_mode falls back to 0, each synchronizer output follows its
+  stages again. Where a reset pin is still asserted, the domain's reset is
+  1 at once. Where it was released in test mode, the domain leaves test
+  mode out of reset, with its state as scan_clk left it.
+* rst_fab_n itself still clears the AHB-Lite subordinate and the register
+  file in test mode, in step with scan_clk.
+* scan_en drives the test enable of every clock gate, so a gated register
+  loads on each edge of its clock while scan_en is 1.
+
+A functional run after test mode must therefore begin with a reset of every
+domain.
+
 In shift, one clock drives trees that were built for different clocks and
 have different insertion delays, and the chains cross the link and core
 trees in each partition. For that reason the partition's shift
