@@ -709,17 +709,25 @@ of section 7.2, are given in the following table.
 ==============  ======================  ===============================================
 Region          Size (um)               Contents
 ==============  ======================  ===============================================
-west strip      60.048 x 255.960        PLL keep-out of 50 x 50 at the southwest
+west strip      60.048 x 290.520        PLL keep-out of 50 x 50 at the southwest
                                         corner, link decoders and steering above it
-partitions      326.160 x 245.160       four partitions of 157.248 x 116.640 in a
+partitions      288.144 x 279.720       four partitions of 138.240 x 133.920 in a
                                         2 x 2 array, the spine (11.880) and the
                                         vertical channel (11.664)
-east region     225.0 x 255.960         ten map banks in four columns (3, 2, 3, 2),
+east region     225.936 x 290.520       ten map banks in four columns (3, 2, 3, 2),
                                         read-out and AHB-Lite logic above the short
                                         columns
 margins         5.4 north, 5.4 south    pin wiring along the edges
-die             612.144 x 255.960       156,685 um2
+die             574.128 x 290.520       166,796 um2, aspect 1.976
 ==============  ======================  ===============================================
+
+The widths west to east are the strip, two partitions, the vertical
+channel, the east region and the core margin: 60.048 + 2 x 138.240 +
+11.664 + 225.0 + 0.54 = 573.732 um, rounded up to whole 0.432 um sites. The
+height is two partitions, the spine and the two edge margins: 2 x 133.920 +
+11.880 + 2 x 5.4 = 290.520 um. With the partition area fixed near
+18,400 um2, the die is two to one when a partition is about 139 um wide and
+133 um tall (section 7.2).
 
 The placement of the partitions is given in the following table. The lower
 partitions are placed R0 with their pins on their north edge, and the upper
@@ -730,24 +738,26 @@ pins thus face the spine.
 Instance       Position     Origin (um)         Orientation  Pin edge
 =============  ===========  ==================  ===========  ==========
 u_partition_0  south-west   (60.048, 5.400)     R0           north
-u_partition_1  south-east   (228.960, 5.400)    R0           north
-u_partition_2  north-west   (60.048, 133.920)   MX           south
-u_partition_3  north-east   (228.960, 133.920)  MX           south
+u_partition_1  south-east   (209.952, 5.400)    R0           north
+u_partition_2  north-west   (60.048, 151.200)   MX           south
+u_partition_3  north-east   (209.952, 151.200)  MX           south
 =============  ===========  ==================  ===========  ==========
 
 The east region holds 4 x 33.25 um of bank columns, two bank channels of
 40 um and a 12 um gap to the partitions, 225 um in all. The columns hold
 three, two, three and two banks from the west, each pair facing across a
 bank channel that holds the read-modify-write pipelines of its five banks.
-The tall columns are 3 x 84.0 um high with two gaps of 0.96 um, which sets
-the least die height. Stacked macros keep that gap because the router
+The tall columns are 3 x 84.0 um high with two gaps of 0.96 um, and the
+die height leaves 36 um above them. Stacked macros keep that gap because the router
 cannot reach the top pins of the lower one when they abut. Below M5 each
 gap is blocked except for 4 um beside the pin edge, because the router
 otherwise used the gaps through the two middle columns as a tunnel between
 the bank channels and left violations at its mouths. Above each short
-column (169 um high) 86 um remain: above the east one for the read-out and
+column (169 um high) 121 um remain: above the east one for the read-out and
 the AHB-Lite logic, and above the west one for wires between the two
-channels.
+channels. The west channel's word reaches the read-out over the west short
+column and then over the east tall column, where the 36 um above it give
+the router M2 to M5 as well as M6.
 
 A bank drives zeros on its read-out word except in the cycle in which it
 returns one, so the read-out selects the word with an OR, and each channel
@@ -771,11 +781,10 @@ and the top M1 to M7. M8 and M9 carry only power.
 
 A partition is sized for 62% utilization, counted as standard cells and
 macros over the core area. The floorplan script measures the standard-cell
-area of the synthesized netlist and derives the outline at the plan's
-aspect ratio (134/176), with the height snapped to 4.32 um and the width to
-1.728 um so that the top places every copy with its pins on track. The
-derivation for the synthesis of run 2 of the run records is given in the
-following table.
+area of the synthesized netlist and derives the outline at a core aspect
+ratio (height over width) of 0.98, with the height snapped to 4.32 um and
+the width rounded up to 1.728 um so that the top places every copy with its
+pins on track. The derivation is given in the following table.
 
 ============================================  ================  =====================
 Item                                          Area (um2)        Basis
@@ -783,27 +792,38 @@ Item                                          Area (um2)        Basis
 four fakeram7_64x256, 33.25 x 46.8 um         6,224.4           exact
 two fakeregfile_32x46, 6.08 x 16.8 um         204.3             exact
 macros                                        6,428.7
-standard cells, about 34,400                  4,684.1           synthesized netlist
-core at 62%: (6,428.7 + 4,684.1) / 0.62       17,924            156.168 x 115.560 um
-outline                                       18,341            157.248 x 116.640 um
+standard cells, about 35,000                  4,736.4           synthesized netlist
+core at 62%: (6,428.7 + 4,736.4) / 0.62       18,008
+core, height on 31 steps of 4.32 um           18,220            137.160 x 132.840 um
+outline                                       18,513            138.240 x 133.920 um
 ============================================  ================  =====================
 
-The first estimate of the plan (65,000 cells, 176 x 134 um) is replaced by
+The aspect is set by the die (section 7.1). Its width is the fixed strips
+and channels (297.3 um) plus two partition widths w, and its height is the
+margins and the spine (22.7 um) plus two partition heights h. A die of two
+to one needs w = 2h - 126 um, and with w x h near 18,400 um2 this gives
+h = 132.6 um and w = 139 um. The height snaps to 133.920 um, and the width
+that keeps the core area is 138.240 um. The core is then 61.3% full. The
+first estimate of the plan (65,000 cells, 176 x 134 um) is replaced by
 these figures, because the synthesized partition has about half the
-planned cells at ROW_DEPTH 16 (section 9).
+planned cells at ROW_DEPTH 16 (section 9). The first layouts used the
+plan's aspect of 134/176, which at this cell count gave a partition of
+157.248 x 116.640 um and a die of 612.144 x 255.960 um (aspect 2.39).
 
 Inside a partition, each camera's two
 row-list macros are stacked on one side edge (33.25 x 93.6 um) with their
 pins facing the centre, the left camera's on the west and the right
-camera's on the east. The two FIFO macros sit at the pin edge. The
-candidate array, accumulator and winner lie between the stacks in a column
-about 100 um wide.
+camera's on the east. The two FIFO macros sit at the pin edge. The stacks stand on the
+south edge and are 94.56 um tall, so 38 um of rows lie between their tops
+and the pin edge. The candidate array, accumulator and winner lie between
+the stacks in a column about 67 um wide, and the logic behind the pins uses
+the rows across the whole width above the stacks.
 
 A partition has 171 pins: 16 for clocks, resets and test, 72 for
 events, 54 for configuration, 2 for the grant and 27 for matches and
-status. They are spread over the middle 100 um of the pin edge, between the
-macro stacks, at about one pin every 0.6 um, which uses a small part of the
-M5 tracks there.
+status. They are spread over the middle 80 um of the pin edge at one pin every
+0.384 um, with 1.92 um between groups, which uses a small part of the M5
+tracks there.
 
 7.3 Channels
 ------------
@@ -853,7 +873,7 @@ south      scan_clk, scan_en, test_mode, scan_in,       45    20% of the scan_cl
 =========  ===========================================  ====  =====================
 
 The map pins sit on the east edge above the short bank columns, where
-112 um leave one pin about every 0.85 um. Port drivers are
+121 um hold the 131 pins at a pitch of 0.576 um. Port drivers are
 BUFx4_ASAP7_75t_R and output loads are 10 fF. rst_evl_n, rst_evr_n and
 rst_core_n are asynchronous inputs with a maximum delay of one core period.
 
@@ -1184,17 +1204,20 @@ A later RTL change needs a reason from a report, a review or a failing test.
 The one change since then keeps the two channel words as nets (section
 7.1), because the top's routing report showed the banks' words crossing the
 middle columns. It changes no function.
-The outline at RTL freeze is given in the following table.
+The outline was re-derived after the freeze, because the plan's
+partition aspect gave a die 2.39 times as wide as tall (section 7.2). The
+outline now in force is given in the following table.
 
 ====================================  ====================================
 Item                                  Value
 ====================================  ====================================
-partition outline                     157.248 x 116.640 um
-partition utilization at the outline  61.9% of the core (62% targeted)
+partition outline                     138.240 x 133.920 um
+partition utilization at the outline  61.3% of the core (62% targeted)
 spine (horizontal channel)            11.880 um
 vertical channel between partitions   11.664 um
 bank channels                         two of 40 um
 gap from partitions to map banks      12 um
-die                                   612.144 x 255.960 um
-die area                              156,685 um2
+die                                   574.128 x 290.520 um
+die area                              166,796 um2
+die aspect                            1.976
 ====================================  ====================================

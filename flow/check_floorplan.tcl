@@ -209,13 +209,17 @@ if {$level eq "sde_partition"} {
 
 } else {
 
-  # Die: the outline frozen with the RTL (specification, section 11), wider
-  # than the plan's two to one because the bank channels are 40 um
+  # Die: the outline frozen with the RTL (specification, section 11), about
+  # twice as wide as tall
   set width [expr {$die_x1 - $die_x0}]
   set height [expr {$die_y1 - $die_y0}]
   lassign $::env(DIE_FROZEN) frozen_width frozen_height
   check die_outline [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
     [format "%.3f x %.3f um, frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+  lassign $::env(DIE_ASPECT) aspect_min aspect_max
+  set aspect [expr {$width / $height}]
+  check die_aspect [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
+    [format "%.3f, allowed %.1f to %.1f" $aspect $aspect_min $aspect_max]
 
   set boxes {}
   foreach inst [$block getInsts] {

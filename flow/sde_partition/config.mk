@@ -33,9 +33,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Outline from the netlist's cell and macro area at 62% of the core
+# Outline from the netlist's cell and macro area at 62% of the core. The
+# aspect puts the height on 31 steps of 4.32 um, which brings the top's die
+# to about two to one (specification, section 7.2).
 export CORE_UTILIZATION    = 62
-export CORE_ASPECT_RATIO   = 0.761
+export CORE_ASPECT_RATIO   = 0.98
 export CORE_MARGIN         = 0.54
 export OUTLINE_GRID        = 1.728 4.32
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_partition.tcl

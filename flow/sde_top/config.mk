@@ -46,8 +46,10 @@ export SPINE               = 11.88
 export COLUMN_CHANNEL      = 11.664
 export MAP_GAP             = 12
 export BANK_CHANNEL        = 40
-# Die outline frozen with the RTL, held by the floorplan check
-export DIE_FROZEN          = 612.144 255.960
+# Die outline frozen with the RTL and the range of its aspect, both held by
+# the floorplan check
+export DIE_FROZEN          = 574.128 290.520
+export DIE_ASPECT          = 1.8 2.2
 export MACRO_STACK_GAP     = 0.96
 export STACK_GAP_ACCESS    = 4
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_top.tcl
