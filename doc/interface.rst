@@ -17,7 +17,33 @@ Piapiac-SDE specification.
 Signals are active high unless the name ends in ``_n``. A "cycle" without
 a clock name is a clk_core cycle. Every output of both levels is driven
 from a flip-flop. Every input of both levels is captured in a flip-flop
-before any logic, except clocks, resets, scan_en and test_mode.
+before any logic, except clocks, resets, scan_en, test_mode and the inputs
+in the table below. A synchronous reset or a load enable in front of the
+capturing flip-flop counts as part of it.
+
+The following inputs of sde_top reach logic before a flip-flop, because
+their protocol requires an answer in the cycle in which they are seen. Each
+is timed by its port budget, given here for the functional mode.
+
+========================  ============================================  ==================
+Input                     Logic before the first flip-flop              Budget
+========================  ============================================  ==================
+map_ready                 load enable of the map_data register (one     input 300 ps of
+                          clock gate) and of map_valid, map_last and    clk_core
+                          the read-out's control registers. A sender
+                          must act on ready in the cycle in which it
+                          is seen, and a skid buffer would move this
+                          enable to its own output register, not
+                          remove it.
+ahb_hsel, ahb_hready,     transfer decode, write strobes and the        input 1.25 ns of
+ahb_htrans, ahb_hwrite,   read-data multiplexer in front of             clk_fab
+ahb_hsize, ahb_haddr      ahb_hrdata. With no wait states, read data
+                          is selected in the address phase and
+                          registered at its end.
+ahb_hwdata                byte merge into the register written, and     input 1.25 ns of
+                          the COMMIT and SNAP bits, in the data         clk_fab
+                          phase
+========================  ============================================  ==================
 
 The following table gives the constants used below.
 
