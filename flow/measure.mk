@@ -54,7 +54,7 @@ flat_inputs = \
 # Cell counts of one level
 # -----------------------------------------------------------------------------
 define measure_level_rules
-.PHONY: check-hold-$(1) check-slvt-$(1)
+.PHONY: check-hold-$(1) check-slvt-$(1) report-hold-classes-$(1)
 
 check-hold-$(1):
 	$$(call viewer_script,$(1),$$(CURDIR)/flow/hold_buffers.tcl,measure_hold_buffers, \
@@ -63,6 +63,11 @@ check-hold-$(1):
 check-slvt-$(1):
 	$$(call viewer_script,$(1),$$(CURDIR)/flow/slvt_share.tcl,measure_slvt_share, \
 	  DEF_FILE=$$(CURDIR)/$$(LAYOUT_DEF_$(1)) SLVT_SHARE_LIMIT=$$(SLVT_SHARE_LIMIT))
+
+# Hold buffers by the class of path that they sit on, a report only
+report-hold-classes-$(1):
+	$$(call viewer_script,$(1),$$(CURDIR)/flow/hold_classes.tcl,measure_hold_classes, \
+	  DEF_FILE=$$(CURDIR)/$$(LAYOUT_DEF_$(1)))
 endef
 
 $(eval $(call measure_level_rules,$(PARTITION)))
