@@ -43,11 +43,13 @@ check:     $(foreach level,$(LEVELS),build/$(level)/place/check.log)
 # A stage runs again only when the content of its inputs changes: it depends on
 # a stamp that is rewritten only then. The stamp also holds the level's
 # settings from the top of config.mk down to the section of the next stage.
+# Each make writes its own temporary file, because CI runs several makes in
+# one tree side by side.
 define write_stamp
 	@mkdir -p $(@D)
 	@{ md5sum $(sort $(filter-out FORCE,$^)); \
-	   awk '/^# $(2)$$/{exit} {print}' $(1) | md5sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	   awk '/^# $(2)$$/{exit} {print}' $(1) | md5sum; } > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; fi
 endef
 
 # -----------------------------------------------------------------------------
@@ -231,7 +233,7 @@ $(VIEW_DIR)/$(PARTITION).lef: $(VIEW_DIR)/$(PARTITION)_ss.lib
 
 # The abstract's supply straps are listed in pieces of the top's M7 pitch, cut
 # at 4.4 um within it: the top's M7 straps lie at 6.5 to 8.1 um over the west
-# partitions and 0.8 to 2.4 um over the east ones (flow/pdn_top.tcl)
+# partitions and 8.9 to 10.5 um over the east ones (flow/pdn_top.tcl)
 PIN_PIECE       := 10.88
 PIN_PIECE_PHASE := 4.4
 

@@ -512,7 +512,7 @@ and clk_evr, so that its chains are timed across all three trees.
 -------------------
 
 The clk_core root is beside the PLL keep-out in the southwest corner. The
-far map banks are about 750 um of route away, which costs about 400 ps at
+far map banks are about 660 um of route away, which costs about 350 ps at
 SS even on repeated M6 and M7 wire. Matching the partition pins to a
 common value near 300 ps therefore cannot work, and the tree is balanced at
 the leaves instead. The split of insertion and skew between the levels is
@@ -723,7 +723,8 @@ die             574.128 x 290.520       166,796 um2, aspect 1.976
 
 The widths west to east are the strip, two partitions, the vertical
 channel, the east region and the core margin: 60.048 + 2 x 138.240 +
-11.664 + 225.0 + 0.54 = 573.732 um, rounded up to whole 0.432 um sites. The
+11.664 + 225.0 + 0.54 = 573.732 um, rounded up to the top's 0.432 um
+placement step. The
 height is two partitions, the spine and the two edge margins: 2 x 133.920 +
 11.880 + 2 x 5.4 = 290.520 um. With the partition area fixed near
 18,400 um2, the die is two to one when a partition is about 139 um wide and
@@ -821,9 +822,10 @@ the rows across the whole width above the stacks.
 
 A partition has 171 pins: 16 for clocks, resets and test, 72 for
 events, 54 for configuration, 2 for the grant and 27 for matches and
-status. They are spread over the middle 80 um of the pin edge at one pin every
-0.384 um, with 1.92 um between groups, which uses a small part of the M5
-tracks there.
+status. They take 76 um of the pin edge (52.8 to 128.8 um from the west
+corner) at one pin every 0.384 um, with 1.92 um between groups, which uses
+a small part of the M5 tracks there. The core clock's group is centred on
+the edge, over the FIFO pair, so the span lies east of the centre.
 
 7.3 Channels
 ------------
@@ -846,7 +848,7 @@ and the flops that drive the partition inputs.
 
 The vertical channel between the two columns carries no signals, because all
 partition pins face the spine and north-south top wires cross the partitions
-on M7. It is 11.664 um wide, a whole number of 1.728 um placement steps under
+on M7. It is 11.664 um wide, a whole number of the top's 0.432 um placement steps under
 the 12 um limit. The floorplan script places the taps in the bank channels
 itself.
 

@@ -157,6 +157,14 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 if {$level eq "sde_partition"} {
 
+  # Outline: the one frozen with the top's die, which a small change of the
+  # cell area would move by a whole step
+  set width [expr {$die_x1 - $die_x0}]
+  set height [expr {$die_y1 - $die_y0}]
+  lassign $::env(OUTLINE_FROZEN) frozen_width frozen_height
+  check outline [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
+    [format "%.3f x %.3f um, frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+
   # Utilization: the outline is set for the target, and repair adds to it
   set target $::env(CORE_UTILIZATION)
   set utilization [dict get $figures utilization_pct]

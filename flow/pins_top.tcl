@@ -58,8 +58,7 @@ place_row west [expr {$next + 4.0}] $link_pitch $right_link
 # Map stream
 # East edge, above the short bank columns beside the read-out
 set map_ports [ordered_ports {map_valid map_ready map_last map_data*}]
-# The 131 pins fit above the short columns at 12 M4 tracks apart; wider,
-# the last ones would run into the north-east corner.
+# The 131 pins sit 12 M4 tracks apart, centred above the short columns
 set short_top [expr {$::env(CORE_MARGIN) + 2 * $ram_height + $::env(MACRO_STACK_GAP)}]
 set map_pitch 0.576
 set map_start [expr {($short_top + $die_y - $map_pitch * [llength $map_ports]) / 2.0}]
