@@ -164,3 +164,41 @@ C-05   A second configuration update         Fixed. The core side acknowledges a
        overwrites the set that events in     switch 20 cycles after it, and a
        flight still use.                     COMMIT before that is ignored.
 =====  ====================================  ====================================  ===========  ===========================
+
+3 Review of the re-derived outline
+==================================
+
+The partition outline was re-derived so that the die is about twice as wide
+as tall (specification, section 7.2), and the derivation was reviewed before
+the layout. The review recomputed the outline arithmetic and snapping, the
+pin fits on the partition and top edges, the macro stacks and halos, the
+partition positions, the spine cut, the clock distances and the phase of the
+partition's supply pin pieces against the top's M7 straps, and found them to
+hold. Its findings are given in the following table.
+
+=====  ========  ===================================  ===================================  ==================  ===========================
+ID     Severity  Failing case                         Fix                                  Covered by          Status
+=====  ========  ===================================  ===================================  ==================  ===========================
+F-01   serious   The bump file of the top's drop      Bumps remade from the new top        top sign-off, IR    fixed, bumps remade
+                 analysis was made from the old die.  floorplan (11 x 6 a rail), and       drop check
+                 Feed points fall outside the new     section 7.6 updated.
+                 574.128 um die (VDD at x 577.1),
+                 and the north 57 um have none.
+
+F-02   moderate  The partition width is 0.23% of      The partition outline is frozen as   floorplan check,    fixed
+                 cell area above a snap step: about   a setting beside the die, and the    outline
+                 80 fewer cells give a partition      floorplan check fails when the
+                 136.512 um wide and a die that       derivation leaves it.
+                 fails its frozen outline. 6.8% more
+                 cells snap the height up and give a
+                 die of 170,722 um2, over the
+                 170,000 um2 goal.
+
+F-03   minor     Comments and text still gave old     Corrected: the M7 strap positions    none                fixed
+                 sizes: the M7 straps over the east   over the east column (8.9 to
+                 column, the map pin comment, the     10.5 um), the pin comment, the
+                 README outline, the route to the     README, 660 um in section 5.3, the
+                 far banks (750 um), the partition    pin span of 52.8 to 128.8 um in
+                 pin span and the channel's step.     section 7.2 and the 0.432 um step
+                                                      in section 7.3.
+=====  ========  ===================================  ===================================  ==================  ===========================

@@ -24,17 +24,17 @@ Run  Level          Stage      Commit   WNS (ps)  TNS (ps)  Hold SS  Hold FF  Ov
 5    sde_partition  placement  14e6a9f  +11.6     0         +16.1    -5.5     0.0990    5,271.8    37,623
 6    sde_top        synthesis  14e6a9f  -62.5     -         -        -        -         -          34,105
 7    sde_top        placement  14e6a9f  -8.6      -8.6      +28.5    +2.4     0.0989    6,420.6    40,675
-10   sde_partition  sign-off   59b304b  +23.1     0         +39.3    +17.0    0         5,456.9    39,763
-17   sde_top        routed     529b950  -20.4     -20.4     -        +15.1    119%      -          -
-18   sde_top        routed     d7630b5  +0.3      0         -        +15.1    111%      -          -
-19   sde_top        routed     3ff6f65  -14.4     -28.6     -        +15.1    116%      -          -
-20   sde_top        routed     c59587c  +0.9      0         -        +15.2    110%      -          -
+10   sde_partition  sign-off   59b304b  +23.1     0         +39.3    +17.0    42        5,456.9    39,763
+17   sde_top        routed     529b950  -20.4     -20.4     -        +15.1    -         -          -
+18   sde_top        routed     d7630b5  +0.3      0         -        +15.1    -         -          -
+19   sde_top        routed     3ff6f65  -14.4     -28.6     -        +15.1    -         -          -
+20   sde_top        routed     c59587c  +0.9      0         -        +15.2    -         -          -
 21   sde_top        ECO        68b8c2c  +10.9     0         -        +15.3    -         -          -
-22   sde_top        sign-off   working  -17.4     -26.9     +39.5    +24.8    108%      -          -
-23   sde_top        sign-off   working  -38.0     -175.7    +39.5    +24.9    108%      -          -
-24   sde_top        sign-off   working  -13.0     -22.7     +39.5    +25.3    108%      -          -
-25   sde_top        sign-off   ad3ae01  +26.2     0         +39.5    +17.4    108%      7,125.2    53,492
-26   sde_top        sign-off   ad3ae01  +26.2     0         +39.5    +17.4    108%      7,125.2    53,492
+22   sde_top        sign-off   working  -17.4     -26.9     +39.5    +24.8    -         -          -
+23   sde_top        sign-off   working  -38.0     -175.7    +39.5    +24.9    -         -          -
+24   sde_top        sign-off   working  -13.0     -22.7     +39.5    +25.3    -         -          -
+25   sde_top        sign-off   ad3ae01  +26.2     0         +39.5    +17.4    236       7,125.2    53,492
+26   sde_top        sign-off   ad3ae01  +26.2     0         +39.5    +17.4    236       7,125.2    53,492
 ===  =============  =========  =======  ========  ========  =======  =======  ========  =========  ======
 
 Run 10 is the partition's whole sign-off run (SIGNOFF PASS; 0 router
@@ -52,7 +52,13 @@ records below.
 Runs 1 to 3 used the RTL of the working tree during integration, before the
 whole RTL was committed, so their commit reads working. Synthesis slack is
 the tool's own figure before placement and repair.
-Overflow is the global placer's final density overflow. Cell area excludes
+Overflow is the global placer's final density overflow (a fraction) for
+placement runs, and the global router's total overflow for routed, ECO and
+sign-off runs: the tracks over capacity summed over every gcell edge and
+layer, from the final congestion report. It is zero where no edge is over.
+For runs 17 to 20 and 22 to 24 the router's log was not kept, so the figure
+is not known. The percentages that this column gave for routed runs
+before were not an overflow and are withdrawn. Cell area excludes
 macros, taps and end caps. Placed utilization is 64.8% in the partition
 (61.6% at the outline, 62% targeted) and 75.3% at the top with macros.
 SLVT cells are 12.1% of the partition's and 8.7% of the top's own cells.
