@@ -258,13 +258,16 @@ bumps: build/$(TOP)/floorplan/floorplan.def flow/bump_points.tcl
 # layouts. Every step runs; the target fails at the end if any failed.
 SIGNOFF_LEVEL_CHECKS := $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) \
   check-clock-tree-$(level) fourstate-$(level))
-SIGNOFF_OWN_CHECKS   := scan-shift check-flat-timing check-shift-exceptions-$(TOP) $(SIGNOFF_LEVEL_CHECKS)
+SIGNOFF_OWN_CHECKS   := scan-shift check-flat-timing check-shift-exceptions-$(TOP) $(SIGNOFF_LEVEL_CHECKS) \
+  $(foreach level,$(LEVELS),build/$(level)/place/check.log)
 
+# The runs record their figures in runs/signoff.csv, to be committed with the
+# README's table
 .PHONY: signoff
 signoff: build/$(PARTITION)/layout/final.def $(VIEWS) build/$(TOP)/layout/final.def
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$$level.toml --record || status=1; \
 	done; \
 	$(MAKE) equiv-$(PARTITION) NETLIST=build/$(PARTITION)/layout/final.v || status=1; \
 	$(MAKE) equiv-$(TOP) NETLIST=build/$(TOP)/layout/final.v || status=1; \

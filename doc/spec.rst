@@ -927,7 +927,7 @@ The partition grid uses M1 and M2 rails and M5 and M6 straps, with its
 supply pins on M6. The top grid adds M8 and M9 straps over the whole die,
 joined to the partitions' M6 and to the macros' pins by via stacks through
 M7. The top's drop is judged from feed points on M9 at a 50 um pitch for
-each rail (12 x 5 over the die), like flip-chip bumps, not from all
+each rail (11 x 6 over the die), like flip-chip bumps, not from all
 straps. Each bump is taken as a 16 um square pad, which feeds the M9 straps
 of its net that lie under it at points 2 um apart along them; the VSS
 array sits 25 um east of the VDD array, so neighbouring pads keep 9 um
