@@ -206,6 +206,7 @@ TOP_INPUTS := flow/floorplan_top.tcl flow/macros_top.tcl flow/pins_top.tcl \
 $(eval $(call level_rules,$(PARTITION),$(PARTITION_INPUTS)))
 $(eval $(call level_rules,$(TOP),$(TOP_INPUTS)))
 
+include tools/handoff.mk
 include flow/measure.mk
 
 # -----------------------------------------------------------------------------
@@ -258,8 +259,8 @@ bumps: build/$(TOP)/floorplan/floorplan.def flow/bump_points.tcl
 # layouts. Every step runs; the target fails at the end if any failed.
 SIGNOFF_LEVEL_CHECKS := $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) \
   check-clock-tree-$(level) fourstate-$(level))
-SIGNOFF_OWN_CHECKS   := scan-shift check-flat-timing check-shift-exceptions-$(TOP) $(SIGNOFF_LEVEL_CHECKS) \
-  $(foreach level,$(LEVELS),build/$(level)/place/check.log)
+SIGNOFF_OWN_CHECKS   := scan-shift check-flat-timing check-shift-exceptions-$(TOP) check-liberty-$(TOP) \
+  $(SIGNOFF_LEVEL_CHECKS) $(foreach level,$(LEVELS),build/$(level)/place/check.log)
 
 # The runs record their figures in runs/signoff.csv, to be committed with the
 # README's table

@@ -1194,6 +1194,9 @@ SLVT share                        SLVT cells' share of the cells             at 
 shift exceptions                  endpoints of the top's shift-mode hold     every endpoint
                                   exceptions: scan D inputs on scan_en, or
                                   synchronizer first stages
+timing model of the top           each corner's Liberty model against the    2% or 2 ps an arc,
+                                  routed top's port timing under the same    every port
+                                  budgets
 ================================  =========================================  =====================
 
 11 RTL freeze

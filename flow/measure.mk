@@ -1,5 +1,5 @@
 # =============================================================================
-# measure.mk : hold buffers, SLVT share, clock trees and flat timing
+# measure.mk : own checks of the final layouts
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -126,11 +126,39 @@ $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
   $(eval $(call flat_timing_rule,$(mode),$(corner)))))
 
 # -----------------------------------------------------------------------------
+# Timing model of the top
+# -----------------------------------------------------------------------------
+# Each corner's model against the routed top's own port timing under the
+# functional budgets, with the same SPEF and partition views. Output arcs are
+# read at the budgets' load. LIBERTY_MODEL_ss, _tt and _ff name the models.
+LIBERTY_TOLERANCE_PCT := 2
+LIBERTY_TOLERANCE_PS  := 2
+LIBERTY_OUTPUT_LOAD   := 10
+LIBERTY_CHECKS        := $(foreach corner,$(MEASURE_CORNERS),check-liberty-$(TOP)-$(corner))
+
+.PHONY: check-liberty-$(TOP) $(LIBERTY_CHECKS)
+check-liberty-$(TOP): $(LIBERTY_CHECKS)
+
+define liberty_check_rule
+LIBERTY_MODEL_$(1) ?= $$(HANDOFF_DIR)/$$(TOP)/$$(TOP)_$(1).lib
+
+check-liberty-$$(TOP)-$(1): $$(LIBERTY_MODEL_$(1)) $$(HANDOFF_DIR)/$$(TOP)/$$(TOP)_func.sdc $$(HANDOFF_DIR)/$$(TOP)/$$(TOP).spef
+	$$(call flow_script,$$(TOP),$$(CURDIR)/flow/liberty_check.tcl,measure_liberty_$(1), \
+	  VIEW_DIR=$$(abspath $$(call handoff_views)) ODB_FILE=$$(abspath $$(call handoff_layout,$$(TOP))/final.odb) \
+	  CORNERS=$$(call handoff_corner,$(1)) CHECK_LIB=$$(abspath $$(LIBERTY_MODEL_$(1))) \
+	  CHECK_SDC=$$(CURDIR)/$$(HANDOFF_DIR)/$$(TOP)/$$(TOP)_func.sdc CHECK_SPEF=$$(CURDIR)/$$(HANDOFF_DIR)/$$(TOP)/$$(TOP).spef \
+	  CHECK_TOLERANCE_PCT=$$(LIBERTY_TOLERANCE_PCT) CHECK_TOLERANCE_PS=$$(LIBERTY_TOLERANCE_PS) \
+	  CHECK_OUTPUT_LOAD=$$(LIBERTY_OUTPUT_LOAD))
+endef
+
+$(foreach corner,$(MEASURE_CORNERS),$(eval $(call liberty_check_rule,$(corner))))
+
+# -----------------------------------------------------------------------------
 # All measurements
 # -----------------------------------------------------------------------------
 # Sessions one after another, each on the flow's thread count
-.NOTPARALLEL: check-flat-timing measure
+.NOTPARALLEL: check-flat-timing check-liberty-$(TOP) measure
 
 .PHONY: measure
 measure: $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) check-clock-tree-$(level)) \
-  check-shift-exceptions-$(TOP) check-flat-timing
+  check-shift-exceptions-$(TOP) check-flat-timing check-liberty-$(TOP)

@@ -8,12 +8,21 @@ read_db $::env(ODB_FILE)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # The timer takes the extraction through a SPEF, which keeps the wires in the
-# model's arcs
-set spef_file [file join [file dirname $::env(VIEW_LIB)] $::env(VIEW_NAME).spef]
-write_spef $spef_file
+# model's arcs. A later corner of the same layout may read the SPEF of an
+# earlier session instead, because the extraction rules hold one RC corner.
+if {[info exists ::env(VIEW_SPEF_IN)]} {
+  set spef_file $::env(VIEW_SPEF_IN)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  if {[info exists ::env(VIEW_SPEF)]} {
+    set spef_file $::env(VIEW_SPEF)
+  } else {
+    set spef_file [file join [file dirname $::env(VIEW_LIB)] $::env(VIEW_NAME).spef]
+  }
+  write_spef $spef_file
+}
 read_spef $spef_file
 
 # The model counts source latency into its arcs, so it must be 0 here
@@ -66,6 +75,6 @@ proc split_supply_rects {lef_file piece phase} {
   close $output
 }
 
-if {[info exists ::env(VIEW_LEF)]} {
+if {[info exists ::env(VIEW_LEF)] && [info exists ::env(PIN_PIECE)]} {
   split_supply_rects $::env(VIEW_LEF) $::env(PIN_PIECE) $::env(PIN_PIECE_PHASE)
 }
