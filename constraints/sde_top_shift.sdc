@@ -89,18 +89,26 @@ set_false_path -hold -from [get_ports {rst_core_n rst_evl_n rst_evr_n}]
 # and in the functional mode they are a crossing with a bound and no hold
 # relation. The link trees and the bus tree share scan_clk only in shift, so
 # these D inputs get no hold check here; the chain's own paths between the two
-# trees end on SI pins and keep theirs.
+# trees end on SI pins and keep theirs. The gate-level shift bench asserts
+# that each of these flops loads SI at every shift edge, with D differing from
+# SI at one edge or more.
 set_false_path -hold -from [get_cells {u_evl_counters.snapshot* u_evr_counters.snapshot*}] \
   -to [get_pins {u_ahb_regs.ahb_hrdata*/D}]
 # The held configuration and control words cross from the bus to the core
-# registers that take them, through the same functional D inputs
+# registers that take them, through the same functional D inputs. The
+# gate-level shift bench asserts the same SI loads for these registers.
 set_false_path -hold -from [get_cells {u_config_sync.config_word* u_config_sync.control_word*}] \
   -to [get_pins {u_config_sync.cfg_*/D u_config_sync.stream_enable*/D u_config_sync.age_period*/D}]
 # The map stream's ready input reaches the read-out registers through their
 # functional D inputs alone, which load nothing while scan_en is 1. The core
 # tree ends about 100 ps behind the test clock's mean arrival, so a hold check
-# here would put some 130 ps of padding on the functional ready path.
+# here would put some 130 ps of padding on the functional ready path. The
+# gate-level shift bench drives map_ready with random values and asserts that
+# every u_map_stream flop loads SI at every shift edge.
 set_false_path -hold -from [get_ports map_ready] -to [get_pins {u_map_stream.*/D}]
 # Synchronizer first stages take an asynchronous input by design and are on no
-# chain; test_mode holds every synchronizer output inactive in shift
+# chain, and test_mode holds the reset synchronizers' outputs inactive. The
+# gate-level shift bench holds every first stage unknown and asserts that every
+# scan flop and macro pin behind the second stages stays known and that each
+# clock gate there has its test enable at 1.
 set_false_path -hold -to [get_pins {*.stage1*/D}]

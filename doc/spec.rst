@@ -1199,6 +1199,18 @@ timing model of the top           each corner's Liberty model against the    2% 
                                   budgets
 ================================  =========================================  =====================
 
+The scan shift simulation of the top also asserts the shift-mode hold
+exceptions of section 8. Their endpoints are found in the routed netlist by
+the shift constraints' own patterns, and the run fails if a pattern matches
+nothing. Every excepted scan flop must load SI at every shift edge (QN after
+the edge is the complement of SI before it), and its D must differ from its
+SI at one edge or more, so that a capture of D would have been seen. The
+data inputs, map_ready included, take random values in every cycle for that
+purpose. Every synchronizer first stage is held unknown through the run, and
+once the chains have filled, its second stage must be unknown while every
+scan flop and macro pin behind that second stage stays known and every clock
+gate there has its test enable at 1.
+
 11 RTL freeze
 =============
 

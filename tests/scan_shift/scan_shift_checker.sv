@@ -14,6 +14,8 @@ module scan_shift_checker
   parameter real PERIOD_NS        = 10.0
 ) (
   output logic              clock,
+  output logic              filled,
+  output logic              done,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out
 );
@@ -68,12 +70,16 @@ module scan_shift_checker
   // --------------------------------------------------------------------------
   // A bit driven before edge n leaves the last flop of a chain of length L
   // after edge n + L - 1, and is sampled in the low phase that follows.
+  // The first PATTERN_BITS bits are compared. The stream goes on behind them,
+  // so that every flop holds fresh known data to the end of the run.
   initial begin
     int longest;
     int position;
     int failed;
 
     clock   = 1'b0;
+    filled  = 1'b0;
+    done    = 1'b0;
     scan_in = '0;
     if (!load_chains()) begin
       $finish;
@@ -81,16 +87,19 @@ module scan_shift_checker
 
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      pattern[chain] = new[PATTERN_BITS];
+      longest = (expected[chain].length > longest) ? expected[chain].length : longest;
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      pattern[chain] = new[longest + PATTERN_BITS];
       make_pattern(chain, pattern[chain]);
       mismatches[chain]     = 0;
       first_mismatch[chain] = -1;
-      longest = (expected[chain].length > longest) ? expected[chain].length : longest;
     end
 
     for (int cycle = 0; cycle < longest + PATTERN_BITS; cycle++) begin
+      filled = (cycle >= longest);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = (cycle < PATTERN_BITS) ? pattern[chain][cycle] : 1'b0;
+        scan_in[chain] = pattern[chain][cycle];
       end
       #(PERIOD_NS / 2.0);
       clock = 1'b1;
@@ -109,6 +118,11 @@ module scan_shift_checker
         end
       end
     end
+
+    // Other checkers on this clock give their verdicts first
+    #(PERIOD_NS / 4.0);
+    done = 1'b1;
+    #(PERIOD_NS / 4.0);
 
     // Verdict
     failed = 0;

@@ -55,6 +55,8 @@ module scan_shift_partition_tb;
     .CHAINS (4)
   ) u_checker (
     .clock    (clock),
+    .filled   (),
+    .done     (),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
