@@ -72,7 +72,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
       "+test=border",
@@ -85,7 +85,7 @@
       "+test=collide",
       "+test=overflow",
       "+test=map_rule",
-      "+test=ahb"
+      "+test=ahb+test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -51,7 +51,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -86,7 +86,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
       "+test=border",
@@ -99,7 +99,7 @@
       "+test=collide",
       "+test=overflow",
       "+test=map_rule",
-      "+test=ahb"
+      "+test=ahb+test_mode"
     ]
   },
   "spec": "doc/spec.rst",

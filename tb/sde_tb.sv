@@ -2,7 +2,7 @@
 // sde_tb.sv : self-checking testbench of sde_top
 // ============================================================================
 
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 package sde_tb_pkg;
 
@@ -52,7 +52,7 @@ package sde_tb_pkg;
   localparam int READY_ON     = 1;
   localparam int READY_TOGGLE = 2;
 
-  localparam real LINK_PERIOD_NS = 2.778;
+  localparam real LINK_PERIOD_NS = 1000.0 / 360.0;
   localparam real FAB_PERIOD_NS  = 2.5;
   localparam real RESET_NS       = 50.0;
   localparam int  FAB_RESET_CYCLES = 16;
@@ -809,6 +809,8 @@ module sde_tb;
   real         period_ns;
   realtime     core_high;
   realtime     core_low;
+  realtime     link_high;
+  realtime     link_low;
   bit          clocks_on;
   bit          finished;
 
@@ -847,9 +849,9 @@ module sde_tb;
     #0.414;
     forever begin
       clk_evl = 1'b1;
-      #1.389;
+      #(link_high);
       clk_evl = 1'b0;
-      #1.389;
+      #(link_low);
     end
   end
 
@@ -859,9 +861,9 @@ module sde_tb;
     #1.953;
     forever begin
       clk_evr = 1'b1;
-      #1.389;
+      #(link_high);
       clk_evr = 1'b0;
-      #1.389;
+      #(link_low);
     end
   end
 
@@ -884,19 +886,63 @@ module sde_tb;
     scan_in   = '0;
   end
 
+  // scan_clk at 100 MHz, started and stopped low
+  bit scan_clock_on;
+  bit scan_idle;
+
+  initial begin
+    scan_clock_on = 1'b0;
+    scan_idle     = 1'b1;
+    forever begin
+      wait (scan_clock_on);
+      scan_idle = 1'b0;
+      scan_clk  = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+      #5.0;
+      scan_idle = !scan_clock_on;
+    end
+  end
+
+  task automatic scan_start();
+    scan_clock_on = 1'b1;
+  endtask
+
+  task automatic scan_stop();
+    scan_clock_on = 1'b0;
+    wait (scan_idle);
+  endtask
+
+  task automatic scan_cycles(int n);
+    repeat (n) @(posedge scan_clk);
+  endtask
+
+  // In test mode the design runs on scan_clk, so the bus, link and stream
+  // drivers follow it there
+  bit   on_scan;
+  logic bus_clk;
+  logic stream_clk;
+  logic left_link_clk;
+  logic right_link_clk;
+
+  assign bus_clk        = on_scan ? scan_clk : clk_fab;
+  assign stream_clk     = on_scan ? scan_clk : clk_core;
+  assign left_link_clk  = on_scan ? scan_clk : clk_evl;
+  assign right_link_clk = on_scan ? scan_clk : clk_evr;
+
   task automatic core_cycles(int n);
     repeat (n) @(posedge clk_core);
   endtask
 
   task automatic fab_cycles(int n);
-    repeat (n) @(negedge clk_fab);
+    repeat (n) @(negedge bus_clk);
   endtask
 
   // ==========================================================================
   // Event links
   // ==========================================================================
 
-  always @(negedge clk_evl) begin
+  always @(negedge left_link_clk) begin
     logic        valid;
     logic [31:0] data;
     if (bench != null && model != null) begin
@@ -906,7 +952,7 @@ module sde_tb;
     end
   end
 
-  always @(negedge clk_evr) begin
+  always @(negedge right_link_clk) begin
     logic        valid;
     logic [31:0] data;
     if (bench != null && model != null) begin
@@ -968,7 +1014,7 @@ module sde_tb;
     end
   end
 
-  always @(negedge clk_core) begin
+  always @(negedge stream_clk) begin
     bit ready;
     if (bench != null && model != null && !stream_frozen) begin
       if (stream_forbidden && map_valid === 1'b1) begin
@@ -1099,7 +1145,7 @@ module sde_tb;
     data_op = -1;
     total   = ahb_ops.size();
     while (issued < total || data_op >= 0) begin
-      @(negedge clk_fab);
+      @(negedge bus_clk);
       if (ahb_release_first) begin
         rst_fab_n         = 1'b1;
         ahb_release_first = 1'b0;
@@ -1155,11 +1201,11 @@ module sde_tb;
   endtask
 
   // Every data phase outside reset is OKAY with no wait state
-  always @(posedge clk_fab) begin
+  always @(posedge bus_clk) begin
     fab_was_released <= rst_fab_n;
   end
 
-  always @(negedge clk_fab) begin
+  always @(negedge bus_clk) begin
     if (bench != null && model != null && fab_was_released && rst_fab_n) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
         bench.fail($sformatf("ahb_hreadyout %b ahb_hresp %b outside reset", ahb_hreadyout, ahb_hresp));
@@ -1255,7 +1301,7 @@ module sde_tb;
   realtime core_release_time;
 
   // Reset values of every register, read in the first cycles after rst_fab_n rises
-  task automatic check_reset_registers(string label, bit release_now);
+  task automatic check_reset_registers(string label, bit release_now, bit snapshots_cleared = 1'b1);
     ahb_ops.delete();
     op_read(REG_ID);
     op_read(REG_CTRL);
@@ -1279,7 +1325,7 @@ module sde_tb;
     bench.check(ahb_ops[5].rdata == 0, $sformatf("%s: SNAP reads 0x%08h", label, ahb_ops[5].rdata));
     bench.check(ahb_ops[6].rdata[31:4] == 0 && !ahb_ops[6].rdata[STATUS_SNAP_BUSY],
           $sformatf("%s: STATUS after reset 0x%08h", label, ahb_ops[6].rdata));
-    for (int i = 0; i < COUNTERS; i++) begin
+    for (int i = 0; i < COUNTERS && snapshots_cleared; i++) begin
       bench.check(ahb_ops[7 + i].rdata == 0, $sformatf("%s: snapshot 0x%03h is 0x%08h after reset", label,
                                                  counter_address(i), ahb_ops[7 + i].rdata));
     end
@@ -1301,7 +1347,7 @@ module sde_tb;
 
   task automatic forbid_stream(int cycles);
     stream_forbidden = 1'b1;
-    core_cycles(cycles);
+    repeat (cycles) @(posedge stream_clk);
     stream_forbidden = 1'b0;
   endtask
 
@@ -1396,16 +1442,39 @@ module sde_tb;
   // Run: workload
   // ==========================================================================
 
+  localparam int BACKLOG_WORDS = 48;
+
+  // Snapshot of the burst. Words driven 40 ns before the SNAP write have
+  // passed the decoder and steering by the time the core copies its counters.
+  task automatic burst_snapshot(int unsigned burst_start, output int unsigned arrived, output realtime snap_time);
+    arrived = bench.words_sent[LEFT] + bench.words_sent[RIGHT] - burst_start;
+    #40;
+    ahb_ops.delete();
+    op_write(REG_SNAP, 32'h1);
+    ahb_run();
+    snap_time = $realtime;
+    wait_status_clear(STATUS_SNAP_BUSY, "workload rate snapshot");
+    read_counters();
+  endtask
+
   task automatic run_workload();
     config_t     c;
     int          n;
     int          burst_events;
     int          present;
     int unsigned accepted_before;
-    int unsigned busy_before;
     int unsigned full_before;
     int unsigned accepted_delta;
     int unsigned busy_delta;
+    int unsigned left_start;
+    int unsigned burst_start;
+    int unsigned busy_first;
+    int unsigned accepted_first;
+    int unsigned first_arrived;
+    int unsigned second_arrived;
+    realtime     first_snap_time;
+    realtime     second_snap_time;
+    real         window_cycles;
     real         cycles_per_event;
     c = default_config();
     start_up(c);
@@ -1444,10 +1513,15 @@ module sde_tb;
     take_snapshot("workload before the burst");
     bench.check_model_counters("workload before the burst");
     accepted_before = bench.snap[pc(1, CNT_ACCEPTED)];
-    busy_before     = bench.snap[pc(1, CNT_BUSY)];
     full_before     = bench.snap[pc(1, CNT_EVL_FULL)];
 
-    // Full-rate burst from the left sensor into partition 1
+    // Full-rate burst from the left sensor into partition 1. For its first
+    // BACKLOG_WORDS link cycles the right sensor also sends at full rate into
+    // rows 53 to 57 of the same partition, where no candidate waits, so that
+    // both FIFOs back up. The partition's own rate is then taken between two
+    // snapshots while entries are still waiting.
+    left_start  = bench.words_sent[LEFT];
+    burst_start = bench.words_sent[LEFT] + bench.words_sent[RIGHT];
     burst_events = 0;
     for (int b = 0; b < 24; b++) begin
       for (int x = 3; x <= 65; x++) begin
@@ -1455,19 +1529,47 @@ module sde_tb;
         burst_events++;
       end
     end
-    note($sformatf("burst of %0d events into partition 1", burst_events));
-    settle(400);
-    take_snapshot("workload after the burst");
-    accepted_delta   = bench.snap[pc(1, CNT_ACCEPTED)] - accepted_before;
-    busy_delta       = bench.snap[pc(1, CNT_BUSY)] - busy_before;
+    for (int i = 0; i < BACKLOG_WORDS; i++) begin
+      bench.push_event(RIGHT, 10 + 19 * (i % 16), image_row(1, 53 + 2 * (i / 16)), 300 + i, 1'b1);
+    end
+    note($sformatf("burst of %0d left and %0d right events into partition 1", burst_events, BACKLOG_WORDS));
+    bench.check_order_free("workload burst");
+
+    // Rate window while the FIFOs hold a backlog
+    while (bench.words_sent[LEFT] < left_start + 32) @(posedge clk_core);
+    burst_snapshot(burst_start, first_arrived, first_snap_time);
+    busy_first     = bench.snap[pc(1, CNT_BUSY)];
+    accepted_first = bench.snap[pc(1, CNT_ACCEPTED)];
+    while (bench.words_sent[LEFT] < left_start + 110) @(posedge clk_core);
+    burst_snapshot(burst_start, second_arrived, second_snap_time);
+    busy_delta     = bench.snap[pc(1, CNT_BUSY)] - busy_first;
+    accepted_delta = bench.snap[pc(1, CNT_ACCEPTED)] - accepted_first;
+    window_cycles  = (second_snap_time - first_snap_time) / (core_high + core_low);
     cycles_per_event = (accepted_delta == 0) ? 0.0 : real'(busy_delta) / real'(accepted_delta);
     $display("FIGURE core_cycles_per_event %0.3f", cycles_per_event);
-    bench.check(accepted_delta == burst_events, $sformatf("workload: ACCEPTED rose by %0d for %0d burst events",
-                                                    accepted_delta, burst_events));
-    bench.check(bench.snap[pc(1, CNT_EVL_FULL)] == full_before, "workload: burst events dropped at a full FIFO");
+    note($sformatf("workload: %0d waiting cycles for %0d accepted events in a window of %0.1f cycles", busy_delta,
+                   accepted_delta, window_cycles));
+    bench.check(int'(first_arrived) - int'(accepted_first - accepted_before) >= 4 &&
+                int'(second_arrived) - int'(bench.snap[pc(1, CNT_ACCEPTED)] - accepted_before) >= 4,
+                $sformatf("workload: the FIFOs ran dry in the rate window (%0d and %0d arrived, %0d and %0d accepted)",
+                          first_arrived, second_arrived, accepted_first - accepted_before,
+                          bench.snap[pc(1, CNT_ACCEPTED)] - accepted_before));
+    bench.check(real'(busy_delta) >= window_cycles - 4.0,
+                $sformatf("workload: stat_busy was 1 for %0d of %0.1f cycles with entries waiting", busy_delta,
+                          window_cycles));
     bench.check(cycles_per_event <= 4.0, $sformatf("workload: %0.3f core cycles per event", cycles_per_event));
-    bench.check(cycles_per_event >= 1.0, $sformatf("workload: BUSY delta %0d below the %0d accepted events",
-                                             busy_delta, accepted_delta));
+    bench.check(cycles_per_event >= 3.0, $sformatf("workload: %0.3f core cycles per event, below SLOT_CYCLES",
+                                                   cycles_per_event));
+
+    // Whole burst
+    settle(400);
+    take_snapshot("workload after the burst");
+    accepted_delta = bench.snap[pc(1, CNT_ACCEPTED)] - accepted_before;
+    bench.check(accepted_delta == burst_events + BACKLOG_WORDS,
+                $sformatf("workload: ACCEPTED rose by %0d for %0d burst events", accepted_delta,
+                          burst_events + BACKLOG_WORDS));
+    bench.check(bench.snap[pc(1, CNT_EVL_FULL)] == full_before && bench.snap[pc(1, CNT_EVR_FULL)] == 0,
+                "workload: burst events dropped at a full FIFO");
     bench.check_model_counters("workload after the burst");
     $display("FIGURE map_dropped_matches %0d", bench.snap[CNT_MAP_DROPPED]);
 
@@ -1482,8 +1584,8 @@ module sde_tb;
       end
     end
     $display("FIGURE burst_lost_events %0d", burst_events - present);
-    bench.check(present == accepted_delta, $sformatf("workload: %0d burst events in the map, ACCEPTED rose by %0d",
-                                               present, accepted_delta));
+    bench.check(present == burst_events, $sformatf("workload: %0d of %0d left burst events in the map", present,
+                                                   burst_events));
     void'(bench.compare_frame("workload"));
   endtask
 
@@ -2091,6 +2193,7 @@ module sde_tb;
   int unsigned expected_full [CAMERAS][PARTITIONS];
 
   localparam int FIFO_BURST = 40;
+  localparam int FIFO_DEPTH = 34;
 
   // Every row of both cameras in every partition filled, the right camera at
   // column 150 with polarity 1 and the left at 150 with polarity 0, so that no
@@ -2143,6 +2246,113 @@ module sde_tb;
     write_config(set_c);
     core_reset_pass(0, set_c);
     core_reset_pass(1, set_c);
+    core_cut_sweep(set_a, set_c);
+  endtask
+
+  // Core counters of a snapshot: all as before the reset, or all cleared
+  function automatic bit core_snapshot_consistent(int unsigned earlier [COUNTERS]);
+    bit all_before;
+    bit all_zero;
+    int core [$];
+    all_before = 1'b1;
+    all_zero   = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      core.push_back(pc(p, CNT_ACCEPTED));
+      core.push_back(pc(p, CNT_MATCHES));
+    end
+    core.push_back(CNT_MAP_WRITTEN);
+    core.push_back(CNT_MAP_REJECTED);
+    core.push_back(CNT_MAP_DROPPED);
+    foreach (core[i]) begin
+      if (bench.snap[core[i]] != earlier[core[i]]) all_before = 1'b0;
+      if (bench.snap[core[i]] != 0) all_zero = 1'b0;
+    end
+    return all_before || all_zero;
+  endfunction
+
+  // SNAP and COMMIT, and a left event driven into partition 2, then
+  // rst_core_n at its minimum length in each core cycle until the later of
+  // the two acknowledgements and the event's FIFO crossing have passed.
+  // The sets alternate, so the reloaded set shows in a single candidate.
+  task automatic core_cut_sweep(config_t set_a, config_t set_c);
+    int          config_span;
+    int          snap_span;
+    int          last;
+    string       label;
+    config_t     registers;
+    planned_t    first_left;
+    planned_t    single;
+    int unsigned earlier [COUNTERS];
+    int unsigned reset_before [CAMERAS][PARTITIONS];
+    transfer_spans(config_span, snap_span);
+    wait_status_clear(STATUS_CFG_BUSY, "reset_core sweep");
+    last = int'($ceil(((config_span > snap_span) ? config_span : snap_span) * FAB_PERIOD_NS / (core_high + core_low)));
+    last = (last > 40) ? last : 40;
+    note($sformatf("reset_core sweep over %0d core cycles", last + 1));
+    take_snapshot("reset_core sweep");
+    for (int d = 0; d <= last && d < 80; d++) begin
+      label     = $sformatf("reset_core cut %0d", d);
+      registers = (d % 2 == 0) ? set_a : set_c;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        reset_before[LEFT][p]  = bench.snap[pc(p, CNT_EVL_RESET)];
+        reset_before[RIGHT][p] = bench.snap[pc(p, CNT_EVR_RESET)];
+      end
+      for (int i = 0; i < COUNTERS; i++) earlier[i] = bench.snap[i];
+      write_config(registers);
+      ahb_ops.delete();
+      op_write(REG_SNAP, 32'h1);
+      op_write(REG_COMMIT, 32'h1);
+      bench.push_event(LEFT, 30, image_row(2, 31), 300, 1'b0, 2'd0, 0, -1, 1'b0);
+      ahb_run();
+      repeat (d) @(posedge clk_core);
+      #0.2;
+
+      rst_core_n = 1'b0;
+      stream_hold_check = 1'b0;
+      bench.push_during_reset(LEFT, 4, 1, 0);
+      bench.push_during_reset(RIGHT, 4, 1, 0);
+      fork
+        begin
+          #(RESET_NS);
+          rst_core_n = 1'b1;
+          core_released();
+          model.cfg  = registers;
+          first_left = plan_event(LEFT, 200, image_row(3, 11), 300);
+          bench.push_planned(first_left, first_word_gap(LEFT));
+          forbid_stream(256);
+        end
+      join
+      stream_hold_check = 1'b1;
+      wait_status_clear(STATUS_SNAP_BUSY, label);
+      read_counters();
+      bench.check(core_snapshot_consistent(earlier),
+                  {label, ": core counters of a snapshot cut by the reset are neither the old values nor 0"});
+      wait_run(label);
+      wait_status_clear(STATUS_CFG_BUSY, label);
+      ahb_expect(REG_MATCH_CFG, match_cfg_word(registers), label);
+
+      // First-cycle event stored, reloaded set in force, no entry left over
+      bench.push_planned(plan_event(RIGHT, 185, first_left.y, 320), 2);
+      single = single_event(1, 10);
+      bench.push_single_cand(single, 1);
+      settle(60);
+      bench.expect_outcome(single, registers, (registers == set_c) ? 10 : -1, {label, " single candidate"});
+      bench.push_planned(single, 1);
+      settle(150);
+      take_snapshot(label);
+      bench.check_model_counters(label, 1'b0);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int left_rise;
+        int right_rise;
+        left_rise  = int'(bench.snap[pc(p, CNT_EVL_RESET)] - reset_before[LEFT][p]);
+        right_rise = int'(bench.snap[pc(p, CNT_EVR_RESET)] - reset_before[RIGHT][p]);
+        bench.check(left_rise == ((p == 1) ? 1 : 0) || (p == 2 && left_rise == 1),
+                    $sformatf("%s: EVL_RESET[%0d] rose by %0d", label, p, left_rise));
+        bench.check(right_rise == ((p == 1) ? 1 : 0), $sformatf("%s: EVR_RESET[%0d] rose by %0d", label, p, right_rise));
+        bench.check_counter(pc(p, CNT_EVL_FULL), expected_full[LEFT][p], $sformatf("%s EVL_FULL[%0d]", label, p));
+        bench.check_counter(pc(p, CNT_EVR_FULL), expected_full[RIGHT][p], $sformatf("%s EVR_FULL[%0d]", label, p));
+      end
+    end
   endtask
 
   task automatic core_reset_pass(int pass, config_t registers);
@@ -2225,8 +2435,10 @@ module sde_tb;
         bench.push_planned(first_right, first_word_gap(RIGHT));
 
         // A burst into partition 0 that fills a FIFO well before cfg_run, which
-        // then stays full with its link idle. The model learns the accepted
-        // count from ACCEPTED, and every other word must be counted as full.
+        // then stays full with its link idle. The read side fills the head and
+        // next registers early in the burst, and nothing leaves the FIFO
+        // before cfg_run, so exactly FIFO_DEPTH words are kept and the rest are
+        // counted as full.
         for (int i = 0; i < FIFO_BURST; i++) begin
           bench.push_event(burst_camera, 10 + 7 * i, image_row(0, (pass == 0) ? 55 : 51), 300, pass, 2'd0,
                            (i == 0) ? 8 : 0, -1, 1'b0);
@@ -2296,9 +2508,9 @@ module sde_tb;
     frames_before = frames_since_reset;
     take_snapshot(label);
     burst_accepted = int'(bench.snap[pc(0, CNT_ACCEPTED)]) - int'(model.accepted[0]);
-    bench.check(burst_accepted >= 32 && burst_accepted < FIFO_BURST,
-                $sformatf("%s: %0d of %0d burst words accepted before cfg_run, FIFO of 32", label, burst_accepted,
-                          FIFO_BURST));
+    bench.check(burst_accepted == FIFO_DEPTH,
+                $sformatf("%s: %0d of %0d burst words accepted before cfg_run, FIFO of %0d", label, burst_accepted,
+                          FIFO_BURST, FIFO_DEPTH));
     note($sformatf("%s: %0d of %0d burst words accepted", label, burst_accepted, FIFO_BURST));
     model.accepted[0] += burst_accepted;
     expected_full[burst_camera][0] += FIFO_BURST - burst_accepted;
@@ -2372,6 +2584,83 @@ module sde_tb;
     for (int p = 0; p < PARTITIONS; p++) bench.classify(events[p], $sformatf("reset_fab partition %0d", p));
     void'(bench.compare_frame("reset_fab"));
     snapshot_and_check("reset_fab");
+    fab_cut_sweep(set_x, set_y, set_d);
+  endtask
+
+  // Cycles from a COMMIT (and a SNAP in the cycle before it) to the
+  // acknowledgement of each, as STATUS shows them in clk_fab
+  task automatic transfer_spans(output int config_span, output int snap_span);
+    ahb_ops.delete();
+    op_write(REG_SNAP, 32'h1);
+    op_write(REG_COMMIT, 32'h1);
+    for (int i = 0; i < 48; i++) op_read(REG_STATUS);
+    ahb_run();
+    config_span = -1;
+    snap_span   = -1;
+    for (int i = 0; i < 48; i++) begin
+      if (config_span < 0 && !ahb_ops[2 + i].rdata[STATUS_CFG_BUSY]) config_span = i + 1;
+      if (snap_span < 0 && !ahb_ops[2 + i].rdata[STATUS_SNAP_BUSY]) snap_span = i + 2;
+    end
+    bench.check(config_span > 0 && snap_span > 0, "transfer spans: a transfer did not finish in 48 clk_fab cycles");
+    note($sformatf("COMMIT acknowledged after %0d clk_fab cycles, SNAP after %0d", config_span, snap_span));
+  endtask
+
+  // SNAP and COMMIT in consecutive cycles, then rst_fab_n at its minimum
+  // length in each clk_fab cycle up to the later acknowledgement
+  task automatic fab_cut_sweep(config_t set_x, config_t set_y, config_t set_d);
+    int        config_span;
+    int        snap_span;
+    int        last;
+    string     label;
+    planned_t  probe;
+    ready_mode = READY_STALL;
+    transfer_spans(config_span, snap_span);
+    last = (config_span > snap_span) ? config_span : snap_span;
+    for (int d = 0; d <= last && d < 48; d++) begin
+      label = $sformatf("reset_fab cut %0d", d);
+      write_config(set_y);
+      ahb_ops.delete();
+      op_write(REG_SNAP, 32'h1);
+      op_write(REG_COMMIT, 32'h1);
+      ahb_run();
+      repeat (d) @(negedge clk_fab);
+      rst_fab_n = 1'b0;
+
+      // A write in the reset must not be taken
+      repeat (FAB_RESET_CYCLES - 3) @(posedge clk_fab);
+      @(negedge clk_fab);
+      ahb_hsel   = 1'b1;
+      ahb_haddr  = REG_CTRL;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b1;
+      ahb_hsize  = 3'd2;
+      @(negedge clk_fab);
+      ahb_hwdata = 32'h0000_0200;
+      ahb_idle_bus();
+      repeat (2) @(posedge clk_fab);
+      check_reset_registers(label, 1'b1);
+      ahb_write(REG_CTRL, CTRL_RUN);
+
+      // Reload of the reset values, then a new transfer of set X
+      wait_status_clear(STATUS_CFG_BUSY, label);
+      fab_cycles(60);
+      model.cfg = set_d;
+      probe = template_event(LEFT, 0, 2 * d);
+      bench.expect_outcome(probe, set_d, -1, {label, " probe under the reset values"});
+      bench.push_planned(probe, 1);
+      settle(150);
+      write_config(set_x);
+      ahb_write(REG_COMMIT, 32'h1);
+      wait_status_clear(STATUS_CFG_BUSY, label);
+      model.cfg = set_x;
+      probe = template_event(LEFT, 1, 2 * d + 1);
+      bench.expect_outcome(probe, set_x, 10, {label, " probe under set X"});
+      bench.push_planned(probe, 1);
+      settle(150);
+      take_snapshot(label);
+      bench.check_model_counters(label);
+    end
+    ready_mode = READY_ON;
   endtask
 
   task automatic fab_reset_pass(int pass, int delay, config_t set_x, config_t set_y);
@@ -2511,6 +2800,100 @@ module sde_tb;
     capture_frame("reset_link scrub edge");
     void'(bench.compare_frame("reset_link scrub edge"));
     snapshot_and_check("reset_link scrub edge");
+
+    link_cut_sweep(LEFT, 3, 2);
+    link_cut_sweep(RIGHT, 0, 2);
+    capture_frame("reset_link cuts");
+    void'(bench.compare_frame("reset_link cuts"));
+  endtask
+
+  localparam int  LINK_CUT_CYCLES = 12;
+  localparam bit [31:0] DROPPED_WORD = 32'h8000_0000;
+
+  // An event of one camera with its candidate, then a SNAP and the link
+  // reset at its minimum length in each link cycle from the event's drive
+  // until well after its FIFO has passed it to the core. The event must be
+  // matched or lost, and once an earlier cut lets it through, every later
+  // one must too.
+  task automatic link_cut_sweep(int camera, int p, int time_high);
+    int          other;
+    int          extra;
+    int          matches_rise;
+    int          reset_rise;
+    int          reset_index;
+    int unsigned dropped_before;
+    int unsigned reset_before;
+    bit          delivered;
+    bit          seen_delivered;
+    string       label;
+    planned_t    e;
+    other          = 1 - camera;
+    reset_index    = (camera == LEFT) ? CNT_EVL_RESET : CNT_EVR_RESET;
+    seen_delivered = 1'b0;
+    for (int d = 0; d <= LINK_CUT_CYCLES; d++) begin
+      label = $sformatf("reset_link %s cut %0d", (camera == LEFT) ? "left" : "right", d);
+      e = (camera == LEFT) ? plan_event(LEFT, 260, image_row(p, 2 + 4 * d), 1024 * time_high + 500)
+                           : plan_event(RIGHT, 250, image_row(p, 2 + 4 * d), 1024 * time_high + 500);
+      bench.push_event(other, (camera == LEFT) ? 250 : 260, e.y, 1024 * time_high + 490, 1'b0, 2'd0, 1);
+      bench.push_word(camera, DROPPED_WORD, 1);
+      bench.push_word(camera, DROPPED_WORD);
+      settle(60);
+      bench.check(bench.predicted_code(e, model.cfg) >= 0, {"plan: ", label, " event would not match"});
+      take_snapshot(label);
+      bench.check_model_counters(label, 1'b0);
+      dropped_before = bench.snap[(camera == LEFT) ? CNT_LINK_L_DROPPED : CNT_LINK_R_DROPPED];
+      reset_before   = bench.snap[pc(p, reset_index)];
+
+      // Event and SNAP, then the reset d link cycles after the event's drive
+      bench.push_planned(e, 0, -1, 1'b0);
+      if (camera == LEFT) @(negedge clk_evl); else @(negedge clk_evr);
+      fork
+        ahb_write(REG_SNAP, 32'h1);
+      join_none
+      repeat (d) begin
+        if (camera == LEFT) @(posedge clk_evl); else @(posedge clk_evr);
+      end
+      #0.9;
+      if (camera == LEFT) rst_evl_n = 1'b0; else rst_evr_n = 1'b0;
+      model.reset_link(camera);
+      bench.push_word(camera, DROPPED_WORD, 4, -1, 1'b0);
+      #(RESET_NS);
+      bench.link_queue[camera].delete();
+      bench.link_gap[camera] = 0;
+      if (camera == LEFT) rst_evl_n = 1'b1; else rst_evr_n = 1'b1;
+
+      // Dropped word in the first link cycle after the release, then the time
+      bench.push_word(camera, DROPPED_WORD, first_word_gap(camera));
+      bench.push_time(camera, time_high);
+      wait_status_clear(STATUS_SNAP_BUSY, label);
+      read_counters();
+      begin
+        int unsigned value;
+        value = bench.snap[(camera == LEFT) ? CNT_LINK_L_DROPPED : CNT_LINK_R_DROPPED];
+        bench.check(value == dropped_before || value <= 1,
+                    $sformatf("%s: dropped-word snapshot %0d cut by the reset, %0d before it", label, value,
+                              dropped_before));
+      end
+      settle(100);
+
+      // Outcome of the event
+      take_snapshot(label);
+      matches_rise = int'(bench.snap[pc(p, CNT_MATCHES)]) - int'(model.match_count[p]);
+      reset_rise   = int'(bench.snap[pc(p, reset_index)]) - int'(reset_before);
+      delivered    = (matches_rise == 1);
+      bench.check(matches_rise == 0 || matches_rise == 1, $sformatf("%s: MATCHES rose by %0d", label, matches_rise));
+      bench.check(reset_rise == 0 || (reset_rise == 1 && !delivered),
+                  $sformatf("%s: reset drop count rose by %0d, event delivered %0d", label, reset_rise, delivered));
+      bench.check(delivered || !seen_delivered, {label, ": event lost after an earlier cut delivered it"});
+      seen_delivered |= delivered;
+      if (delivered) void'(model.image_event(e.y, to_event(e), model.cfg));
+      extra = int'(bench.snap[pc(p, CNT_ACCEPTED)]) - int'(model.accepted[p]);
+      bench.check(extra == 0 || extra == 1, $sformatf("%s: ACCEPTED[%0d] %0d for %0d", label, p,
+                                                      bench.snap[pc(p, CNT_ACCEPTED)], model.accepted[p]));
+      if (extra > 0) model.accepted[p] += extra;
+      bench.check_model_counters(label, 1'b0);
+      note($sformatf("%s: event %s", label, delivered ? "matched" : "lost"));
+    end
   endtask
 
   // ==========================================================================
@@ -3511,12 +3894,221 @@ module sde_tb;
   endtask
 
   // ==========================================================================
+  // Run: test_mode
+  // ==========================================================================
+
+  // Left events at columns 101 to 100 + count of row y, each matching a wall
+  // of right candidates at column 100
+  task automatic push_wall_events(int y, int count, int ts, int gap = 1);
+    for (int x = 101; x <= 100 + count; x++) bench.push_event(LEFT, x, y, ts, 1'b0, 2'd0, gap);
+  endtask
+
+  function automatic int stream_position();
+    return frames_since_reset * FRAME_BEATS + beat_index;
+  endfunction
+
+  task automatic run_test_mode();
+    int      position;
+    realtime entry_time;
+    if (run_index == 0) start_up(default_config());
+    ahb_write(REG_CTRL, CTRL_RUN);
+    ready_mode = READY_ON;
+
+    // Matches before test mode
+    for (int r = 21; r <= 25; r += 2) bench.push_wall(RIGHT, 100, image_row(3, r), 100, 2, 1'b0, 1);
+    settle(200);
+    push_wall_events(image_row(3, 21), 6, 150);
+    settle(200);
+
+    // Test mode with the reset pins released: the design runs on scan_clk
+    set_test_mode(1'b1);
+    on_scan = 1'b1;
+    scan_start();
+    position = stream_position();
+    scan_cycles(40);
+    bench.check(stream_position() > position, "test_mode: the map stream did not move on scan_clk");
+
+    // Pins asserted in test mode leave every domain running. Dropped words
+    // and events are taken on scan_clk while the pins are low.
+    rst_core_n = 1'b0;
+    #3.1;
+    rst_evl_n = 1'b0;
+    #2.3;
+    rst_evr_n = 1'b0;
+    bench.push_word(LEFT, 32'hA000_0000, 1);
+    bench.push_word(RIGHT, 32'hB000_0000, 1);
+    push_wall_events(image_row(3, 23), 4, 160);
+    wait_links_idle();
+    scan_cycles(80);
+    read_status();
+    bench.check(status_value[STATUS_RUN], "test_mode: STATUS.RUN fell with the reset pins asserted in test mode");
+
+    // No scan_clk edge between the release of the pins and the end of test
+    // mode, so that a synchronizer stage set by a pin in test mode would
+    // still hold the reset when the functional clocks return
+    scan_stop();
+    rst_core_n = 1'b1;
+    rst_evl_n  = 1'b1;
+    rst_evr_n  = 1'b1;
+    #1.0;
+    set_test_mode(1'b0);
+    on_scan = 1'b0;
+    read_status();
+    bench.check(status_value[STATUS_RUN], "test_mode: STATUS.RUN is 0 after a reset pin pulsed in test mode");
+
+    // State as scan_clk left it: map, counters, stream position and link time
+    core_cycles(40);
+    push_wall_events(image_row(3, 25), 4, 170);
+    settle(300);
+    capture_frame("test_mode after pins pulsed in test mode");
+    void'(bench.compare_frame("test_mode after pins pulsed in test mode"));
+    snapshot_and_check("test_mode after pins pulsed in test mode");
+
+    // Pins asserted before test mode: the domains are in reset
+    rst_core_n = 1'b0;
+    rst_evl_n  = 1'b0;
+    rst_evr_n  = 1'b0;
+    stream_hold_check = 1'b0;
+    ready_mode = READY_STALL;
+    bench.flush_links();
+    core_cycles(2);
+    stream_forbidden = 1'b1;
+    #(RESET_NS + 10.0);
+    stream_forbidden = 1'b0;
+
+    // Test mode masks the synchronizer outputs, so every domain leaves reset
+    // with the pins still low and runs its start-up on scan_clk
+    set_test_mode(1'b1);
+    on_scan = 1'b1;
+    core_released();
+    model.reset_link(LEFT);
+    model.reset_link(RIGHT);
+    entry_time = $realtime;
+    scan_start();
+    fork
+      forbid_stream(256);
+    join_none
+    read_status();
+    for (int i = 0; i < 400 && !status_value[STATUS_RUN]; i++) read_status();
+    bench.check(status_value[STATUS_RUN], "test_mode: STATUS.RUN never rises with the reset pins held in test mode");
+    bench.check($realtime - entry_time >= 2560.0,
+                $sformatf("test_mode: RUN seen %0.1f ns after test mode began, before the map sweep",
+                          $realtime - entry_time));
+    wait_status_clear(STATUS_CFG_BUSY, "test_mode start-up");
+    stream_hold_check = 1'b1;
+    ready_mode = READY_ON;
+    bench.push_time(LEFT, 0);
+    bench.push_time(RIGHT, 0);
+    bench.push_word(LEFT, 32'hA000_0000, 1);
+    bench.push_word(RIGHT, 32'hB000_0000, 1);
+    bench.push_wall(RIGHT, 100, image_row(2, 21), 100, 2, 1'b0, 1);
+    wait_links_idle();
+    scan_cycles(40);
+    push_wall_events(image_row(2, 21), 4, 150);
+    wait_links_idle();
+    scan_cycles(80);
+    snapshot_and_check("test_mode with the reset pins held");
+
+    // rst_fab_n still clears the registers, in step with scan_clk. The
+    // snapshots are held in the counting domains, whose copy of rst_fab_n
+    // test mode masks, so they are not read here.
+    ahb_write(REG_CTRL, 32'h0000_0301);
+    write_config(make_config(3, 77, 8'h21));
+    @(negedge bus_clk);
+    rst_fab_n = 1'b0;
+    repeat (FAB_RESET_CYCLES) @(posedge scan_clk);
+    check_reset_registers("test_mode fab reset", 1'b1, 1'b0);
+    ahb_write(REG_CTRL, CTRL_RUN);
+
+    // Out of test mode with the pins still low: reset at once, so no domain
+    // makes its snapshot copy and the stream stops
+    scan_stop();
+    ready_mode = READY_STALL;
+    stream_hold_check = 1'b0;
+    set_test_mode(1'b0);
+    on_scan = 1'b0;
+    core_cycles(2);
+    stream_forbidden = 1'b1;
+    ahb_write(REG_SNAP, 32'h1);
+    fab_cycles(16);
+    read_status();
+    bench.check(!status_value[STATUS_RUN], "test_mode: STATUS.RUN is 1 after test mode ended with rst_core_n low");
+    bench.check(status_value[STATUS_SNAP_BUSY], "test_mode: SNAP finished after test mode ended with the pins low");
+
+    // A full reset restores functional operation
+    @(negedge clk_fab);
+    rst_fab_n = 1'b0;
+    new_model();
+    fork
+      begin
+        repeat (FAB_RESET_CYCLES) @(posedge clk_fab);
+        check_reset_registers("test_mode full reset", 1'b1);
+        ahb_write(REG_CTRL, CTRL_RUN);
+      end
+      begin
+        #(RESET_NS);
+        stream_forbidden = 1'b0;
+        rst_core_n = 1'b1;
+        rst_evl_n  = 1'b1;
+        rst_evr_n  = 1'b1;
+        core_released();
+        bench.push_time(LEFT, 0, first_word_gap(LEFT));
+        bench.push_time(RIGHT, 0, first_word_gap(RIGHT));
+        forbid_stream(256);
+      end
+    join
+    stream_hold_check = 1'b1;
+    ready_mode = READY_ON;
+    wait_run("test_mode full reset");
+    wait_status_clear(STATUS_CFG_BUSY, "test_mode full reset");
+    bench.push_wall(RIGHT, 100, image_row(0, 21), 100, 2, 1'b0, 1);
+    settle(200);
+    push_wall_events(image_row(0, 21), 6, 150);
+    settle(300);
+    capture_frame("test_mode after the full reset");
+    void'(bench.compare_frame("test_mode after the full reset"));
+    snapshot_and_check("test_mode after the full reset");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
+  string run_list [$];
+  int    run_index;
+
+  function automatic void split_runs(string text);
+    int first;
+    first = 0;
+    run_list.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == "+") begin
+        run_list.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit selected(string name);
+    foreach (run_list[i]) begin
+      if (run_list[i] == name) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic take_turn(string name);
+    while (run_list[run_index] != name) @(posedge clk_fab);
+  endtask
+
+  task automatic end_turn();
+    run_index++;
+    if (run_index == run_list.size()) finish_run();
+  endtask
+
   initial begin
-    real core_period;
-    int  total_ps;
+    real    core_period;
+    longint core_fs;
+    longint link_fs;
     bench      = new();
     finished   = 1'b0;
     ready_state = 32'h8F3C_1D27;
@@ -3548,14 +4140,21 @@ module sde_tb;
     $assertoff;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    split_runs(test_name);
+    run_index = 0;
+    on_scan   = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.6944;
 
-    // Whole picoseconds, rounded up so that no clock runs faster than its period
+    // Whole femtoseconds, rounded up so that no clock runs faster than its period
     core_period = (test_name == "workload") ? period_ns * 1.0002 : period_ns;
-    total_ps    = int'($ceil(core_period * 1000.0 - 0.001));
-    core_high   = (total_ps / 2) / 1000.0;
-    core_low    = (total_ps - total_ps / 2) / 1000.0;
-    $display("run %s: clk_core %0d ps, clk_evl and clk_evr 2778 ps, clk_fab 2500 ps", test_name, total_ps);
+    core_fs     = longint'($ceil(core_period * 1.0e6 - 0.001));
+    core_high   = (core_fs / 2) / 1.0e6;
+    core_low    = (core_fs - core_fs / 2) / 1.0e6;
+    link_fs     = longint'($ceil(LINK_PERIOD_NS * 1.0e6 - 0.001));
+    link_high   = (link_fs / 2) / 1.0e6;
+    link_low    = (link_fs - link_fs / 2) / 1.0e6;
+    $display("run %s: clk_core %0.3f ps, clk_evl and clk_evr %0.3f ps, clk_fab 2500 ps", test_name, core_fs / 1000.0,
+             link_fs / 1000.0);
     clocks_on = 1'b1;
 
     if (model_self_check() != 0) begin
@@ -3565,108 +4164,133 @@ module sde_tb;
     start_runs = 1'b1;
   end
 
-  // One process a run, so each compiles apart
+  // One process a run, so each compiles apart. A plusarg such as
+  // +test=ahb+test_mode runs several in turn, each from the state that the
+  // one before left.
   initial begin
     wait (start_runs);
-    if (test_name == "workload") begin
+    if (selected("workload")) begin
+      take_turn("workload");
       run_workload();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "border") begin
+    if (selected("border")) begin
+      take_turn("border");
       run_border();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "pairs") begin
+    if (selected("pairs")) begin
+      take_turn("pairs");
       run_pairs();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "config") begin
+    if (selected("config")) begin
+      take_turn("config");
       run_config();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "reset_core") begin
+    if (selected("reset_core")) begin
+      take_turn("reset_core");
       run_reset_core();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "reset_fab") begin
+    if (selected("reset_fab")) begin
+      take_turn("reset_fab");
       run_reset_fab();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "reset_link") begin
+    if (selected("reset_link")) begin
+      take_turn("reset_link");
       run_reset_link();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "reset_all") begin
+    if (selected("reset_all")) begin
+      take_turn("reset_all");
       run_reset_all();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "collide") begin
+    if (selected("collide")) begin
+      take_turn("collide");
       run_collide();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "overflow") begin
+    if (selected("overflow")) begin
+      take_turn("overflow");
       run_overflow();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "map_rule") begin
+    if (selected("map_rule")) begin
+      take_turn("map_rule");
       run_map_rule();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (test_name == "ahb") begin
+    if (selected("ahb")) begin
+      take_turn("ahb");
       run_ahb();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
     wait (start_runs);
-    if (!(test_name == "workload" || test_name == "border" || test_name == "pairs" || test_name == "config" || test_name == "reset_core" || test_name == "reset_fab" || test_name == "reset_link" || test_name == "reset_all" || test_name == "collide" || test_name == "overflow" || test_name == "map_rule" || test_name == "ahb")) begin
-      bench.fail({"unknown test ", test_name});
-      finish_run();
+    if (selected("test_mode")) begin
+      take_turn("test_mode");
+      run_test_mode();
+      end_turn();
+    end
+  end
+
+  initial begin
+    wait (start_runs);
+    foreach (run_list[i]) begin
+      if (!(run_list[i] inside {"workload", "border", "pairs", "config", "reset_core", "reset_fab", "reset_link", "reset_all", "collide", "overflow", "map_rule", "ahb", "test_mode"})) begin
+        bench.fail({"unknown test ", run_list[i]});
+        finish_run();
+      end
     end
   end
 
