@@ -495,7 +495,8 @@ read and scan_out is 0.
   1 at once. Where it was released in test mode, the domain leaves test
   mode out of reset, with its state as scan_clk left it.
 * rst_fab_n itself still clears the AHB-Lite subordinate and the register
-  file in test mode, in step with scan_clk.
+  file in test mode, in step with scan_clk. Its copies in the core and link
+  domains are held inactive, so the counter snapshots keep their values.
 * scan_en drives the test enable of every clock gate, so a gated register
   loads on each edge of its clock while scan_en is 1.
 
@@ -985,12 +986,17 @@ configuration and control words into the core registers that take them,
 therefore have no hold check in shift (the first routed top missed it by up to 451 ps at SS
 there); in the functional mode they are crossings with a bound of one core
 period. Nor have the synchronizers' first stages, which are on no chain and
-whose outputs test_mode holds inactive in shift, nor the paths from map_ready
+whose second stages feed nothing that loads in shift (test_mode holds the
+reset synchronizers' outputs inactive, and the scan flops behind the
+others load SI), nor the paths from map_ready
 to the read-out registers' D inputs: the core tree ends about 100 ps behind
 the test clock's mean arrival, and padding them for shift cost the
 functional ready path its setup at SS. A shift-mode hold pass
-runs on the routed top as well as behind its clock tree, because the
-routed repair times the functional mode alone.
+runs on the routed top, because the routed repair times the functional
+mode alone. The partition also pads hold behind its clock tree, in both
+modes. The top does so only on its routed layout, because behind the tree
+its clock arrival is estimated at nearly twice the routed one, which padded
+paths that the routed layout did not need (runs/, record 12).
 The scan shift simulation of section 10.3 shifts every chain through the
 routed netlist with these D inputs free, and the shift-exception check of
 that section holds every endpoint of these exceptions on the routed top to
@@ -1037,8 +1043,9 @@ counter snapshot in the first clk_fab cycles after rst_fab_n rises, and
 loads its configuration before the core and links are released. It then
 checks that map_valid stays 0 for the map sweep and that STATUS.RUN rises no
 earlier than the end of the sweep. The reference model checks its own worked
-cases before the run begins. Each run prints its clock periods, and the core
-period is rounded up to whole picoseconds (695 ps). Throughout a run the
+cases before the run begins. Each run prints its clock periods. The
+testbench keeps time to 1 fs, so the core runs at 694.4 ps and the links at
+2777.778 ps. Throughout a run the
 testbench checks that map_data and map_last hold while map_ready is 0, that
 map_last marks the last beat of every frame and no other, and that every
 AHB-Lite data phase outside reset completes at once with OKAY. The design's
@@ -1049,21 +1056,26 @@ through a snapshot, compared with the model's count. Where the order of the
 two links could change a result, the testbench first checks with the model
 that both extreme interleavings of the queued words give the same map.
 
-The testbench has twelve runs, each selected by +test=NAME. They are given
-in the following table.
+The testbench has thirteen runs, each selected by +test=NAME. The sign-off
+command takes at most twelve entries, so one entry runs ahb and then
+test_mode (+test=ahb+test_mode). The runs are given in the following table.
 
 ==========  ================================================================
 Run         Contents
 ==========  ================================================================
-workload    The run asks for a core period 200 ppm above nominal, which the
-            rounding to 695 ps already exceeds. After matches in partitions
-            0 and 2 from both cameras, a full-rate burst of 1,512 left
-            events goes into partition 1. ACCEPTED must rise by exactly the
-            burst, EVL_FULL must not rise, and every burst event must be in
-            the map. It prints FIGURE core_cycles_per_event (BUSY cycles per
-            accepted event, checked at most 4.0), FIGURE map_dropped_matches
-            (checked 0 with the other counters) and FIGURE burst_lost_events
-            (0).
+workload    The core period is 200 ppm above nominal (694.539 ps). After
+            matches in partitions 0 and 2 from both cameras, a full-rate
+            burst of 1,512 left events goes into partition 1, and for its
+            first part 48 right events at full rate go into rows 53 to 57
+            of the same partition, so that both FIFOs back up. ACCEPTED
+            must rise by exactly the left burst and the right events,
+            EVL_FULL must not rise, and every burst event must be in the
+            map. FIGURE core_cycles_per_event is the rise of BUSY over the
+            rise of ACCEPTED between two snapshots taken while at least
+            four entries wait, with stat_busy at 1 throughout; it is
+            checked between 3.0 and 4.0. The run also prints FIGURE
+            map_dropped_matches (checked 0 with the other counters) and
+            FIGURE burst_lost_events (0).
 border      Words that the decoders drop (kinds 10 and 11, a column or row
             out of range), a time-high word with reserved bits set, events
             on both sides of each border and on rows 0 and 239 that need the
@@ -1107,12 +1119,21 @@ reset_core  Two passes of rst_core_n alone at the minimum length in
             release must be stored. STATUS.RUN must be 0 in the reset and
             rise only after the map sweep, the reloaded set must decide
             matches, and the read-out must restart at row 0. A burst of 40
-            words into one FIFO before cfg_run must be split exactly between
-            ACCEPTED (at least 32) and the full count. The run prints the
-            number of burst words accepted.
+            words into one FIFO before cfg_run must give exactly 34 to
+            ACCEPTED (the 32 macro words and the head and next registers)
+            and 6 to the full count. The run then cuts, with rst_core_n at
+            its minimum length, a SNAP, a COMMIT and an event crossing its
+            FIFO in each of the 41 core cycles from the start of the
+            transfer to its acknowledgement. A cut snapshot must hold all
+            old core counts or all zeros, the register set must be reloaded,
+            exactly one word a link must count as dropped in reset, and an
+            event in the first cycle after the release must be stored.
 reset_fab   Four passes of rst_fab_n alone at the minimum length, each
             cutting a configuration transfer 0, 1, 3 or 6 clk_fab cycles
-            after its COMMIT while matching runs in all four partitions.
+            after its COMMIT while matching runs in all four partitions,
+            then twelve cuts of a SNAP and a COMMIT together, one in each
+            clk_fab cycle from the write to the acknowledgement (11 cycles
+            for a COMMIT, 7 for a SNAP, as measured through STATUS).
             Each makes a write and a read, in four orders, starting in the
             first clk_fab cycle after the release, and checks the reset
             values, the cleared snapshot, the reload of the reset values and
@@ -1125,7 +1146,12 @@ reset_link  Six link resets at the minimum length, three of each link at
             was lost, nor one driven after the reset asserted. ACCEPTED may
             exceed the model by at most one grant a reset, and events before
             the first time-high word are counted as without time. A SNAP in
-            the first reset must wait for it. For each camera in turn, the
+            the first reset must wait for it. Then each link's reset cuts an
+            event crossing its FIFO and a SNAP in each of the 13 link cycles
+            from the word to 12 cycles later: the event must be matched or
+            lost, once one cut lets it through every later cut must, a
+            dropped word sent in the reset must not count and one sent in
+            the first cycle after the release must. For each camera in turn, the
             scrub edge then places sixteen slots in every partition exactly
             24,576 ticks before the newest time, and probes at their own
             time must find nothing.
@@ -1166,6 +1192,14 @@ ahb         Every register field with ones and patterns, unused bits reading
             busy, which is ignored. A snapshot must hold until the next
             SNAP. With test_mode at 1 and scan_clk at rest, an AHB-Lite
             write and link words are not taken and the map stream holds.
+test_mode   The statements of section 5.2 with scan_clk running and scan_en
+            at 0. Reset pins pulsed in test mode leave every domain running,
+            with STATUS.RUN, the frame, the counters and each link's time
+            kept. Test mode entered with all reset pins low lets the domains
+            run on scan_clk (STATUS.RUN rises, words and matches are taken).
+            rst_fab_n still clears the registers. Leaving test mode with the
+            pins low puts the domains in reset at once, and a full reset
+            then restores operation, checked by a frame and the counters.
 ==========  ================================================================
 
 The findings of the design review and the run that covers each are listed
