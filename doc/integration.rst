@@ -83,15 +83,34 @@ macros take twice the on-chip variation for that reason.
 the routed top's own timing under the same port budgets, drivers and
 loads, with the same SPEF. At each input it takes the worst setup and hold
 requirement at the capturing registers for each clock and transition, and
-at each output the late and early clock-to-output delay at the 10 fF load.
-Every arc must agree within 2% or 2 ps, whichever is larger, and a port or
-arc on one side only fails the check. The results on the current layouts
-are given in the following table.
+at each output the late and early clock-to-output delay. The model's
+tables are read at the port slews that the layout sees. An output table is
+read at the 10 fF load plus the output pin's own capacitance, because a
+timer that reads the model adds that capacitance (the top's wire to the
+port) to the net, as the layout's extracted net does. Every arc must agree
+within 2% or 2 ps, whichever is larger, and a port or arc on one side only
+fails the check. The results on the current layouts are given in the
+following table.
 
-======  ===============  ========================  ======
+======  ===============  ========================  ======================
 Corner  Arcs compared    Largest difference (ps)   Result
-======  ===============  ========================  ======
-SS      1,233            -9.48 (map_data[10])      pass
-TT      1,233            -6.25 (map_last)          pass
-FF      1,233            -5.15 (map_data[98])      pass
-======  ===============  ========================  ======
+======  ===============  ========================  ======================
+SS      1,233            2.89 (rst_fab_n)          fail, 4 hold arcs
+TT      1,233            2.68 (rst_fab_n)          fail, 4 hold arcs
+FF      1,233            2.09 (rst_fab_n)          fail, 1 hold arc
+======  ===============  ========================  ======================
+
+Every output arc agrees within 1.4 ps at SS. The failing arcs are hold
+arcs of clk_fab inputs (rst_fab_n, ahb_haddr[4] and ahb_hwdata[5]), on
+which the model is 2.0 to 2.7 ps more negative than the layout. The cause
+is the model's input stimulus. The model drives each input's wire to its
+first cell with an ideal ramp of the port's slew, while the layout is
+timed with the port's driving cell. Behind a long port wire the ramp
+leaves a slower edge at the first cell, so the model's data path is
+slower than the layout's, which makes its setup arcs larger and its hold
+arcs more negative. At rst_fab_n (8.8 fF on the port net) the edge at the
+first buffer is 55.0 ps in the model's timing and 43.5 ps in the layout's,
+for the same 39.3 ps at the port, and the data path is 2.25 ps slower. The
+clock port adds about 0.25 ps, and linear interpolation in the model's
+table about 0.15 ps, to the 2.65 ps found on that arc at SS. Rounding of
+the printed values to 0.01 ps accounts for at most 0.005 ps.

@@ -992,11 +992,8 @@ others load SI), nor the paths from map_ready
 to the read-out registers' D inputs: the core tree ends about 100 ps behind
 the test clock's mean arrival, and padding them for shift cost the
 functional ready path its setup at SS. A shift-mode hold pass
-runs on the routed top, because the routed repair times the functional
-mode alone. The partition also pads hold behind its clock tree, in both
-modes. The top does so only on its routed layout, because behind the tree
-its clock arrival is estimated at nearly twice the routed one, which padded
-paths that the routed layout did not need (runs/, record 12).
+runs on the routed top as well as behind its clock tree, because the
+routed repair times the functional mode alone.
 The scan shift simulation of section 10.3 shifts every chain through the
 routed netlist with these D inputs free, and the shift-exception check of
 that section holds every endpoint of these exceptions on the routed top to

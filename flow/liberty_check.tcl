@@ -54,8 +54,8 @@ proc read_model {file_name} {
       lappend stack [list $group $argument]
       switch $group {
         lu_table_template { set template [dict create name $argument variables {} indices {}] }
-        pin               { set pin $argument; dict set pins $pin [dict create direction "" clock false arcs {}] }
-        pg_pin            { dict set pins $argument [dict create direction supply clock false arcs {}] }
+        pin               { set pin $argument; dict set pins $pin [dict create direction "" clock false capacitance {} arcs {}] }
+        pg_pin            { dict set pins $argument [dict create direction supply clock false capacitance {} arcs {}] }
         timing            { set arc [dict create related "" type "" early 0 tables {}] }
         default {
           if {[lindex $stack end-1 0] eq "timing"} {
@@ -80,6 +80,8 @@ proc read_model {file_name} {
       set group [lindex $stack end 0]
       if {$group eq "pin" && $name in {direction clock}} {
         dict set pins $pin $name $value
+      } elseif {$group eq "pin" && $name in {capacitance rise_capacitance fall_capacitance}} {
+        dict set pins $pin capacitance $name [list $value $value]
       } elseif {$group eq "lu_table_template" && [string match variable_* $name]} {
         dict lappend template variables $value
       } elseif {$group eq "timing"} {
@@ -92,7 +94,9 @@ proc read_model {file_name} {
     } elseif {[regexp {^(\w+)\s*\((.*)\)\s*;$} $line -> name value]} {
       set numbers [lmap row [regexp -all -inline {"[^"]*"} $value] {split [string trim $row {"}] ,}]
       set group [lindex $stack end 0]
-      if {$group eq "lu_table_template" && [string match index_* $name]} {
+      if {$group eq "pin" && $name in {rise_capacitance_range fall_capacitance_range}} {
+        dict set pins $pin capacitance $name [split [string map {" " ""} $value] ,]
+      } elseif {$group eq "lu_table_template" && [string match index_* $name]} {
         dict lappend template indices [lindex $numbers 0]
       } elseif {$name eq "values" && [lindex $stack end-1 0] eq "timing"} {
         dict set table values $numbers
@@ -102,6 +106,18 @@ proc read_model {file_name} {
     }
   }
   return [list $templates $pins]
+}
+
+# Pin capacitance for one transition, the low end of its range for early
+# timing and the high end for late
+proc pin_capacitance {pin transition side} {
+  set capacitances [dict get $pin capacitance]
+  foreach name [list ${transition}_capacitance_range ${transition}_capacitance capacitance] {
+    if {[dict exists $capacitances $name]} {
+      return [lindex [dict get $capacitances $name] [expr {$side eq "early" ? 0 : 1}]]
+    }
+  }
+  return 0.0
 }
 
 # Linear interpolation on one axis, extended beyond its ends
@@ -366,6 +382,15 @@ foreach key [lsort -unique [concat [dict keys $measured] [dict keys $model]]] {
     continue
   }
   lassign [dict get $measured $key] value point
+
+  # A timer that reads the model adds the output pin's own capacitance (the
+  # block's wire to the port) to the external load, as the layout's net does.
+  if {[dict exists $point total_output_net_capacitance]} {
+    lassign $key port_name - type transition
+    set side [expr {[string match *_early $type] ? "early" : "late"}]
+    set pin_load [pin_capacitance [dict get $model_pins $port_name] $transition $side]
+    dict set point total_output_net_capacitance [expr {$output_load + $pin_load}]
+  }
   set expected [table_value $templates [dict get $model $key] $point]
   if {[regexp {_(early|late)$} [lindex $key 2] -> side]} {
     set expected [expr {$expected * [dict get $derates $side]}]
