@@ -66,8 +66,8 @@ check parasitics [expr {[llength $missing] == 0}] \
 # Constraints
 # -----------------------------------------------------------------------------
 # The port budgets of the SDC count from the built tree. The OCV derates are
-# then removed, so that insertion and skew are the tree's own at SS. The path
-# checks carry the derates.
+# then removed, so that insertion and skew are the tree's own at the corner
+# of the run. The path checks carry the derates.
 set clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]

@@ -93,6 +93,14 @@ check-clock-tree-$(TOP):
 	  INSERTION_LIMIT=$(INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
 	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS)')
 
+# The same at TT and FF, for the insertion delays of the integration notes
+.PHONY: report-clock-tree-$(TOP)-tt report-clock-tree-$(TOP)-ff
+report-clock-tree-$(TOP)-%:
+	$(call flow_script,$(TOP),$(CURDIR)/flow/clock_tree.tcl,measure_clock_tree_$*, \
+	  $(call flat_inputs,$*) TIMING_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc \
+	  INSERTION_LIMIT=$(INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
+	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS)')
+
 # -----------------------------------------------------------------------------
 # Shift-mode hold exceptions of the top
 # -----------------------------------------------------------------------------
