@@ -202,3 +202,71 @@ F-03   minor     Comments and text still gave old     Corrected: the M7 strap po
                  pin span and the channel's step.     section 7.2 and the 0.432 um step
                                                       in section 7.3.
 =====  ========  ===================================  ===================================  ==================  ===========================
+
+4 Review of the landed design
+=============================
+
+A review of the design as it had landed gave the findings in the following
+table.
+
+=====  ========  ===================================  ===================================  ==================  ====================
+ID     Severity  Failing case                         Fix                                  Covered by          Status
+=====  ========  ===================================  ===================================  ==================  ====================
+RV-01  serious   The die was 612.144 x 255.960 um,    Partition re-derived at a core       floorplan check,    fixed
+                 2.39 times as wide as tall, against  aspect of 0.98 (138.240 x 133.920    records 12 and 15
+                 an outline of about two to one,      um), die 574.128 x 290.520 um
+                 because the partition kept the       (1.976), aspect bound in the
+                 plan's aspect at half the planned    floorplan check, outline reviewed
+                 cells.                               (section 3), both levels laid out
+                                                      again.
+
+RV-02  serious   Both levels had passed on layouts    make signoff rebuilds both levels    record 15           see record 15
+                 built at different commits, and the  from a clean checkout, runs the
+                 table gave one hold slack for both   sign-off command with --record on
+                 modes.                               each and every own check. The
+                                                      README gives each mode and corner
+                                                      its own worst slack from the
+                                                      report's items.
+
+RV-03  moderate  Hold buffers at the top were 6.23%   Buffers counted by class             record 13           explained, under 7%
+                 of the cell area against a limit     (flow/hold_classes.tcl). The two
+                 under 7%, with no breakdown by the   large classes come from the SRAM
+                 cause of the paths.                  view's 50 ps hold time and from the
+                                                      scan chains' own paths, not from
+                                                      clock arrival. Two changes tried
+                                                      and dropped.
+
+RV-04  moderate  The shift-mode false paths inside    The gate-level shift bench asserts   make scan-shift     fixed
+                 scan_clk rested on a structural      at every shift edge that each
+                 check and the Liberty function, not  excepted scan flop loads SI with D
+                 on a proof or an assertion.          seen apart from SI, and that
+                                                      nothing behind a synchronizer's
+                                                      second stage loads an unknown. Seen
+                                                      to fail with one SE tied low.
+
+RV-05  moderate  The bench core clock ran 860 ppm     1 fs time step, acceptance rate      workload,           fixed
+                 slow, the throughput figure          measured while events wait (3.196),  reset_core,
+                 measured the link rate, resets cut   cuts in every cycle of each          reset_fab,
+                 transfers in four cycles only, no    transfer by each reset, a test-mode  reset_link,
+                 run toggled scan_clk, and the FIFO   run, the split checked at exactly    test_mode
+                 split was checked as at least 32.    34.
+
+RV-06  moderate  map_ready and the AHB-Lite address   The interface document lists the     interface, section  fixed in the
+                 phase reach logic before a flip-     inputs that reach logic first        1                   document
+                 flop, against the interface rule.    (map_ready, the address phase and
+                                                      ahb_hwdata), why, and the budget
+                                                      that times each. A skid buffer
+                                                      would keep map_ready on its output
+                                                      register's enable.
+
+RV-07  minor     The run table's overflow column      The column gives the placer's        run table           fixed
+                 gave 108% to 119% for routed runs,   overflow for placement runs and the
+                 which is not a global-route          global router's overflow count for
+                 overflow.                            routed runs, and unknown figures
+                                                      are withdrawn.
+
+RV-08  minor     CI took 3,110 s against its 30       Bench, mutants and coverage run      record 16           see record 16
+                 minute aim.                          beside the flow, and the
+                                                      partition's checks beside the top's
+                                                      flow.
+=====  ========  ===================================  ===================================  ==================  ====================

@@ -437,3 +437,122 @@ partition 107: test_mode mask of the      shows only with scan_clk edges in test
 core reset stuck                          reset, and no bench run toggles scan_clk
 ========================================  ======================================================
 
+
+12 Record: the outline at two to one (runs 27 to 31)
+====================================================
+
+The outline kept the plan's partition aspect of 134/176, which at 35,000
+cells gave a partition 116.640 um tall and a die of 612.144 x 255.960 um,
+2.39 times as wide as tall. The partition was re-derived at a core aspect
+of 0.98 (specification, section 7.2), which gives 138.240 x 133.920 um and
+a die of 574.128 x 290.520 um (aspect 1.976, 166,796 um2). The derivation
+was reviewed before the layout (design review, section 3). Its serious
+finding, the top's feed points still made for the old die, was fixed by
+remaking them: 66 bumps a rail, where the old file put VDD bumps at
+x = 577.1 um, outside the new die, and none in its north 57 um.
+
+The partition placed at +16.0 ps setup (run 27). Taller stacks of rows
+above the row-list macros leave 38 um between the stacks and the pin edge,
+where the logic behind the pins now sits. The routed partition had no
+router violation and a global-route overflow of 64, and its whole sign-off
+run ended SIGNOFF PASS (run 28). The top placed at +40.1 ps setup (run 29),
+and was routed with no router violation and an overflow of 126 (run 30).
+The 36 um above the tall bank columns now carry the west channel's word
+east over the columns on M2 to M5. The top's slack and electrical groups
+passed (run 31).
+
+The following table gives the figures before and after.
+
+===========================  ===================  ===================
+Item                         Runs 25, 26 (old)    Runs 28, 31 (new)
+===========================  ===================  ===================
+die                          612.144 x 255.960    574.128 x 290.520
+aspect                       2.39                 1.976
+partition                    157.248 x 116.640    138.240 x 133.920
+partition setup, func SS     +23.1 ps             +20.6 ps
+partition hold, FF           +17.0 ps             +17.0 ps
+top setup, func SS           +26.2 ps             +28.0 ps
+top hold, FF                 +17.4 ps             +17.2 ps
+top global-route overflow    236                  126
+top hold buffers             6.23%                6.31%
+===========================  ===================  ===================
+
+13 Record: hold buffers at the top by class (runs 30, 32 and 33)
+=================================================================
+
+flow/hold_classes.tcl follows each hold buffer back to the first driver
+that is not a hold buffer and forward to the pins that it feeds. On run 30
+it gives the following classes.
+
+=================  ========================  =======  ==========  ======
+Start              End                       Buffers  Area (um2)  Share
+=================  ========================  =======  ==========  ======
+scan flop QN       scan flop SI              2,347    162.19      37.7%
+logic              map bank pin              2,240    171.23      39.8%
+logic              logic                     798      60.40       14.0%
+logic              scan flop D               202      15.13       3.5%
+partition pin      scan flop D               146      12.63       2.9%
+scan flop QN       logic                     84       5.99        1.4%
+others                                       41       2.90        0.7%
+total                                        5,858    430.47      6.31% of
+                                                                  the cells
+=================  ========================  =======  ==========  ======
+
+The map bank class comes from the SRAM view's hold time of 50 ps on every
+input. A bank's clock pin hangs on its own copy of the nearest leaf
+buffer, and after reconvergence it sees the clock 13.4 ps after the flop
+that drives its data at FF and 29.7 ps after at SS. That lateness is what
+gives the write paths into the banks their setup: the worst setup of the
+top, +28.0 ps at SS, ends on a bank's wd_in pin. Moving the bank clocks
+one tree level earlier would take some 35 ps from those paths, so the
+class stays. The scan class is the chains' own paths on one tree: a
+QN-to-SI path carries no logic, and with 8 ps of uncertainty and the
+flow's 15 ps margin one buffer on most links is needed. Five such paths
+sampled at FF in shift showed 0.4 to 16.2 ps of skew after reconvergence,
+so the class is not caused by clock arrival. Paths from the partitions'
+pins hold 2.9% of the buffers and paths from the input ports 0.2%, and no
+path through a lockup latch has one.
+
+Two changes were tried and dropped. Behind the clock tree the estimated
+clock arrival at a bank's flop was 716.8 ps at SS in shift, where the
+routed layout gives 387.1 ps in func at SS. The estimates differ in mode
+and wires, so the flow's hold repair behind the tree was left out at the
+top, leaving hold to the routed repair (run 32). That gave 6,180 buffers
+(6.45%) instead of 5,858, so the repair behind the tree stays. Placing each
+input's port buffer at its pin (run 33), tried for the timing model of
+record 14, gave 6,265 buffers (6.70%) and did not clear that record's
+misses. Both were reverted. Between runs 30, 32 and 33 the classes moved by
+up to 640 buffers each with small changes to placement, so a count within
+about 10% says little about a change.
+
+================================  ========  ========  ========
+Item                              Run 30    Run 32    Run 33
+================================  ========  ========  ========
+hold buffers                      5,858     6,180     6,265
+share of standard-cell area       6.31%     6.45%     6.70%
+routed setup after the ECO stage  +21.5 ps  +11.4 ps  +10.4 ps
+global-route overflow             126       143       174
+router violations                 0         0         0
+================================  ========  ========  ========
+
+14 Record: the check of the top's timing model
+===============================================
+
+The own check of the top's Liberty model (flow/liberty_check.tcl), first
+run on run 30, failed five arcs at SS. Two clock-to-output arcs of
+map_data[127] and scan_out[11] and scan_out[19] were 13 to 15 ps low, and
+one hold arc of ahb_hwdata[6] was 2.01 ps off. The output arcs were the
+check's fault. It read the model at the 10 fF load, while a timer that
+reads the model adds the output pin's own capacitance (5.42 fF at
+map_data[127], the top's wire to the port), as the extracted layout does.
+Read at 15.42 fF the model gives 646.75 ps against the layout's 646.46 ps.
+Every output arc now agrees within 1.4 ps.
+
+The input hold arcs are the model's own error. The model drives an input's
+wire with an ideal ramp of the port's slew, and the layout is timed behind
+the port's driving cell. Behind a wire of 8.8 fF the ramp leaves a slower
+edge at the first buffer (55.0 ps against 43.5 ps at rst_fab_n), so the
+model's data path is about 2 ps slower. Placing each input buffer at its
+pin (run 33) moved the misses to other clk_fab inputs (ahb_hwrite by
+2.39 ps) and was dropped. The misses stand as an open item with their
+figures.
