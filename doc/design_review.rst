@@ -220,12 +220,12 @@ RV-01  serious   The die was 612.144 x 255.960 um,    Partition re-derived at a 
                  cells.                               (section 3), both levels laid out
                                                       again.
 
-RV-02  serious   Both levels had passed on layouts    make signoff rebuilds both levels    record 15           see record 15
-                 built at different commits, and the  from a clean checkout, runs the
-                 table gave one hold slack for both   sign-off command with --record on
-                 modes.                               each and every own check. The
-                                                      README gives each mode and corner
-                                                      its own worst slack from the
+RV-02  serious   Both levels had passed on layouts    make signoff rebuilds both levels    record 15           SIGNOFF PASS at both
+                 built at different commits, and the  from a clean checkout, runs the                          levels at 73e837a;
+                 table gave one hold slack for both   sign-off command with --record on                        all own scripts pass
+                 modes.                               each and every own check. The                            but the model check
+                                                      README gives each mode and corner                        (one arc, 0.01 ps
+                                                      its own worst slack from the                             over), listed
                                                       report's items.
 
 RV-03  moderate  Hold buffers at the top were 6.23%   Buffers counted by class             record 13           explained, under 7%
@@ -270,3 +270,4 @@ RV-08  minor     CI took 3,110 s against its 30       Bench, mutants and coverag
                                                       partition's checks beside the top's
                                                       flow.
 =====  ========  ===================================  ===================================  ==================  ====================
+

@@ -15,7 +15,177 @@ architecture, floorplan and clocking are given in the Piapiac-SDE
 specification, and its ports and registers in Piapiac-SDE interfaces and
 registers.
 
-1 Views
+1 Outline and pins
+==================
+
+The block is a rectangle of 574.128 x 290.520 um (166,796 um2), with its
+origin at the southwest corner. All pins are on the die edge, on M4 on the
+west and east edges and on M5 on the north and south edges. The pins are
+given by edge in the following table, in the order in which they are
+placed along the edge.
+
+=====  =========================================================  ====  =====  ==============  =====================
+Edge   Ports, in order                                            Pins  Layer  Span (um)       Pitch (um)
+=====  =========================================================  ====  =====  ==============  =====================
+west   clk_evl, rst_evl_n, evl_valid, evl_data[31:0], then        70    M4     109.7 to 180.9  0.96, 4.0 between
+       clk_evr, rst_evr_n, evr_valid, evr_data[31:0], south to                                 the links
+       north, centred on the spine
+north  clk_fab, rst_fab_n, the AHB-Lite inputs, then              88    M5     486.8 to 553.6  0.768
+       ahb_hreadyout, ahb_hresp and ahb_hrdata, west to east,
+       above the east pair of bank columns
+east   map_valid, map_ready, map_last, map_data[127:0], south to  131   M4     192.3 to 267.7  0.576
+       north, above the short bank columns
+south  clk_core and rst_core_n beside the keep-out, then          45    M5     51.0 to 67.9    0.384
+       scan_clk, test_mode, scan_en, scan_in and scan_out, west
+       to east
+=====  =========================================================  ====  =====  ==============  =====================
+
+The core PLL is placed by the chip in a keep-out of 50 x 50 um at the
+block's southwest corner. The block places no cell there and draws nothing
+on M1 to M5 over it, so the PLL and its wiring may use those layers. The
+block's own wires may cross the keep-out on M6 and M7. clk_core enters at
+x = 51 um on the south edge, beside the keep-out. The block uses M1 to M7
+for signals, and M8 and M9 carry only its power mesh. The chip must not
+route signals over the block on any layer up to M9. Note that the top's
+abstract obstructs M1 to M9 over the whole die, the keep-out included, so a
+chip that places the PLL there must cut the keep-out out of it.
+
+2 Power
+=======
+
+The block has one supply pair, VDD and VSS at 0.7 V nominal (0.63 V at SS).
+Its grid ends in a mesh on M8 and M9 over the whole die: straps 1.8 um wide
+with one strap of each rail every 8.64 um on both layers. The chip feeds
+the mesh from above M9. The drop analysis of the block assumes feed points
+like flip-chip bumps, 50 um apart for each rail (11 x 6 over the die), each
+a 16 um pad over the M9 straps of its net, with the VSS array 25 um east of
+the VDD array. A chip grid that feeds the mesh more sparsely than this
+must repeat the drop analysis. The partitions connect to the mesh through
+their M6 supply straps and the top's M7 straps.
+
+The static drop limit of 2% per rail is shared out: 0.5% to a partition and
+1.5% to the top, whose drops add. The figures of the closure run (commit 73e837a) are given in the following
+table. Power is the workload run's activity with the
+specification's figure for each SRAM macro, so every power and drop figure
+is an estimate.
+
+===============  ==============  ===========  ===========================
+Level            Drop (limit)    Power        Basis
+===============  ==============  ===========  ===========================
+sde_partition    0.35% (0.5%)    43.2 mW      one copy, workload run
+sde_top          0.81% (1.5%)    259.9 mW     the block, four copies
+                                              and ten banks included
+===============  ==============  ===========  ===========================
+
+3 Clocks
+========
+
+Every clock enters on its own pin and drives a tree inside the block. The
+chip's tree must account for the block's insertion delay, given here from
+the clock pin to the latest flop on the extracted layout, without on-chip
+variation. clk_core is balanced at the leaves across both levels (the
+specification, section 5.3). The clocks and their insertion delays from the
+closure run are given in the following table.
+
+=========  ==========  =====================  ==========================================
+Clock      Period      Source and pin         Insertion to the latest flop, SS / TT / FF
+=========  ==========  =====================  ==========================================
+clk_core   694.4 ps    core PLL, south edge   432.8 / 333.0 / 277.5 ps
+clk_evl    2,777.8 ps  left receiver, west    317.5 / 241.8 / 199.8 ps
+clk_evr    2,777.8 ps  right receiver, west   315.3 / 240.3 / 198.1 ps
+clk_fab    2,500 ps    fabric, north          181.9 / 133.3 / 106.7 ps
+scan_clk   10,000 ps   test pin, south        drives every tree through the test
+                                              clock muxes, in shift only
+=========  ==========  =====================  ==========================================
+
+The insertion delays are those of the closure run's build (commit
+73e837a), measured by the clock-tree script at each corner. The skew of
+clk_core at SS is 23.1 ps across the block (limit 120 ps) and
+16.4 ps in each partition copy (limit 60 ps). The four clocks are
+asynchronous to each other in functional mode. Every crossing is
+synchronized inside the block and bounded by a maximum delay of one core
+period in the constraints.
+
+4 Resets
+========
+
+Each domain has its own active-low reset pin. rst_core_n, rst_evl_n and
+rst_evr_n are asynchronous: they may be asserted at any time and are
+released through synchronizers inside the block. rst_fab_n is the fabric's
+HRESETn, asserted and released in step with clk_fab. Every clock must run
+while its reset is asserted. The minimum lengths, which let every
+synchronizer and handshake that a reset starts finish, are given in the
+following table.
+
+==========  ============================  ====================================
+Reset       Minimum length                Timing at the pin
+==========  ============================  ====================================
+rst_core_n  50 ns                         asynchronous, maximum delay 694.4 ps
+rst_evl_n   50 ns                         asynchronous, maximum delay 694.4 ps
+rst_evr_n   50 ns                         asynchronous, maximum delay 694.4 ps
+rst_fab_n   16 clk_fab cycles (40 ns)     AHB-Lite input budget, 1.25 ns
+==========  ============================  ====================================
+
+After rst_core_n is released the partitions sweep their row stores and the map before STATUS.RUN rises
+(Piapiac-SDE specification, section 6.4). The first AHB-Lite transfer may
+come in the first clk_fab cycle after rst_fab_n rises.
+
+5 Port budgets
+==============
+
+The chip must meet the block's port budgets. Link budgets count from the
+link's clock pin, because each link clock is forwarded with its data. The
+clk_core and clk_fab budgets count from the mean arrival of the block's
+tree, because both are balanced chip clocks. Every input is driven by a
+BUFx4_ASAP7_75t_R and every output loads 10 fF in the block's own timing.
+The budgets are given in the following table.
+
+===========================  ====================  ===========================  ====================
+Ports                        Clock                 Functional mode              Shift mode
+===========================  ====================  ===========================  ====================
+evl_valid, evl_data          clk_evl               input 1.25 ns                input 20% of
+                                                                                scan_clk (2.0 ns)
+evr_valid, evr_data          clk_evr               input 1.25 ns                as above
+ahb_* inputs, rst_fab_n      clk_fab               input 1.25 ns                as above
+ahb_hreadyout, ahb_hresp,    clk_fab               output 1.0 ns                output 20% of
+ahb_hrdata                                                                      scan_clk
+map_ready                    clk_core              input 300 ps                 input 20% of scan_clk
+map_valid, map_data,         clk_core              output 300 ps                output 20% of
+map_last                                                                        scan_clk
+scan_in, scan_out            clk_core              20% of the core period       20% of scan_clk
+                                                   (138.9 ps), minimum 0
+rst_core_n, rst_evl_n,       none                  maximum delay 694.4 ps       maximum delay
+rst_evr_n                                                                       694.4 ps
+===========================  ====================  ===========================  ====================
+
+map_ready and the AHB-Lite inputs reach logic before a flip-flop, as the
+interface document gives (Piapiac-SDE interfaces and registers, section 1),
+so their budgets must be met with the chip's wire included.
+
+6 Scan
+======
+
+The block has 20 scan chains of SDFHx1 flops with QN outputs, so each
+chain inverts its data once per flop. In shift mode test_mode and scan_en
+are 1 and every functional clock is replaced by scan_clk inside the block.
+The chains are given in the following table.
+
+=============  ===============================  ======  =======================
+Chains         Where                            Flops   Lockup latches
+=============  ===============================  ======  =======================
+0 to 15        4p to 4p+3 in partition p        1,106   3 in chain 4p of each
+                                                each    partition, none in the
+                                                        others
+16 to 19       the top's own flops              1,981   4 in chain 16, none in
+                                                each    the others
+=============  ===============================  ======  =======================
+
+A chain that crosses from one clock tree to another gets a lockup latch
+(DLLx1) at the crossing. Shift runs at 100 MHz on scan_clk, with scan_in
+and scan_out timed to 20% of its period outside the block. The block has
+no scan compression, and its chains are not balanced to one length.
+
+7 Views
 =======
 
 ``make handoff`` writes the views of both levels into build/handoff/LEVEL/
@@ -89,28 +259,66 @@ read at the 10 fF load plus the output pin's own capacitance, because a
 timer that reads the model adds that capacitance (the top's wire to the
 port) to the net, as the layout's extracted net does. Every arc must agree
 within 2% or 2 ps, whichever is larger, and a port or arc on one side only
-fails the check. The results on the current layouts are given in the
-following table.
+fails the check. The results on the layouts of the closure run (commit
+73e837a) are given in the following table.
 
-======  ===============  ========================  ======================
-Corner  Arcs compared    Largest difference (ps)   Result
-======  ===============  ========================  ======================
-SS      1,233            2.89 (rst_fab_n)          fail, 4 hold arcs
-TT      1,233            2.68 (rst_fab_n)          fail, 4 hold arcs
-FF      1,233            2.09 (rst_fab_n)          fail, 1 hold arc
-======  ===============  ========================  ======================
+======  ===============  ===========================  ======================
+Corner  Arcs compared    Largest difference (ps)      Result
+======  ===============  ===========================  ======================
+SS      1,233            2.13 (ahb_hwdata[6], setup)  fail, 1 hold arc
+TT      1,233            2.00 (rst_fab_n, setup)      pass
+FF      1,233            1.46 (ahb_hwdata[7], setup)  pass
+======  ===============  ===========================  ======================
 
-Every output arc agrees within 1.4 ps at SS. The failing arcs are hold
-arcs of clk_fab inputs (rst_fab_n, ahb_haddr[4] and ahb_hwdata[5]), on
-which the model is 2.0 to 2.7 ps more negative than the layout. The cause
-is the model's input stimulus. The model drives each input's wire to its
-first cell with an ideal ramp of the port's slew, while the layout is
-timed with the port's driving cell. Behind a long port wire the ramp
-leaves a slower edge at the first cell, so the model's data path is
-slower than the layout's, which makes its setup arcs larger and its hold
-arcs more negative. At rst_fab_n (8.8 fF on the port net) the edge at the
-first buffer is 55.0 ps in the model's timing and 43.5 ps in the layout's,
-for the same 39.3 ps at the port, and the data path is 2.25 ps slower. The
-clock port adds about 0.25 ps, and linear interpolation in the model's
-table about 0.15 ps, to the 2.65 ps found on that arc at SS. Rounding of
-the printed values to 0.01 ps accounts for at most 0.005 ps.
+The failing arc is the hold arc of ahb_hwdata[6] (fall) at SS, on which the
+model reads -19.75 ps and the layout -17.75 ps, 2.01 ps against the 2.00 ps
+allowed. Every output arc agrees within 1.4 ps. The cause is the model's
+input stimulus. The model drives each input's wire to its first cell with
+an ideal ramp of the port's slew, while the layout is timed with the port's
+driving cell. Behind a long port wire the ramp leaves a slower edge at the
+first cell, so the model's data path is slower than the layout's, which
+makes its setup arcs larger and its hold arcs more negative. At
+ahb_hwdata[6] the edge at the first buffer is 61.3 ps in the model's timing
+and 48.8 ps in the layout's, for the same 44.5 ps at the port, and the data
+path is 1.8 ps slower. Linear interpolation in the model's table adds
+0.07 ps, and rounding of the printed values at most 0.005 ps. At inputs
+behind long port wires (the clk_fab inputs) the model is therefore about
+2 ps pessimistic on setup and about 2 ps optimistic on hold, so a chip that
+times the block with it must keep 3 ps of hold margin at those inputs.
+
+8 Hold-buffer area by level
+===========================
+
+Hold buffers must stay under 7% of the standard-cell area at each level.
+The figures of the closure run (commit 73e837a), from the hold-buffer
+script on the routed layouts, are given in the following table. The block
+counts the four partition copies and the top's own cells.
+
+===================  ===============  ==================  ==================  ======
+Level                Standard cells   Area (um2)          Hold buffers        Share
+                                                          (count, um2)
+===================  ===============  ==================  ==================  ======
+sde_partition        39,816           5,453.59            1,937, 132.43       2.43%
+sde_top, own cells   49,949           6,818.99            5,858, 430.47       6.31%
+block                209,213          28,633.35           13,606, 960.19      3.35%
+===================  ===============  ==================  ==================  ======
+
+At the top, 40% of the hold-buffer area sits on the map banks' inputs,
+because the SRAM view asks for 50 ps of hold, and 38% on the scan chains'
+own paths (runs/README.rst, record 13).
+
+9 Open items and estimates
+==========================
+
+The following items are open or rest on estimates.
+
+* The SRAM and FIFO macros have one typical Liberty view and no layout, so
+  every timing figure on a macro path, the power and the IR drop are
+  estimates, and the macros' GDS must be supplied by the memory provider.
+* The timing model of the top misses its check on one hold arc at SS by
+  0.01 ps over the tolerance (section 7).
+* The top's abstract obstructs the PLL keep-out on every layer (section 1).
+* No timing model is written for the shift mode, which is handed over as
+  constraints.
+* The block has about 174,000 cells against the planned 290,000, with
+  ROW_DEPTH at its maximum of 16.

@@ -94,12 +94,16 @@ check-clock-tree-$(TOP):
 	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS)')
 
 # The same at TT and FF, for the insertion delays of the integration notes
-.PHONY: report-clock-tree-$(TOP)-tt report-clock-tree-$(TOP)-ff
-report-clock-tree-$(TOP)-%:
-	$(call flow_script,$(TOP),$(CURDIR)/flow/clock_tree.tcl,measure_clock_tree_$*, \
-	  $(call flat_inputs,$*) TIMING_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc \
-	  INSERTION_LIMIT=$(INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
-	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS)')
+define clock_tree_report_rule
+.PHONY: report-clock-tree-$$(TOP)-$(1)
+report-clock-tree-$$(TOP)-$(1):
+	$$(call flow_script,$$(TOP),$$(CURDIR)/flow/clock_tree.tcl,measure_clock_tree_$(1), \
+	  $$(call flat_inputs,$(1)) TIMING_SDC=$$(CURDIR)/constraints/$$(TOP)_func.sdc \
+	  INSERTION_LIMIT=$$(INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$$(BLOCK_SKEW_LIMIT) \
+	  PARTITION_SKEW_LIMIT=$$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$$(JUDGED_CLOCKS)')
+endef
+
+$(foreach corner,tt ff,$(eval $(call clock_tree_report_rule,$(corner))))
 
 # -----------------------------------------------------------------------------
 # Shift-mode hold exceptions of the top

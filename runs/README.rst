@@ -35,7 +35,22 @@ Run  Level          Stage      Commit   WNS (ps)  TNS (ps)  Hold SS  Hold FF  Ov
 24   sde_top        sign-off   working  -13.0     -22.7     +39.5    +25.3    -         -          -
 25   sde_top        sign-off   ad3ae01  +26.2     0         +39.5    +17.4    236       7,125.2    53,492
 26   sde_top        sign-off   ad3ae01  +26.2     0         +39.5    +17.4    236       7,125.2    53,492
+27   sde_partition  placement  4b0f06f  +16.0     0         +15.8    -4.1     0.0996    5,276.8    37,568
+28   sde_partition  sign-off   caa0f86  +20.6     0         +34.5    +17.0    64        5,453.6    39,816
+29   sde_top        placement  caa0f86  +40.1     0         +24.2    +3.9     0.0992    6,257.6    38,285
+30   sde_top        ECO        7acba93  +21.5     0         -        +17.8    126       -          -
+31   sde_top        sign-off   7acba93  +28.0     0         +37.3    +17.2    126       -          -
+32   sde_top        ECO        working  +11.4     0         -        +17.4    143       -          -
+33   sde_top        ECO        working  +10.4     0         -        +18.1    174       -          -
+34   sde_partition  sign-off   73e837a  +20.6     0         +34.5    +17.0    64        5,453.6    39,816
+35   sde_top        sign-off   73e837a  +28.0     0         +37.3    +17.2    126       6,819.0    49,949
 ===  =============  =========  =======  ========  ========  =======  =======  ========  =========  ======
+
+Runs 28 and 31 are sign-off runs of the working build (28 whole, 31 only
+the slack and electrical groups), and runs 34 and 35 the whole runs of
+make signoff on a clean checkout (record 15). Runs 30, 32 and 33 give the
+routed repair's own figures after the ECO stage; 32 and 33 are the trials
+of record 13, built from a working tree and reverted.
 
 Run 10 is the partition's whole sign-off run (SIGNOFF PASS; 0 router
 violations, drop 0.35%). Run 17 is the top after detailed routing and one
@@ -556,3 +571,49 @@ model's data path is about 2 ps slower. Placing each input buffer at its
 pin (run 33) moved the misses to other clk_fab inputs (ahb_hwrite by
 2.39 ps) and was dropped. The misses stand as an open item with their
 figures.
+
+15 Record: one sign-off run of both levels from a clean checkout (runs 34, 35)
+==============================================================================
+
+make signoff ran on a clean checkout of commit 73e837a with an empty
+build folder. It rebuilt both levels to GDS, the ECO stages included, in
+17 minutes, ran the sign-off command with --record on each level and then
+every own script, in 92 minutes in all. Its last lines of each level were::
+
+    SIGNOFF PASS sde_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sde_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check is not applicable there, because no lock stood beside that
+checkout; the limits files are the locked ones unchanged. The routed DEF of
+each level is identical to that of the working build (same MD5).
+
+Every own script passed but one. The check of the top's timing model failed
+one arc at SS by 0.01 ps over its 2 ps tolerance (record 14); it passed at
+TT and FF when run on the same build afterwards, since make stops at the
+first failing corner. The results are given in the following table.
+
+=================================  ==========================================  ======
+Script                             Result                                      Status
+=================================  ==========================================  ======
+scan shift                         all 4 partition chains, all 20 top chains,  pass
+                                   every shift-exception assertion
+flat timing, 6 sessions            worst setup +19.7 ps (func SS), worst hold  pass
+                                   +17.0 ps (FF)
+shift exceptions (structural)      814 endpoints on 4 exceptions               pass
+timing model of the top            SS: ahb_hwdata[6] hold 2.01 ps off          fail
+                                   (2.00 allowed); TT, FF within 2.00 ps
+hold buffers                       partition 2.43%, top 6.31%                  pass
+SLVT share                         partition 18.80%, top 9.00%                 pass
+clock tree, SS                     insertion 178.4 ps (partition), 432.8 ps    pass
+                                   (block); skew 16.4 ps, 23.1 ps
+four-state reset                   both levels                                 pass
+equivalence, routed netlists       both levels EQUIVALENT                      pass
+floorplan checks                   both levels, aspect 1.976                   pass
+=================================  ==========================================  ======
+
+The mutant survivors are those of record 11 (top 28 of 30 and 18 of 20,
+partition 26 of 30 and 19 of 20). The partition's mutant 107, the test_mode
+mask of a reset synchronizer stuck off, survives the new test-mode run: the
+mask matters only in the two scan_clk edges in which the stages still hold
+a reset from before test mode, and the logic behind it is already cleared
+then.
