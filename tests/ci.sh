@@ -72,9 +72,14 @@ step final_sde_top make final-sde_top
 # -----------------------------------------------------------------------------
 # Top checks: the routed sign-off groups beside the short checks
 # -----------------------------------------------------------------------------
-step routed_sde_top signoff_step build/ci/routed_sde_top.signoff.log \
-  signoff/sde_top.toml --only lock,routing,slack,electrical,clocks --out build/ci/so_routed_sde_top &
-routed_top_job=$!
+# The timing groups and the routing and clock groups of the top each take
+# some twenty minutes, so they run as two sign-off runs side by side
+step routed_timing_sde_top signoff_step build/ci/routed_timing_sde_top.signoff.log \
+  signoff/sde_top.toml --only lock,slack,electrical --out build/ci/so_routed_timing_sde_top &
+routed_timing_job=$!
+step routed_layout_sde_top signoff_step build/ci/routed_layout_sde_top.signoff.log \
+  signoff/sde_top.toml --only lock,routing,clocks --out build/ci/so_routed_layout_sde_top &
+routed_layout_job=$!
 
 # The early runs write under build/signoff, so the top's waits for the
 # partition's checks
@@ -88,7 +93,8 @@ step fourstate_sde_top make fourstate-sde_top NETLIST=build/sde_top/layout/final
 step scan_shift make scan-shift
 step shift_exceptions make check-shift-exceptions-sde_top
 
-wait $routed_top_job
+wait $routed_timing_job
+wait $routed_layout_job
 wait $verification_job
 
 # -----------------------------------------------------------------------------
@@ -96,7 +102,7 @@ wait $verification_job
 # -----------------------------------------------------------------------------
 expected=(bench_sde_partition bench_sde_top synth_sde_partition final_sde_partition views_sde_partition
   early_sde_partition floorplan_sde_partition routed_sde_partition equiv_sde_partition fourstate_sde_partition
-  synth_sde_top final_sde_top routed_sde_top early_sde_top floorplan_sde_top equiv_sde_top fourstate_sde_top
+  synth_sde_top final_sde_top routed_timing_sde_top routed_layout_sde_top early_sde_top floorplan_sde_top equiv_sde_top fourstate_sde_top
   scan_shift shift_exceptions)
 passed=0
 failed=0
