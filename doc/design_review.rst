@@ -265,8 +265,8 @@ RV-07  minor     The run table's overflow column      The column gives the place
                  overflow.                            routed runs, and unknown figures
                                                       are withdrawn.
 
-RV-08  minor     CI took 3,110 s against its 30       Bench, mutants and coverage run      record 16           see record 16
-                 minute aim.                          beside the flow, and the
+RV-08  minor     CI took 3,110 s against its 30       Bench, mutants and coverage run      record 16           side by side; 3,160 s,
+                 minute aim.                          beside the flow, and the                                 over the aim
                                                       partition's checks beside the top's
                                                       flow.
 =====  ========  ===================================  ===================================  ==================  ====================

@@ -617,3 +617,42 @@ mask of a reset synchronizer stuck off, survives the new test-mode run: the
 mask matters only in the two scan_clk edges in which the stages still hold
 a reset from before test mode, and the logic behind it is already cleared
 then.
+
+The release runs (``signoff run signoff/NAME.toml --release``) were made on
+the working build, whose routed DEF of each level equals that of the
+closure run, with the tree of the release. They ended::
+
+    SIGNOFF PASS sde_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sde_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+16 Record: CI side by side
+==========================
+
+tests/ci.sh now runs its independent steps side by side: the bench,
+mutant and coverage runs beside the flow, the partition's checks beside the
+top's flow, and the top's routed sign-off groups beside its short checks.
+Flows keep 8 threads. A run on a fresh clone of 73e837a with an empty HOME
+passed 19 of 19 steps in 3,427 s, against 3,110 s for the serial script.
+That run overlapped two whole sign-off runs of the release from its 21st
+minute, and its longest step, the top's routed groups, took 2,912 s against
+about 1,350 s alone (the record 11 CI), so its time says little.
+
+The top's routed groups were then split into two sign-off runs side by
+side (timing groups, and routing and clock groups). On a fresh clone of
+434e1ec, which overlapped the end of the top's release run for its first
+18 minutes, the steps were as given in the following table.
+
+=====================================  ==========
+Step                                   Time (s)
+=====================================  ==========
+flows to the routed top                513
+bench, mutants, coverage (partition)   408
+bench, mutants, coverage (top)         714
+partition's routed groups              477
+top, timing groups                     1,212
+top, routing and clock groups          2,646
+=====================================  ==========
+
+The run passed 20 of 20 steps in 3,160 s. The clock group alone took
+2,250 s on the new top, so the routing and clock run sets the time, and CI
+stays above its 30 minute aim.

@@ -9,56 +9,65 @@ neighbouring rows. Accepted matches update a disparity map of ten SRAMs,
 which streams out on a 128-bit valid/ready port. An AHB-Lite port holds the
 configuration and the counters.
 
-![routed sde_partition: row-list macros on both side edges, FIFO macros at the pin edge](runs/sde_partition_routed.png)
+![routed sde_top: four partitions in a 2 x 2 array around the spine, ten map banks in four columns to the east](runs/sde_top_routed.png)
 
-The routed top is in runs/sde_top_routed.png and the placed top in runs/sde_top_placed.png. The specification is
-doc/spec.rst, the ports and registers doc/interface.rst, and the design
-review doc/design_review.rst.
+The specification is doc/spec.rst, the ports and registers
+doc/interface.rst, the integration notes doc/integration.rst, and the
+design review doc/design_review.rst. runs/README.rst keeps the run table
+and the records.
 
 ## Status
 
-Both levels sign off. The partition is routed to GDS and its whole sign-off
-run ends SIGNOFF PASS. The top is routed to GDS with four copies of the
-partition, and its whole sign-off run with --record ends SIGNOFF PASS (29
-checks), with hold met at SS, TT and FF in both modes. The project's own
-checks pass on both routed levels.
+Release 1.0 is the commit tagged v1.0, whose message names the release.
+Its figures come from one `make signoff` on a clean checkout of commit
+73e837a (the closure run, runs/README.rst record 15). The release commit
+changes only documents, the CI script and two report targets after
+73e837a, so the closure
+run is also the release run. At the release's tree, `signoff run
+signoff/NAME.toml --release` on the same layouts ended SIGNOFF PASS at both
+levels (partition 29 checks, top 30, the lock check included).
 
-The RTL is frozen (specification, section 11). The outline is given there:
-partitions of 157.248 x 116.640 um at 62% utilization, a 11.880 um spine and
-a 11.664 um vertical channel, two 40 um bank channels, and a die of
-612.144 x 255.960 um (156,685 um2).
+Both levels end SIGNOFF PASS in that run: the partition with 27 checks and
+the top with 28, with setup and hold met at SS, TT and FF in both modes.
+The sign-off command's lock check is not applicable in a checkout without
+the lock beside it; in the working tree it passes. The project's own
+checks pass on both routed levels but one: the check of the top's timing
+model misses on one hold arc at SS by 0.01 ps over its 2 ps tolerance
+(signoff/pending, record 14). By the requirements' definition, which asks
+for the own scripts to pass as well, the block is therefore not yet fully
+signed off. The hand-off views are built by `make handoff`.
 
-The partition figures come from its sign-off run on the layout recorded at
-commit 59b304b (runs/sde_partition_signoff.txt, runs/signoff.csv); rebuilds
-at bf92121 and 3ff6f65 gave an identical DEF, netlist and GDS, and its
-whole sign-off run on the tree of ad3ae01 again ended SIGNOFF PASS with the same
-figures. The top figures come from the whole sign-off run, with --record,
-of the layout built at commit ad3ae01 (runs/sde_top_signoff.txt,
-runs/signoff.csv), and the project's own scripts on that layout and that
-run's netlist and parasitics. runs/README.rst keeps the run table and the
-records.
+The outline is 574.128 x 290.520 um (aspect 1.976, 166,796 um2), with
+partitions of 138.240 x 133.920 um at 62% utilization, an 11.880 um spine
+and an 11.664 um vertical channel (specification, section 7). The figures
+in the following table come from the closure run (runs/signoff.csv,
+runs/sde_partition_signoff.txt, runs/sde_top_signoff.txt) and the own
+scripts in the same run. In both modes the worst hold path of each level is
+the same scan-chain path into an SI pin, which is timed in both modes on
+the same tree, so func and shift give the same hold figures.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS |
-| setup, func, SS, extracted | met | +23.1 ps | +26.2 ps |
-| hold, func, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | +39.5 / +27.2 / +17.4 ps |
-| hold, shift, SS / TT / FF | met | +39.3 / +25.3 / +17.0 ps | +39.5 / +27.2 / +17.4 ps |
-| flat timing, both modes, SS / TT / FF | met | | met; worst setup +17.4 ps (func SS), worst hold +17.0 ps (FF) |
-| clk_core insertion to any flop, SS | at most 650 ps | 172.6 ps | 457.0 ps, flat |
-| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.5 ps | 30.8 ps across the block, 15.5 ps in each copy |
-| hold buffers | under 7% of cell area | 2.47% | 6.23% |
-| SLVT share | at most 32% of cells | 18.4% | 11.4% |
-| static IR drop | 0.5% partition, 1.5% top | 0.35% | 0.59% (estimate: SRAM power) |
-| slew | at most 320 ps | met | met |
+| setup, func, SS / TT / FF | met | +20.6 / +149.9 / +207.4 ps | +28.0 / +147.7 / +200.8 ps |
+| setup, shift, SS / TT / FF | met | +628.0 / +648.8 / +661.5 ps | +165.0 / +329.9 / +421.5 ps |
+| hold, func, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +37.3 / +24.2 / +17.2 ps |
+| hold, shift, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +37.3 / +24.2 / +17.2 ps |
+| flat timing, both modes, SS / TT / FF | met | | met; worst setup +19.7 ps (func SS), worst hold +17.0 ps (FF) |
+| clk_core insertion to any flop, SS | at most 650 ps | 178.4 ps | 432.8 ps, flat |
+| clk_core skew | 60 ps in a partition, 120 ps across the block | 16.4 ps | 23.1 ps across the block, 16.4 ps in each copy |
+| hold buffers | under 7% of cell area | 2.43% (1,937) | 6.31% (5,858); block 3.35% |
+| SLVT share | at most 32% of cells | 18.80% | 9.00% |
+| static IR drop | 0.5% partition, 1.5% top | 0.35% | 0.81% (estimate: SRAM power) |
+| die area | at most 19,100 / 170,000 um2 | 18,513 um2 | 166,796 um2 |
 | router violations | 0 | 0 | 0 |
-| power, workload | | 43.5 mW | 260.8 mW (estimate: SRAM power) |
-| core cycles per event, one-sensor burst | at most 4.0 | 3.998 (bench workload) | 3.998 |
+| power, workload | | 43.2 mW | 259.9 mW (estimate: SRAM power) |
+| core cycles per event, partition backlogged | at most 4.0 | 3.196 | 3.196 |
 | burst lost events | 0 | 0 | 0 |
-| map dropped matches | counted | 0 | 0 |
 | mutants caught, general / control | 85% / 70% | 86.7% / 95% | 93.3% / 90% |
 | line and branch coverage | 90% | 100% / 100% | 100% / 100% |
-| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,763 placed | 34,520 synthesized, 53,492 placed |
+| timing model of the top, each arc | 2% or 2 ps | | SS: 1 hold arc 2.01 ps off; TT, FF met |
+| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,816 placed | 34,520 synthesized, 49,949 placed |
 
 ROW_DEPTH is 16, the largest allowed: the first synthesis at 16 gave about
 34,000 cells a partition, and every smaller depth moves further from the
@@ -67,34 +76,32 @@ planned 65,000. No logic is added to reach a size, so the block is about
 
 The insertion and skew figures are the project's own clock-tree script
 (flow/clock_tree.tcl) on the sign-off netlist and parasitics at SS, with
-derates removed. The sign-off command's own clock_skew_ns is a different
-quantity. The SRAM views are the kit's typical models with a 10% derate, so
-every SRAM timing figure is an estimate, and their power is the
-specification's figure for each macro, so power and drop are estimates.
-
-What is closed: both levels, with sign-off PASS and the project's own
-hold-buffer, SLVT, clock-tree, flat-timing, scan-shift (all 20 chains at
-the top), equivalence, four-state and shift-exception checks passing on
-the routed layouts.
+derates removed. The SRAM views are the kit's typical models with a 10%
+derate at the top, so every SRAM timing figure is an estimate, and their
+power is the specification's figure for each macro, so power and drop are
+estimates. Hold-buffer area by level and the hand-off views are given in
+the integration notes.
 
 What is open or not checked:
 
-- The shift-mode hold exceptions inside one clock rest on the scan flop's
-  Liberty function and a structural check of their endpoints, not on a
-  formal proof.
-- Nine mutants survive within the bars (runs/README.rst, record 11). One
-  of them (the test_mode mask of the core reset) needs a bench run that
-  toggles scan_clk, which no run does.
-- The continuous-integration script passed on a fresh clone of commit
-  77b55ce with an empty HOME (19 passed, 0 failed), but took 3,110 s
-  against its 30 minute aim.
-- map_ready and the AHB-Lite address phase feed logic without an input
-  register, against the rule of the interface document (section 1).
-- The workload's core clock runs at 695 ps, about 860 ppm slow rather than
-  200 ppm, because the bench's clock has a 1 ps step and may not run faster
-  than the period.
+- The timing model of the top misses its own check on one hold arc at SS,
+  by 0.01 ps (record 14). The model drives inputs with an ideal ramp, which
+  makes it about 2 ps optimistic on hold at the clk_fab inputs.
+- Nine mutants survive within the bars (records 11 and 15), among them the
+  partition's test_mode mask of a reset synchronizer, which the new
+  test-mode run does not reach.
+- The sign-off command still notes that the false paths inside scan_clk
+  need the project's proof or assertion. The gate-level shift bench now
+  asserts them at every shift edge (specification, section 10.3).
+- CI (.ci/run) on a fresh clone of 434e1ec with an empty HOME passed 20 of
+  20 steps in 3,160 s, still over its 30 minute aim: the top's routing and
+  clock sign-off groups alone take 44 minutes (record 16).
 - The block has about 174,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum.
+
+The sign-off command `signoff` is a tool that this project needs; only its
+SIGNOFF PASS counts as signed off. The tools for each step are listed in
+tools/README.rst.
 
 ## Build and test
 
@@ -107,8 +114,10 @@ sign-off command `signoff`. Only SIGNOFF PASS counts as signed off.
 | `make` | synthesis, floorplan, placement, partition views, pictures and floorplan checks of both levels |
 | `make final-sde_partition views final-sde_top` | both levels to GDS, with the partition's LEF and Liberty at SS, TT and FF |
 | `make synth-sde_top`, `make cts-sde_partition`, `make route-sde_top` and so on | one stage of one level |
-| `make signoff` | every level to GDS, the sign-off command on each level, and the project's own checks |
-| `make scan-shift`, `make measure`, `make check-shift-exceptions-sde_top`, `make equiv-sde_top NETLIST=...`, `make fourstate-sde_top` | one of the project's own checks |
+| `make signoff` | every level to GDS, the sign-off command with --record on each level, and the project's own checks |
+| `make handoff` | the hand-off views of both levels in build/handoff/ (integration notes, section 7) |
+| `make scan-shift`, `make measure`, `make check-liberty-sde_top`, `make check-shift-exceptions-sde_top`, `make equiv-sde_top NETLIST=...`, `make fourstate-sde_top` | one of the project's own checks |
+| `make report-hold-classes-sde_top` | the top's hold buffers by the class of path |
 | `make ci` | the continuous-integration test (tests/ci.sh); it ends with a line `N passed, N failed` |
 
 Results go to build/, which is not committed.
