@@ -131,15 +131,18 @@ build/$(1)/route/route.odb: build/$(1)/stamps/route.md5
 	cp $$($(1)_RESULTS)/5_route.sdc $$(@D)/route.sdc
 	cp $$($(1)_RESULTS)/5_route.odb $$@
 
-# Last repair of the routed layout with margins, then its shift-mode hold
-# pass and the reroute of the router's last violations, on a copy of the
-# routed database. The repair reads the level's own SDC, not the one written
+# Input ports' first cells moved to their pins, last repair of the routed
+# layout with margins, then its shift-mode hold pass and the reroute of the
+# router's last violations, on a copy of the routed database. The repair reads the level's own SDC, not the one written
 # after the clock tree, so that it picks the budgets' reference register anew.
 # $(1)_RESULTS/1_2_yosys.sdc is written with the floorplan and is kept.
-build/$(1)/eco/eco.odb: build/$(1)/route/route.odb tools/routed_eco.tcl tools/routed_shift_hold.tcl \
-    flow/drc_eco.tcl $$($(1)_CONFIG)
+build/$(1)/eco/eco.odb: build/$(1)/route/route.odb flow/port_buffers.tcl tools/routed_eco.tcl \
+    tools/routed_shift_hold.tcl flow/drc_eco.tcl $$($(1)_CONFIG)
 	mkdir -p $$(@D)
 	cp build/$(1)/route/route.odb $$($(1)_RESULTS)/5_route.odb
+	$$(call flow_script,$(1),$$(CURDIR)/flow/port_buffers.tcl,5_6_port_buffers, \
+	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/1_2_yosys.sdc \
+	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)
 	$$(call flow_script,$(1),$$(CURDIR)/tools/routed_eco.tcl,5_6_eco, \
 	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/1_2_yosys.sdc \
 	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)

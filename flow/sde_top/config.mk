@@ -143,6 +143,11 @@ export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------
+# Each data input's first cell stands within 5 um of its pin, so that the
+# timing model's ideal ramp at the port sees the same wire as a chip's driver
+export PORT_BUFFER_REACH    = 5
+export PORT_BUFFER_CELL     = BUFx4_ASAP7_75t_R
+
 # The last repair aims 10 ps above setup and keeps 25% of the slew limit in
 # hand: sign-off read 7.8 ps of setup miss behind map_ready and slews of up
 # to 450 ps on four long nets between the bank channels
