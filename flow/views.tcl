@@ -78,3 +78,45 @@ proc split_supply_rects {lef_file piece phase} {
 if {[info exists ::env(VIEW_LEF)] && [info exists ::env(PIN_PIECE)]} {
   split_supply_rects $::env(VIEW_LEF) $::env(PIN_PIECE) $::env(PIN_PIECE_PHASE)
 }
+
+# PLL keep-out
+# The level draws nothing below M6 over the keep-out at the south-west corner
+# (PLL_KEEPOUT um square), where the chip places the PLL. Each obstruction of
+# another layer than M6 to M9 is cut round it, so that a chip's tools can
+# place and wire the PLL there. Obstructions on M6 to M9 stay whole.
+proc cut_keepout {lef_file size covered_layers} {
+  set input [open $lef_file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set output [open $lef_file w]
+  set obstruction 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstruction 1
+    } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+      set obstruction 0
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    }
+    if {$obstruction && $layer ni $covered_layers
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      if {$x0 >= $size || $y0 >= $size} {
+        puts $output $line
+        continue
+      }
+      if {$x1 > $size} {
+        puts $output [format "%sRECT  %s %s %s %s ;" $indent $size $y0 $x1 $y1]
+      }
+      if {$y1 > $size} {
+        puts $output [format "%sRECT  %s %s %s %s ;" $indent $x0 $size [expr {min($x1, $size)}] $y1]
+      }
+      continue
+    }
+    puts $output $line
+  }
+  close $output
+}
+
+if {[info exists ::env(VIEW_LEF)] && [info exists ::env(PLL_KEEPOUT)]} {
+  cut_keepout $::env(VIEW_LEF) $::env(PLL_KEEPOUT) {M6 M7 M8 M9}
+}
