@@ -59,7 +59,7 @@ partition_checks() {
     signoff/sde_partition.toml --early build/sde_partition/place/placed.def
   step floorplan_sde_partition make build/sde_partition/place/check.log
   step routed_sde_partition signoff_step build/ci/routed_sde_partition.signoff.log \
-    signoff/sde_partition.toml --only lock,routing,slack,electrical,clocks --out build/ci/so_routed_sde_partition
+    signoff/sde_partition.toml --only lock,routing,macros,grid,slack,electrical,clocks --out build/ci/so_routed_sde_partition
   step equiv_sde_partition make equiv-sde_partition NETLIST=build/sde_partition/layout/final.v
   step fourstate_sde_partition make fourstate-sde_partition NETLIST=build/sde_partition/layout/final.v
 }
@@ -72,13 +72,14 @@ step final_sde_top make final-sde_top
 # -----------------------------------------------------------------------------
 # Top checks: the routed sign-off groups beside the short checks
 # -----------------------------------------------------------------------------
-# The timing groups and the routing and clock groups of the top each take
-# some twenty minutes, so they run as two sign-off runs side by side
+# The timing groups and the layout groups of the top each take some twenty
+# minutes, so they run as two sign-off runs side by side. The top's clock
+# group alone takes over half an hour and is left to make signoff.
 step routed_timing_sde_top signoff_step build/ci/routed_timing_sde_top.signoff.log \
   signoff/sde_top.toml --only lock,slack,electrical --out build/ci/so_routed_timing_sde_top &
 routed_timing_job=$!
 step routed_layout_sde_top signoff_step build/ci/routed_layout_sde_top.signoff.log \
-  signoff/sde_top.toml --only lock,routing,clocks --out build/ci/so_routed_layout_sde_top &
+  signoff/sde_top.toml --only lock,routing,macros,grid --out build/ci/so_routed_layout_sde_top &
 routed_layout_job=$!
 
 # The early runs write under build/signoff, so the top's waits for the
