@@ -46,9 +46,10 @@ on M1 to M5 over it, so the PLL and its wiring may use those layers. The
 block's own wires may cross the keep-out on M6 and M7. clk_core enters at
 x = 51 um on the south edge, beside the keep-out. The block uses M1 to M7
 for signals, and M8 and M9 carry only its power mesh. The chip must not
-route signals over the block on any layer up to M9. Note that the top's
-abstract obstructs M1 to M9 over the whole die, the keep-out included, so a
-chip that places the PLL there must cut the keep-out out of it.
+route signals over the block on any layer up to M9. The top's abstract
+leaves the keep-out open on M1 to M5 and on the threshold-voltage layers,
+so that the PLL can be placed and wired there, and obstructs M6 to M9 over
+the whole die.
 
 2 Power
 =======
@@ -64,8 +65,8 @@ must repeat the drop analysis. The partitions connect to the mesh through
 their M6 supply straps and the top's M7 straps.
 
 The static drop limit of 2% per rail is shared out: 0.5% to a partition and
-1.5% to the top, whose drops add. The figures of the closure run (commit 73e837a) are given in the following
-table. Power is the workload run's activity with the
+1.5% to the top, whose drops add. The figures of the release run (commit
+f26d52c) are given in the following table. Power is the workload run's activity with the
 specification's figure for each SRAM macro, so every power and drop figure
 is an estimate.
 
@@ -85,21 +86,21 @@ chip's tree must account for the block's insertion delay, given here from
 the clock pin to the latest flop on the extracted layout, without on-chip
 variation. clk_core is balanced at the leaves across both levels (the
 specification, section 5.3). The clocks and their insertion delays from the
-closure run are given in the following table.
+release run are given in the following table.
 
 =========  ==========  =====================  ==========================================
 Clock      Period      Source and pin         Insertion to the latest flop, SS / TT / FF
 =========  ==========  =====================  ==========================================
-clk_core   694.4 ps    core PLL, south edge   432.8 / 333.0 / 277.5 ps
-clk_evl    2,777.8 ps  left receiver, west    317.5 / 241.8 / 199.8 ps
-clk_evr    2,777.8 ps  right receiver, west   315.3 / 240.3 / 198.1 ps
-clk_fab    2,500 ps    fabric, north          181.9 / 133.3 / 106.7 ps
+clk_core   694.4 ps    core PLL, south edge   433.7 / 333.0 / 277.5 ps
+clk_evl    2,777.8 ps  left receiver, west    316.8 / 241.8 / 199.8 ps
+clk_evr    2,777.8 ps  right receiver, west   317.6 / 240.3 / 198.1 ps
+clk_fab    2,500 ps    fabric, north          180.8 / 133.3 / 106.7 ps
 scan_clk   10,000 ps   test pin, south        drives every tree through the test
                                               clock muxes, in shift only
 =========  ==========  =====================  ==========================================
 
-The insertion delays are those of the closure run's build (commit
-73e837a), measured by the clock-tree script at each corner. The skew of
+The insertion delays are those of the release run's build (commit
+f26d52c), measured by the clock-tree script at each corner. The skew of
 clk_core at SS is 23.1 ps across the block (limit 120 ps) and
 16.4 ps in each partition copy (limit 60 ps). The four clocks are
 asynchronous to each other in functional mode. Every crossing is
@@ -138,7 +139,10 @@ link's clock pin, because each link clock is forwarded with its data. The
 clk_core and clk_fab budgets count from the mean arrival of the block's
 tree, because both are balanced chip clocks. Every input is driven by a
 BUFx4_ASAP7_75t_R and every output loads 10 fF in the block's own timing.
-The budgets are given in the following table.
+The first cell of each data input is a buffer within 1.1 um of its pin, so
+a data input loads the chip's driver with at most 1.3 fF. The clock inputs
+load it with 2.3 fF (clk_core) to 10.8 fF (clk_fab), and scan_clk with
+6.2 fF. The budgets are given in the following table.
 
 ===========================  ====================  ===========================  ====================
 Ports                        Clock                 Functional mode              Shift mode
@@ -222,11 +226,11 @@ cells in the GDS are empty and must be replaced by the memory layouts. The
 netlists are those of the routed layouts and contain the scan chains, the
 lockup latches and every buffer of the layout.
 
-The LEF abstract of the top blocks every layer from M1 to M9 over the whole
-die and gives the supply pins on M9. The partition's abstract blocks M1 to
-M6 and lists its M6 supply straps in pieces, as the top was built with it
-(specification, section 7.6). Note that the top's abstract also blocks M1
-to M5 over the PLL keep-out.
+The LEF abstract of the top blocks M6 to M9 over the whole die and M1 to M5
+over the die less the PLL keep-out (section 1), and gives the supply pins
+on M9. The partition's abstract blocks M1 to M6 and lists its M6 supply
+straps in pieces, as the top was built with it (specification, section
+7.6).
 
 The extraction rules of the platform hold a single RC corner, so each level
 has one SPEF, which serves all three timing corners. Each timing model is
@@ -259,38 +263,34 @@ read at the 10 fF load plus the output pin's own capacitance, because a
 timer that reads the model adds that capacitance (the top's wire to the
 port) to the net, as the layout's extracted net does. Every arc must agree
 within 2% or 2 ps, whichever is larger, and a port or arc on one side only
-fails the check. The results on the layouts of the closure run (commit
-73e837a) are given in the following table.
+fails the check. The results on the layouts of the release run (commit
+f26d52c) are given in the following table. The check prints the largest
+difference of all arcs, and the split between inputs and outputs was read
+from a copy of it that prints every arc.
 
-======  ===============  ===========================  ======================
-Corner  Arcs compared    Largest difference (ps)      Result
-======  ===============  ===========================  ======================
-SS      1,233            2.13 (ahb_hwdata[6], setup)  fail, 1 hold arc
-TT      1,233            2.00 (rst_fab_n, setup)      pass
-FF      1,233            1.46 (ahb_hwdata[7], setup)  pass
-======  ===============  ===========================  ======================
+======  =============  ==================================  ==================================  ======
+Corner  Arcs compared  Largest difference, inputs (ps)     Largest difference, outputs (ps)    Result
+======  =============  ==================================  ==================================  ======
+SS      1,233          0.43 (ahb_hsel, setup)              1.37 (scan_out[11], early)          pass
+TT      1,233          0.68 (ahb_haddr[0], hold)           0.89 (ahb_hrdata[8], early)         pass
+FF      1,233          0.60 (ahb_haddr[0], hold)           0.86 (ahb_hrdata[0], early)         pass
+======  =============  ==================================  ==================================  ======
 
-The failing arc is the hold arc of ahb_hwdata[6] (fall) at SS, on which the
-model reads -19.75 ps and the layout -17.75 ps, 2.01 ps against the 2.00 ps
-allowed. Every output arc agrees within 1.4 ps. The cause is the model's
-input stimulus. The model drives each input's wire to its first cell with
-an ideal ramp of the port's slew, while the layout is timed with the port's
-driving cell. Behind a long port wire the ramp leaves a slower edge at the
-first cell, so the model's data path is slower than the layout's, which
-makes its setup arcs larger and its hold arcs more negative. At
-ahb_hwdata[6] the edge at the first buffer is 61.3 ps in the model's timing
-and 48.8 ps in the layout's, for the same 44.5 ps at the port, and the data
-path is 1.8 ps slower. Linear interpolation in the model's table adds
-0.07 ps, and rounding of the printed values at most 0.005 ps. At inputs
-behind long port wires (the clk_fab inputs) the model is therefore about
-2 ps pessimistic on setup and about 2 ps optimistic on hold, so a chip that
-times the block with it must keep 3 ps of hold margin at those inputs.
+The model drives each input with an ideal ramp at the port, while the
+layout is timed behind the port's driving cell. Over a long wire from the
+pin to the first cell the ramp leaves a slower edge at that cell, and the
+model's input arcs were up to 2.13 ps off at SS while the first buffers
+stood 5 to 104 um from their pins (Piapiac-SDE runs, record 17). Each data
+input's first buffer is now placed within 1.1 um of its pin, so that the
+model does not depend on the driver. A chip that drives an input through a
+long wire of its own times that wire itself, against the small pin
+capacitance of the model.
 
 8 Hold-buffer area by level
 ===========================
 
 Hold buffers must stay under 7% of the standard-cell area at each level.
-The figures of the closure run (commit 73e837a), from the hold-buffer
+The figures of the release run (commit f26d52c), from the hold-buffer
 script on the routed layouts, are given in the following table. The block
 counts the four partition copies and the top's own cells.
 
@@ -305,7 +305,7 @@ block                209,213          28,633.35           13,606, 960.19      3.
 
 At the top, 40% of the hold-buffer area sits on the map banks' inputs,
 because the SRAM view asks for 50 ps of hold, and 38% on the scan chains'
-own paths (runs/README.rst, record 13).
+own paths (Piapiac-SDE runs, record 13).
 
 9 Open items and estimates
 ==========================
@@ -315,9 +315,6 @@ The following items are open or rest on estimates.
 * The SRAM and FIFO macros have one typical Liberty view and no layout, so
   every timing figure on a macro path, the power and the IR drop are
   estimates, and the macros' GDS must be supplied by the memory provider.
-* The timing model of the top misses its check on one hold arc at SS by
-  0.01 ps over the tolerance (section 7).
-* The top's abstract obstructs the PLL keep-out on every layer (section 1).
 * No timing model is written for the shift mode, which is handed over as
   constraints.
 * The block has about 174,000 cells against the planned 290,000, with

@@ -880,6 +880,12 @@ The map pins sit on the east edge above the short bank columns, where
 BUFx4_ASAP7_75t_R and output loads are 10 fF. rst_evl_n, rst_evr_n and
 rst_core_n are asynchronous inputs with a maximum delay of one core period.
 
+The first cell of every top input other than a clock is a buffer within
+5 um of its pin. The top's timing model drives an input with an ideal ramp
+at the port, and a longer wire ahead of the first cell makes its arcs
+depend on the driver (Piapiac-SDE runs, record 17). The ECO stage moves
+each input's first buffer there after routing.
+
 7.5 Partition port budgets
 --------------------------
 

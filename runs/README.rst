@@ -44,13 +44,18 @@ Run  Level          Stage      Commit   WNS (ps)  TNS (ps)  Hold SS  Hold FF  Ov
 33   sde_top        ECO        working  +10.4     0         -        +18.1    174       -          -
 34   sde_partition  sign-off   73e837a  +20.6     0         +34.5    +17.0    64        5,453.6    39,816
 35   sde_top        sign-off   73e837a  +28.0     0         +37.3    +17.2    126       6,819.0    49,949
+36   sde_top        ECO        c69e6ee  +21.5     0         -        +17.8    126       -          -
+37   sde_top        sign-off   c69e6ee  +28.0     0         +37.3    +17.2    126       -          -
+38   sde_partition  sign-off   f26d52c  +20.6     0         +34.5    +17.0    64        5,453.6    39,816
+39   sde_top        sign-off   f26d52c  +28.0     0         +37.3    +17.2    126       6,819.0    49,949
 ===  =============  =========  =======  ========  ========  =======  =======  ========  =========  ======
 
-Runs 28 and 31 are sign-off runs of the working build (28 whole, 31 only
-the slack and electrical groups), and runs 34 and 35 the whole runs of
-make signoff on a clean checkout (record 15). Runs 30, 32 and 33 give the
-routed repair's own figures after the ECO stage; 32 and 33 are the trials
-of record 13, built from a working tree and reverted.
+Runs 28, 31 and 37 are sign-off runs of the working build (28 whole, 31
+and 37 only the slack and electrical groups). Runs 34 and 35 are the whole
+runs of make signoff on a clean checkout (record 15), and runs 38 and 39
+those of the release (record 18). Runs 30, 32, 33 and 36 give the routed
+repair's own figures after the ECO stage. Runs 32 and 33 are the trials of
+record 13, built from a working tree and reverted.
 
 Run 10 is the partition's whole sign-off run (SIGNOFF PASS; 0 router
 violations, drop 0.35%). Run 17 is the top after detailed routing and one
@@ -656,3 +661,118 @@ top, routing and clock groups          2,646
 The run passed 20 of 20 steps in 3,160 s. The clock group alone took
 2,250 s on the new top, so the routing and clock run sets the time, and CI
 stays above its 30 minute aim.
+
+17 Record: input buffers at their pins (runs 36 to 39)
+======================================================
+
+The check of the top's timing model missed one hold arc at SS (record 14).
+To find the cause, the path of ahb_hwdata[6] into
+u_ahb_regs.cfg_min_score[6] was timed twice at SS on the routed top, with
+the same SPEF and the same 44.5 ps falling edge at the port: once behind
+the port's driving cell, as the layout is timed, and once with an ideal
+ramp at the port, as the model is written. The clock path differed by
+0.1 ps. The data path differed at its first cell, a buffer 62 um from the
+pin, as given in the following table.
+
+==================================  ===========  ==============
+Item (SS, falling edge)             Ideal ramp   Driving cell
+==================================  ===========  ==============
+slew at the first buffer's input    61.3 ps      48.7 ps
+wire delay from the pin             5.0 ps       6.9 ps
+first buffer's delay                54.4 ps      50.9 ps
+port to D of the register           199.0 ps     197.2 ps
+==================================  ===========  ==============
+
+The 1.8 ps of the data path and 0.1 ps of the clock path make up the
+2.0 ps of the miss. At 123 of the 150 inputs the first cell stood over
+5 um from the pin, up to 104 um, because the placer puts a port buffer
+between the pin and its loads. The model's input arcs were up to 2.1 ps
+off there, always with a larger setup and a more negative hold.
+
+flow/port_buffers.tcl now opens the ECO stage. It moves the first buffer of
+each data input that lies over 5 um from its pin to the nearest legal site
+beside the pin, holds every other cell, and routes the nets on both sides
+of each moved buffer again. Clock ports and scan_clk, which is held at 0
+in the functional mode, keep their trees. A port whose first load is not a
+buffer would get a new BUFx4, but none has one. The step moved 119 buffers
+to within 1.1 um of their pins (run 36) and left no router violation. The
+routed repair's figures after it equal those before (setup +21.5 ps, hold
++17.8 ps), and the sign-off command's slack and electrical groups on the
+working build (run 37) gave setup +28.0 ps and hold +17.2 ps, as before.
+The model's input pins now load a chip's driver with at most 1.3 fF, where
+they had a median of 5.2 fF and up to 14.4 fF.
+
+The check of the top's model before and after the change is given in the
+following table: the largest difference of any input arc, read from a copy
+of the check that prints every arc, and the number of failing arcs.
+
+======  =========================  =========================
+Corner  Before (commit 73e837a)    After (commit f26d52c)
+======  =========================  =========================
+SS      2.13 ps, 1 failing         0.43 ps, none failing
+TT      2.00 ps, none failing      0.68 ps, none failing
+FF      1.46 ps, none failing      0.60 ps, none failing
+======  =========================  =========================
+
+The output arcs did not change; their largest difference is 1.37 ps
+(scan_out[11] at SS). The same commit cuts the top's abstract round the PLL
+keep-out on M1 to M5 and on the threshold-voltage layers, which it had
+obstructed over the whole die.
+
+A timing model of the shift mode was tried on the same layout and is not
+handed over. Written from the shift constraints, it was 17 to 42 ps off the
+layout's setup at the three raw resets and 78 to 82 ps off the hold of
+map_ready, whose shift-mode exception the model cannot carry, and the
+layout tool warned that the model cannot know that scan_clk reaches all
+three clock pins of each partition at once.
+
+18 Record: the release run (runs 38 and 39)
+===========================================
+
+make signoff ran on a clean checkout of commit f26d52c with an empty build
+folder, in a checkout that had the lock beside it. It rebuilt both levels
+to GDS, the ECO stages included, in 8 minutes, ran the sign-off command
+with --record on each level (17 minutes for the partition, 65 for the
+top) and then every own script, in 94 minutes in all. make handoff then
+wrote the views of both levels. The last lines of the sign-off runs were::
+
+    SIGNOFF PASS sde_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sde_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The routed DEF, the Liberty models and the LEF abstract of each level are
+identical (same MD5) to those of the working build. Against the closure
+run (record 15) the partition is unchanged, and the top's figures moved
+only where the moved input buffers lie on the path: setup at TT and FF,
+whose worst path starts at map_ready, fell from +147.7 and +200.8 ps to
++140.8 and +195.5 ps. Setup at SS (+28.0 ps), hold (+37.3, +24.2 and
++17.2 ps), the hold buffers (5,858), the drop (0.81%) and the power
+(259.9 mW) are as before. Every own script passed, as given in the
+following table.
+
+=================================  ==========================================  ======
+Check                              Figure                                      Result
+=================================  ==========================================  ======
+scan shift, both levels            4 and 20 chains, exceptions asserted        pass
+shift-mode exceptions of the top   814 endpoints                               pass
+flat timing, 6 mode and corner     worst setup +19.7 ps (func SS), worst       pass
+runs                               hold +17.0 ps (FF)
+timing model of the top            largest difference 1.37 ps (SS), 0.89 ps    pass
+                                   (TT), 0.86 ps (FF), 1,233 arcs each
+hold buffers                       partition 2.43%, top 6.31%                  pass
+SLVT share                         partition 18.80%, top 9.00%                 pass
+clock tree, SS                     insertion 178.4 ps (partition), 433.7 ps    pass
+                                   (block); skew 16.4 ps, 23.1 ps
+four-state reset                   both levels                                 pass
+equivalence, routed netlists       both levels EQUIVALENT                      pass
+floorplan checks                   both levels                                 pass
+=================================  ==========================================  ======
+
+The release runs (``signoff run signoff/NAME.toml --release``) were made
+in the same checkout, on the same layouts, with the figures that the runs
+above recorded in runs/signoff.csv. The tree of the release commit differs
+from that checkout only in documents, records and the CI script, and in
+signoff/pending, whose row for the model check (a row of the project's own,
+which the sign-off command does not judge) is removed. They ended::
+
+    SIGNOFF PASS sde_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sde_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

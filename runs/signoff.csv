@@ -26,8 +26,8 @@ sde_top,exceptions,26
 sde_top,hold_slack_ns,0.017188
 sde_top,max_delays_ns,0.6944
 sde_top,period_ns,0.6944
-sde_top,power_mw,259.853
+sde_top,power_mw,259.866
 sde_top,setup_slack_ns,0.028046
 sde_top,synth_cells,34520
 sde_top,timed_endpoints,38473
-sde_top,wire_length_um,625069
+sde_top,wire_length_um,625075

@@ -18,29 +18,33 @@ and the records.
 
 ## Status
 
-Release 1.0 is the commit tagged v1.0, whose message names the release.
-Its figures come from one `make signoff` on a clean checkout of commit
-73e837a (the closure run, runs/README.rst record 15). The release commit
-changes only documents, the CI script and two report targets after
-73e837a, so the closure
-run is also the release run. At the release's tree, `signoff run
-signoff/NAME.toml --release` on the same layouts ended SIGNOFF PASS at both
-levels (partition 29 checks, top 30, the lock check included).
+Release 1.1 is the commit tagged v1.1, whose message names the release.
+Its figures come from one `make signoff` and one `make handoff` on a clean
+checkout of commit f26d52c (the release run, runs/README.rst records 17
+and 18). After f26d52c the release commit changes only documents, records
+and the CI script, and removes the model check's row from signoff/pending.
+On the layouts of that run, `signoff run signoff/NAME.toml --release`
+ended SIGNOFF PASS at both levels (partition 29 checks, top 30, the lock
+and record checks included).
 
-Both levels end SIGNOFF PASS in that run: the partition with 27 checks and
-the top with 28, with setup and hold met at SS, TT and FF in both modes.
-The sign-off command's lock check is not applicable in a checkout without
-the lock beside it; in the working tree it passes. The project's own
-checks pass on both routed levels but one: the check of the top's timing
-model misses on one hold arc at SS by 0.01 ps over its 2 ps tolerance
-(signoff/pending, record 14). By the requirements' definition, which asks
-for the own scripts to pass as well, the block is therefore not yet fully
-signed off. The hand-off views are built by `make handoff`.
+Both levels end SIGNOFF PASS in the release run: the partition with 28
+checks and the top with 29, the lock check included, with setup and hold
+met at SS, TT and FF in both modes. Every one of the project's own checks
+passes on both routed levels, the check of the top's timing model
+included, so the block is signed off. `make handoff` builds the hand-off
+views (integration notes, section 7).
+
+Release 1.0 (tag v1.0, commit 810b806) had the same partition and the
+same top but for its input buffers. Its check of the top's timing model
+missed one hold arc at SS by 0.01 ps, so it was not fully signed off.
+Release 1.1 places the first buffer of each data input beside its pin,
+which brings every input arc of the model within 0.7 ps of the layout,
+and opens the PLL keep-out below M6 in the top's abstract (record 17).
 
 The outline is 574.128 x 290.520 um (aspect 1.976, 166,796 um2), with
 partitions of 138.240 x 133.920 um at 62% utilization, an 11.880 um spine
 and an 11.664 um vertical channel (specification, section 7). The figures
-in the following table come from the closure run (runs/signoff.csv,
+in the following table come from the release run (runs/signoff.csv,
 runs/sde_partition_signoff.txt, runs/sde_top_signoff.txt) and the own
 scripts in the same run. In both modes the worst hold path of each level is
 the same scan-chain path into an SI pin, which is timed in both modes on
@@ -49,12 +53,12 @@ the same tree, so func and shift give the same hold figures.
 | Target | Limit | Partition | Top |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS |
-| setup, func, SS / TT / FF | met | +20.6 / +149.9 / +207.4 ps | +28.0 / +147.7 / +200.8 ps |
-| setup, shift, SS / TT / FF | met | +628.0 / +648.8 / +661.5 ps | +165.0 / +329.9 / +421.5 ps |
+| setup, func, SS / TT / FF | met | +20.6 / +149.9 / +207.4 ps | +28.0 / +140.8 / +195.5 ps |
+| setup, shift, SS / TT / FF | met | +628.0 / +648.8 / +661.5 ps | +165.0 / +328.8 / +420.0 ps |
 | hold, func, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +37.3 / +24.2 / +17.2 ps |
 | hold, shift, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +37.3 / +24.2 / +17.2 ps |
 | flat timing, both modes, SS / TT / FF | met | | met; worst setup +19.7 ps (func SS), worst hold +17.0 ps (FF) |
-| clk_core insertion to any flop, SS | at most 650 ps | 178.4 ps | 432.8 ps, flat |
+| clk_core insertion to any flop, SS | at most 650 ps | 178.4 ps | 433.7 ps, flat |
 | clk_core skew | 60 ps in a partition, 120 ps across the block | 16.4 ps | 23.1 ps across the block, 16.4 ps in each copy |
 | hold buffers | under 7% of cell area | 2.43% (1,937) | 6.31% (5,858); block 3.35% |
 | SLVT share | at most 32% of cells | 18.80% | 9.00% |
@@ -66,7 +70,7 @@ the same tree, so func and shift give the same hold figures.
 | burst lost events | 0 | 0 | 0 |
 | mutants caught, general / control | 85% / 70% | 86.7% / 95% | 93.3% / 90% |
 | line and branch coverage | 90% | 100% / 100% | 100% / 100% |
-| timing model of the top, each arc | 2% or 2 ps | | SS: 1 hold arc 2.01 ps off; TT, FF met |
+| timing model of the top, each arc | 2% or 2 ps | | met; largest 1.37 ps (an output arc at SS), inputs 0.68 ps |
 | cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,816 placed | 34,520 synthesized, 49,949 placed |
 
 ROW_DEPTH is 16, the largest allowed: the first synthesis at 16 gave about
@@ -84,9 +88,9 @@ the integration notes.
 
 What is open or not checked:
 
-- The timing model of the top misses its own check on one hold arc at SS,
-  by 0.01 ps (record 14). The model drives inputs with an ideal ramp, which
-  makes it about 2 ps optimistic on hold at the clk_fab inputs.
+- No timing model of the shift mode is handed over, only its constraints.
+  A trial model was up to 82 ps off the layout at map_ready and the raw
+  resets (record 17).
 - Nine mutants survive within the bars (records 11 and 15), among them the
   partition's test_mode mask of a reset synchronizer, which the new
   test-mode run does not reach.
