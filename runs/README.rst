@@ -776,3 +776,29 @@ which the sign-off command does not judge) is removed. They ended::
 
     SIGNOFF PASS sde_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS sde_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+19 Record: CI within its aim
+============================
+
+CI now runs the macros and grid groups at both levels, which judge an
+illegal macro and an unconnected supply, and leaves the top's clock group
+to make signoff. That group took 2,250 s of the 3,160 s run of record 16
+and is not among the checks that CI must make. On a fresh clone of
+1fc353e with an empty HOME, run alone, the steps were as given in the
+following table.
+
+=====================================  ==========
+Step                                   Time (s)
+=====================================  ==========
+flows to the routed top                515
+bench, mutants, coverage (partition)   403
+bench, mutants, coverage (top)         692
+partition's routed groups              459
+top, timing groups                     1,168
+top, routing, macros and grid groups   1,100
+=====================================  ==========
+
+The run passed 20 of 20 steps in 1,684 s. A first run in a cleared
+environment (env -i) failed every flow step at synthesis, because the
+synthesis script reads FLOW_HOME from the environment and the make files
+do not export their default. The machine's environment sets it.

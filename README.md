@@ -97,9 +97,9 @@ What is open or not checked:
 - The sign-off command still notes that the false paths inside scan_clk
   need the project's proof or assertion. The gate-level shift bench now
   asserts them at every shift edge (specification, section 10.3).
-- CI (.ci/run) on a fresh clone of 434e1ec with an empty HOME passed 20 of
-  20 steps in 3,160 s, still over its 30 minute aim: the top's routing and
-  clock sign-off groups alone take 44 minutes (record 16).
+- CI leaves the top's clock group, which alone takes 37 minutes, to make
+  signoff. CI (.ci/run) on a fresh clone of 1fc353e with an empty HOME
+  passed 20 of 20 steps in 1,684 s, within its 30 minute aim (record 19).
 - The block has about 174,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum.
 
