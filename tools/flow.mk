@@ -2,7 +2,7 @@
 # flow.mk : layout tool command lines and flow invocation
 # =============================================================================
 
-FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_EXE   := /usr/local/bin/laypnr
 VIEWER_EXE   := $(shell command -v openroad)
 FLOW_THREADS := 8
