@@ -20,6 +20,10 @@ JUDGED_CLOCKS        := clk_core
 # for each corner (SS.spef, TT.spef and FF.spef).
 LAYOUT_DEF_$(PARTITION)  ?= build/$(PARTITION)/layout/final.def
 LAYOUT_DEF_$(TOP)        ?= build/$(TOP)/layout/final.def
+LAYOUT_ODB_$(PARTITION)  ?= build/$(PARTITION)/layout/final.odb
+LAYOUT_ODB_$(TOP)        ?= build/$(TOP)/layout/final.odb
+LAYOUT_SDC_$(PARTITION)  ?= build/$(PARTITION)/layout/final.sdc
+LAYOUT_SDC_$(TOP)        ?= build/$(TOP)/layout/final.sdc
 SIGNOFF_OUT_$(PARTITION) ?= build/signoff/$(PARTITION)
 SIGNOFF_OUT_$(TOP)       ?= build/signoff/$(TOP)
 
@@ -118,6 +122,27 @@ check-shift-exceptions-$(TOP):
 	  DEF_FILE=$(CURDIR)/$(LAYOUT_DEF_$(TOP)) SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC_$(TOP)))
 
 # -----------------------------------------------------------------------------
+# Abstracts against release 1.1
+# -----------------------------------------------------------------------------
+# The outline and pins of each level must stay as released, because the
+# chip's floorplan was made with them. The lists in tests/cases are written
+# by flow/abstract_list.tcl and are remade only when a release is meant to
+# move a pin. Both levels are checked before the target fails.
+ABSTRACT_LEF_$(PARTITION) ?= $(VIEW_DIR)/$(PARTITION).lef
+ABSTRACT_LEF_$(TOP)       ?= $(HANDOFF_DIR)/$(TOP)/$(TOP).lef
+
+abstract_check = tclsh flow/abstract_check.tcl $(ABSTRACT_LEF_$(1)) tests/cases/$(1)_abstract.txt
+
+.PHONY: check-abstract $(foreach level,$(LEVELS),check-abstract-$(level))
+check-abstract:
+	status=0; \
+	$(foreach level,$(LEVELS),$(call abstract_check,$(level)) || status=1;) \
+	exit $$status
+
+$(foreach level,$(LEVELS),check-abstract-$(level)): check-abstract-%:
+	$(call abstract_check,$*)
+
+# -----------------------------------------------------------------------------
 # Flat timing of the top
 # -----------------------------------------------------------------------------
 # One session for each mode and corner, each with its own parasitics
@@ -166,6 +191,28 @@ endef
 $(foreach corner,$(MEASURE_CORNERS),$(eval $(call liberty_check_rule,$(corner))))
 
 # -----------------------------------------------------------------------------
+# Workload power by group, unit and flavour
+# -----------------------------------------------------------------------------
+# A report on the sign-off run of each level, with its activity, parasitics
+# and libraries at TT. At the top each partition copy counts with the figure
+# of the partition's own run.
+POWER_REPORT_DIR := build/measure
+POWER_LIBS       := $(filter-out $(MEASURE_LIB_DIR)/fake%,$(call measure_libs,TT))
+
+define power_report_rule
+.PHONY: report-power-$(1)
+report-power-$(1):
+	mkdir -p $$(POWER_REPORT_DIR)/$(1)
+	$$(call flow_script,$(1),$$(CURDIR)/flow/power_breakdown.tcl,measure_power_breakdown, \
+	  SIGNOFF_OUT=$$(abspath $$(SIGNOFF_OUT_$(1))) POWER_LIBS='$$(POWER_LIBS)' \
+	  POWER_LIMITS=$$(CURDIR)/signoff/$(1).limits.toml HARDENED_RUNS='$(2)' \
+	  POWER_REPORT=$$(abspath $$(POWER_REPORT_DIR)/$(1)/power_breakdown.rpt))
+endef
+
+$(eval $(call power_report_rule,$(PARTITION),))
+$(eval $(call power_report_rule,$(TOP),$(PARTITION)=$$(abspath $$(SIGNOFF_OUT_$(PARTITION)))/report.json))
+
+# -----------------------------------------------------------------------------
 # All measurements
 # -----------------------------------------------------------------------------
 # Sessions one after another, each on the flow's thread count
@@ -174,3 +221,71 @@ $(foreach corner,$(MEASURE_CORNERS),$(eval $(call liberty_check_rule,$(corner)))
 .PHONY: measure
 measure: $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) check-clock-tree-$(level)) \
   check-shift-exceptions-$(TOP) check-flat-timing check-liberty-$(TOP)
+
+# -----------------------------------------------------------------------------
+# Hold drift between the flow, sign-off and flat timing
+# -----------------------------------------------------------------------------
+# Hold slack at FF of every endpoint within DRIFT_WINDOW, from the flow's own
+# extraction, from sign-off's SPEF and from the flat design, in each mode, and
+# the drift of each against sign-off's. The drift sets the hold margins
+# (specification, section 8.3). A report only.
+DRIFT_WINDOW   := 0.1
+DRIFT_REPAIRED := 0.030
+DRIFT_DIR      := build/measure
+drift_libs_$(PARTITION) = $(call measure_libs,FF)
+drift_libs_$(TOP)       = $(call measure_libs,FF) $(CURDIR)/build/$(PARTITION)/views/$(PARTITION)_ff.lib
+drift_flow_sdc_func     = $(CURDIR)/$(LAYOUT_SDC_$(1))
+drift_flow_sdc_shift    = $(CURDIR)/constraints/$(1)_shift.sdc
+
+# $(call hold_drift_rules,LEVEL,MODE)
+define hold_drift_rules
+$(DRIFT_DIR)/$(1)/hold_flow_$(2).tsv: FORCE
+	mkdir -p $$(@D)
+	$$(call flow_script,$(1),$$(CURDIR)/flow/hold_drift.tcl,measure_hold_drift_flow_$(2), \
+	  DRIFT_SOURCE=flow ODB_FILE=$$(CURDIR)/$$(LAYOUT_ODB_$(1)) \
+	  DRIFT_SDC=$$(call drift_flow_sdc_$(2),$(1)) DRIFT_WINDOW=$$(DRIFT_WINDOW) DRIFT_OUT=$$(CURDIR)/$$@)
+
+$(DRIFT_DIR)/$(1)/hold_signoff_$(2).tsv: FORCE
+	mkdir -p $$(@D)
+	$$(call flow_script,$(1),$$(CURDIR)/flow/hold_drift.tcl,measure_hold_drift_signoff_$(2), \
+	  DRIFT_SOURCE=signoff ODB_FILE=$$(CURDIR)/$$(LAYOUT_ODB_$(1)) \
+	  DRIFT_LIBS='$$(drift_libs_$(1))' DRIFT_SPEF=$$(CURDIR)/$$(SIGNOFF_OUT_$(1))/parasitics/FF.spef \
+	  DRIFT_SDC=$$(CURDIR)/$$(SIGNOFF_OUT_$(1))/timing/$(2)/FF/effective.sdc \
+	  DRIFT_WINDOW=$$(DRIFT_WINDOW) DRIFT_OUT=$$(CURDIR)/$$@)
+endef
+
+# $(call hold_flat_rule,MODE)
+define hold_flat_rule
+$(DRIFT_DIR)/flat/hold_flat_$(1).tsv: FORCE
+	mkdir -p $$(@D)
+	$$(call flow_script,$$(TOP),$$(CURDIR)/flow/hold_drift.tcl,measure_hold_drift_flat_$(1), \
+	  DRIFT_SOURCE=flat $$(call flat_inputs,ff) DRIFT_LIBS='$$(call measure_libs,FF)' \
+	  DRIFT_SDC=$$(CURDIR)/$$(SIGNOFF_OUT_$$(TOP))/timing/$(1)/FF/effective.sdc \
+	  DRIFT_WINDOW=$$(DRIFT_WINDOW) DRIFT_OUT=$$(CURDIR)/$$@)
+endef
+
+$(foreach mode,$(MEASURE_MODES),$(eval $(call hold_drift_rules,$(PARTITION),$(mode))) \
+  $(eval $(call hold_drift_rules,$(TOP),$(mode))) $(eval $(call hold_flat_rule,$(mode))))
+
+.PHONY: report-hold-drift-$(PARTITION) report-hold-drift-$(TOP)
+report-hold-drift-$(PARTITION): $(foreach mode,$(MEASURE_MODES),$(DRIFT_DIR)/$(PARTITION)/hold_flow_$(mode).tsv \
+  $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$(mode).tsv $(DRIFT_DIR)/flat/hold_flat_$(mode).tsv)
+	@for mode in $(MEASURE_MODES); do \
+	  echo "flow against sign-off, $(PARTITION), $$mode"; \
+	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$$mode.tsv \
+	    $(DRIFT_DIR)/$(PARTITION)/hold_flow_$$mode.tsv $(DRIFT_REPAIRED) || exit 1; \
+	  echo "flat against sign-off of $(PARTITION) alone, $$mode"; \
+	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$$mode.tsv \
+	    $(DRIFT_DIR)/flat/hold_flat_$$mode.tsv $(DRIFT_REPAIRED) $(PARTITION_COPIES) || exit 1; \
+	done
+
+report-hold-drift-$(TOP): $(foreach mode,$(MEASURE_MODES),$(DRIFT_DIR)/$(TOP)/hold_flow_$(mode).tsv \
+  $(DRIFT_DIR)/$(TOP)/hold_signoff_$(mode).tsv $(DRIFT_DIR)/flat/hold_flat_$(mode).tsv)
+	@for mode in $(MEASURE_MODES); do \
+	  echo "flow against sign-off, $(TOP), $$mode"; \
+	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(TOP)/hold_signoff_$$mode.tsv \
+	    $(DRIFT_DIR)/$(TOP)/hold_flow_$$mode.tsv $(DRIFT_REPAIRED) || exit 1; \
+	  echo "flat against sign-off of $(TOP) alone, $$mode"; \
+	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(TOP)/hold_signoff_$$mode.tsv \
+	    $(DRIFT_DIR)/flat/hold_flat_$$mode.tsv $(DRIFT_REPAIRED) || exit 1; \
+	done

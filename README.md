@@ -122,6 +122,7 @@ sign-off command `signoff`. Only SIGNOFF PASS counts as signed off.
 | `make handoff` | the hand-off views of both levels in build/handoff/ (integration notes, section 7) |
 | `make scan-shift`, `make measure`, `make check-liberty-sde_top`, `make check-shift-exceptions-sde_top`, `make equiv-sde_top NETLIST=...`, `make fourstate-sde_top` | one of the project's own checks |
 | `make report-hold-classes-sde_top` | the top's hold buffers by the class of path |
+| `make report-power-sde_partition`, `make report-power-sde_top` | a level's workload power by group, kind, unit and flavour, from its sign-off run, in build/measure/LEVEL/power_breakdown.rpt |
 | `make ci` | the continuous-integration test (tests/ci.sh); it ends with a line `N passed, N failed` |
 
 Results go to build/, which is not committed.
