@@ -23,7 +23,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 remove_fillers
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -design_args $::env(ECO_DESIGN_ARGS) \
+  -design_args $::env(ECO_DESIGN_ARGS) -hold_args [list -hold_missed_only] \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -output_drc $::env(DRC_REPORT)]
 filler_placement $::env(FILL_CELLS)

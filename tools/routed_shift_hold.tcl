@@ -22,7 +22,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 remove_fillers
 repair_routed_timing -skip_design -hold_margin $::env(SHIFT_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -hold_args [list -hold_missed_only] -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -output_drc $::env(DRC_REPORT)]
 filler_placement $::env(FILL_CELLS)
 check_placement
