@@ -66,10 +66,18 @@ proc driver_location {net} {
 # own, a copy of the nearest leaf's driver on the same input net. The macro is
 # then clocked at the same depth as the leaf's registers, and the leaf keeps
 # its slew.
+# A macro behind its own clock gate keeps it: the gate, sized like the leaf
+# drivers, takes the buffer's place and stands beside the macro's pin.
 set hung 0
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign $entry inst_name pin_name net_name gate_name
+  set macro_iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set iterm $macro_iterm
+  if {$gate_name ne ""} {
+    set gate [$block findInst $gate_name]
+    $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE_CELL)]
+    set iterm [$gate findITerm CLK]
+  }
   set root [$block findNet $net_name]
   set leaves [tree_leaves $root]
   if {[llength $leaves] == 0} {
@@ -78,8 +86,8 @@ foreach entry $::macro_clock_pins {
     continue
   }
 
-  set pin_x [[$iterm getBBox] xMin]
-  set pin_y [[$iterm getBBox] yMin]
+  set pin_x [[$macro_iterm getBBox] xMin]
+  set pin_y [[$macro_iterm getBBox] yMin]
   set best_net ""
   set best_distance 0
   foreach leaf $leaves {
@@ -110,6 +118,15 @@ foreach entry $::macro_clock_pins {
     if {![$driver_iterm isInputSignal]} continue
     set driver_iterm
   }] 0] getNet]
+
+  if {$gate_name ne ""} {
+    $iterm connect $input_net
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    incr hung
+    puts [format "Macro clock %s/%s through %s, beside %s" $inst_name $pin_name $gate_name [$best_net getName]]
+    continue
+  }
 
   set buffer_name "clkbuf_macro_$hung"
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $buffer_name]

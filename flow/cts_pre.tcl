@@ -24,7 +24,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net eq "NULL" || $net eq ""} {
       continue
     }
-    lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
+
+    # A macro behind its own clock gate keeps the gate: the gate's clock pin
+    # comes off instead, and is hung on the leaf in its place
+    set gate_iterm ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate_iterm [[$driver getInst] findITerm CLK]
+      }
+    }
+    if {$gate_iterm ne ""} {
+      set gate_net [$gate_iterm getNet]
+      lappend ::macro_clock_pins [list [$inst getName] $pin_name [$gate_net getName] [[$gate_iterm getInst] getName]]
+      $gate_iterm disconnect
+      continue
+    }
+
+    lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName] ""]
     $iterm disconnect
   }
 }

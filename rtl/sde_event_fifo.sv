@@ -132,14 +132,15 @@ module sde_event_fifo (
   logic [5:0]  read_bin;
 
   sde_regfile_32x46 u_storage (
-    .wclk  (clk_link),
-    .wen   (write_enable),
-    .waddr (write_bin[4:0]),
-    .wdata ({11'd0, in_store_only, in_row, in_event}),
-    .rclk  (clk_core),
-    .ren   (read_enable),
-    .raddr (read_bin[4:0]),
-    .rdata (read_word)
+    .wclk    (clk_link),
+    .scan_en (scan_en),
+    .wen     (write_enable),
+    .waddr   (write_bin[4:0]),
+    .wdata   ({11'd0, in_store_only, in_row, in_event}),
+    .rclk    (clk_core),
+    .ren     (read_enable),
+    .raddr   (read_bin[4:0]),
+    .rdata   (read_word)
   );
 
   // --------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module sde_map_bank (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   output logic         sweep_done,
   input  logic         match_valid,
   input  logic [7:0]   match_address,
@@ -372,12 +373,13 @@ module sde_map_bank (
   end
 
   sde_sram_256x256 u_sram (
-    .clk   (clk),
-    .ce    (memory_enable),
-    .we    (memory_write),
-    .addr  (memory_address),
-    .wdata (memory_data),
-    .rdata (memory_read)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (memory_enable),
+    .we      (memory_write),
+    .addr    (memory_address),
+    .wdata   (memory_data),
+    .rdata   (memory_read)
   );
 
 endmodule

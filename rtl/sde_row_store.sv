@@ -300,12 +300,13 @@ module sde_row_store #(
     end
 
     sde_sram_64x256 u_sram (
-      .clk   (clk_core),
-      .ce    (ce),
-      .we    (we),
-      .addr  (address),
-      .wdata (write_data),
-      .rdata (read_data[macro])
+      .clk     (clk_core),
+      .scan_en (scan_en),
+      .ce      (ce),
+      .we      (we),
+      .addr    (address),
+      .wdata   (write_data),
+      .rdata   (read_data[macro])
     );
   end
 

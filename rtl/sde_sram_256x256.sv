@@ -4,6 +4,7 @@
 
 module sde_sram_256x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -11,8 +12,19 @@ module sde_sram_256x256 (
   output logic [255:0] rdata
 );
 
+  logic macro_clock;
+
+  // The macro draws its clock energy on every edge, so its clock runs
+  // only in cycles with an access. Read data holds while it is stopped.
+  sde_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram7_256x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

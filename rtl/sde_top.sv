@@ -536,6 +536,7 @@ module sde_top (
     sde_map_bank u_bank (
       .clk             (core_clock),
       .rst             (rst_core),
+      .scan_en         (scan_en),
       .sweep_done      (sweep_done[k]),
       .match_valid     (bank_valid[k]),
       .match_address   (bank_address),

@@ -113,6 +113,8 @@ export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 30
 export CLOCK_WIRE_LAYER     = M5
 export MACRO_CLOCK_PINS     = clk
+# Each macro's clock gate takes the place of its leaf buffer
+export MACRO_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
