@@ -124,6 +124,7 @@ build/$(1)/route/route.odb: build/$(1)/stamps/route.md5
 	$$(call flow_make,$(1),do-route)
 	$(if $(filter $(1),$(ROUTED_SHIFT_HOLD_LEVELS)),$$(call flow_script,$(1),$$(CURDIR)/tools/routed_shift_hold.tcl,5_5_shift_hold, \
 	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SHIFT_SDC=$$(CURDIR)/constraints/$(1)_shift.sdc \
+	  SHIFT_HOLD_MARGIN='$$$$(ROUTED_HOLD_MARGIN)' \
 	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt))
 	$$(call flow_script,$(1),$$(CURDIR)/flow/drc_eco.tcl,5_4_drc_eco, \
 	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/5_route.sdc \

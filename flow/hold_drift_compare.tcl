@@ -3,10 +3,16 @@
 # hold_drift_compare.tcl : hold slack of one source against another
 # =============================================================================
 
-# Usage: hold_drift_compare.tcl REFERENCE OTHER REPAIRED_NS [COPY ...]
+# Usage: hold_drift_compare.tcl ?-exclude PATTERN? REFERENCE OTHER REPAIRED_NS [COPY ...]
 # With COPY names, OTHER is a flat run and each copy's endpoints are compared
 # with the partition's own. The drift is OTHER - REFERENCE, so a negative
-# figure is an endpoint that OTHER reads worse.
+# figure is an endpoint that OTHER reads worse. The near set holds the
+# endpoints that either source reads under REPAIRED_NS.
+set exclude ""
+if {[lindex $argv 0] eq "-exclude"} {
+  set exclude [lindex $argv 1]
+  set argv [lrange $argv 2 end]
+}
 lassign $argv reference_file other_file repaired
 set copies [lrange $argv 3 end]
 if {$repaired eq ""} {
@@ -72,6 +78,9 @@ foreach copy $copies {
   set near {}
   set missing 0
   dict for {pin slack} $reference {
+    if {$exclude ne "" && [string match $exclude $pin]} {
+      continue
+    }
     set name [expr {$copy eq "" ? $pin : "$copy/$pin"}]
     if {![dict exists $other $name]} {
       incr missing
@@ -79,12 +88,12 @@ foreach copy $copies {
     }
     set drift [expr {[dict get $other $name] - $slack}]
     lappend all $drift
-    if {$slack < $repaired} {
+    if {$slack < $repaired || [dict get $other $name] < $repaired} {
       lappend near $drift
     }
   }
   set prefix [expr {$copy eq "" ? "" : "$copy "}]
   summary "${prefix}all" $all
-  summary "${prefix}below [expr {1000 * $repaired}] ps" $near
+  summary "${prefix}either below [expr {1000 * $repaired}] ps" $near
   puts "${prefix}reference endpoints outside the other's window: $missing"
 }

@@ -228,7 +228,9 @@ measure: $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) check
 # Hold slack at FF of every endpoint within DRIFT_WINDOW, from the flow's own
 # extraction, from sign-off's SPEF and from the flat design, in each mode, and
 # the drift of each against sign-off's. The drift sets the hold margins
-# (specification, section 8.3). A report only.
+# (specification, section 5.4). A report only. In shift the synchronizer
+# first stages are left out of the flat comparison, because the top's
+# constraints give them no hold check in that mode.
 DRIFT_WINDOW   := 0.1
 DRIFT_REPAIRED := 0.030
 DRIFT_DIR      := build/measure
@@ -275,7 +277,9 @@ report-hold-drift-$(PARTITION): $(foreach mode,$(MEASURE_MODES),$(DRIFT_DIR)/$(P
 	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$$mode.tsv \
 	    $(DRIFT_DIR)/$(PARTITION)/hold_flow_$$mode.tsv $(DRIFT_REPAIRED) || exit 1; \
 	  echo "flat against sign-off of $(PARTITION) alone, $$mode"; \
-	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$$mode.tsv \
+	  exclude=; [ $$mode = shift ] && exclude='*.stage1*/D'; \
+	  tclsh flow/hold_drift_compare.tcl $${exclude:+-exclude "$$exclude"} \
+	    $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$$mode.tsv \
 	    $(DRIFT_DIR)/flat/hold_flat_$$mode.tsv $(DRIFT_REPAIRED) $(PARTITION_COPIES) || exit 1; \
 	done
 

@@ -115,9 +115,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
   $(LAYOUT_CTS_ARGS)
 export LEVEL_SDC            = $(RESULTS_DIR)/1_2_yosys.sdc
 
-# Hold is repaired at both corners to 15 ps, which covers the drift between
-# the partition alone and the partition in flat timing at the top
-export HOLD_SLACK_MARGIN    = 15
+# Hold is repaired at both corners to 4 ps above the uncertainty. The routed
+# flow reads at most 2.6 ps more than sign-off on the same endpoints, and
+# flat timing at most 0.03 ps less (specification, section 5.4).
+export HOLD_SLACK_MARGIN    = 4
 export SETUP_SLACK_MARGIN   = 0
 export ROUTED_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
 

@@ -123,16 +123,20 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
   $(LAYOUT_CTS_ARGS)
 export LEVEL_SDC            = $(RESULTS_DIR)/1_2_yosys.sdc
 
-# Hold is repaired at both corners to 15 ps, as in the partition
-export HOLD_SLACK_MARGIN    = 15
+# Hold is repaired at both corners to 8 ps on the routed layout. Sign-off
+# reads up to 5.4 ps less than the flow there, and flat timing up to 2.5 ps
+# less behind the partition views (specification, section 5.4). Before
+# routing only the ends that miss are mended: padding to a margin on the
+# estimated wires left the map bank pins 25 to 60 ps over it.
+export HOLD_SLACK_MARGIN    = -1
 export SETUP_SLACK_MARGIN   = 0
-export ROUTED_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN   = 8
 
 # Slew and load keep 10% in hand on the routed layout: the first routed top
 # left 19 pins over the 320 ps slew limit at sign-off's extraction
 export ROUTED_DESIGN_ARGS   = -slew_margin 10 -cap_margin 10
 
-# Shift hold between trees is padded to the same margin, since the routed
+# Shift hold between trees is mended in the same way, since the routed
 # repair times the functional mode alone
 export SHIFT_HOLD_MARGIN    = $(HOLD_SLACK_MARGIN)
 
@@ -156,9 +160,9 @@ export PORT_BUFFER_CELL     = BUFx4_ASAP7_75t_R
 export ECO_SETUP_MARGIN     = 10
 export ECO_DESIGN_ARGS      = -slew_margin 25 -cap_margin 10
 
-# The shift-mode hold pass after it keeps the flow's hold margin. The budgets'
+# The shift-mode hold pass after it keeps the routed hold margin. The budgets'
 # reference register is chosen on the routed wires there, as at sign-off.
-export ECO_SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_SHIFT_HOLD_MARGIN = $(ROUTED_HOLD_MARGIN)
 
 # Fillers only: decap cells placed after routing can break spacing to wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
