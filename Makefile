@@ -156,14 +156,25 @@ build/$(1)/eco/eco.odb: build/$(1)/route/route.odb flow/port_buffers.tcl tools/r
 	  DRC_REPORT=$$(CURDIR)/build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt)
 	cp $$($(1)_RESULTS)/5_route.odb $$@
 
+# Threshold swaps for leakage on a copy of the last routed database. A swap
+# keeps the cell's footprint and pins, so the wires stay as routed.
+build/$(1)/power/power.odb: $(if $(filter $(1),$(ROUTED_ECO_LEVELS)),build/$(1)/eco/eco.odb,build/$(1)/route/route.odb) \
+    flow/vt_recover.tcl $$($(1)_CONFIG)
+	mkdir -p $$(@D)
+	cp $$< $$($(1)_RESULTS)/5_route.odb
+	$$(call flow_script,$(1),$$(CURDIR)/flow/vt_recover.tcl,5_9_vt_recover, \
+	  ODB_FILE=$$($(1)_RESULTS)/5_route.odb SDC_IN=$$($(1)_RESULTS)/5_route.sdc)
+	cp $$($(1)_RESULTS)/5_route.odb $$@
+
 # Final database, DEF, netlist and GDS. The flow's final report times on
 # estimated wires, because sign-off extracts the layout itself and the
 # layout tool's extraction refuses a layout that still has a router short.
-build/$(1)/stamps/final.md5: $(if $(filter $(1),$(ROUTED_ECO_LEVELS)),build/$(1)/eco/eco.odb,build/$(1)/route/route.odb) FORCE
+build/$(1)/stamps/final.md5: build/$(1)/power/power.odb FORCE
 	$$(call write_stamp,$$($(1)_CONFIG),End)
 
 build/$(1)/layout/final.def: build/$(1)/stamps/final.md5
 	mkdir -p $$(@D)
+	cp build/$(1)/power/power.odb $$($(1)_RESULTS)/5_route.odb
 	$$(call flow_make,$(1),do-finish do-gds RCX_RULES=)
 	cp $$($(1)_RESULTS)/6_final.v $$(@D)/final.v
 	cp $$($(1)_RESULTS)/6_final.sdc $$(@D)/final.sdc

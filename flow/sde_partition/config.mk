@@ -135,6 +135,12 @@ export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------
+# Cells off the clock trees take a higher threshold voltage wherever the
+# setup slack stays above the margin, SLVT to LVT and then LVT to RVT
+export VT_SETUP_MARGIN = 5
+export VT_PASSES       = SL:L L:R
+export VT_ROUNDS       = 3
+
 # Fillers only: decap cells placed after routing can break spacing to wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export GDS_ALLOW_EMPTY = fake.*

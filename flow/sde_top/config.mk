@@ -164,6 +164,12 @@ export ECO_DESIGN_ARGS      = -slew_margin 25 -cap_margin 10
 # reference register is chosen on the routed wires there, as at sign-off.
 export ECO_SHIFT_HOLD_MARGIN = $(ROUTED_HOLD_MARGIN)
 
+# Cells off the clock trees take a higher threshold voltage wherever the
+# setup slack stays above the margin, SLVT to LVT and then LVT to RVT
+export VT_SETUP_MARGIN = 10
+export VT_PASSES       = SL:L L:R
+export VT_ROUNDS       = 3
+
 # Fillers only: decap cells placed after routing can break spacing to wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export GDS_ALLOW_EMPTY = fake.*

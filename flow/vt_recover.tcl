@@ -1,0 +1,158 @@
+# =============================================================================
+# vt_recover.tcl : threshold swaps for leakage on the routed layout
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ODB_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Extraction reaches the timer through a SPEF. A swap between flavours keeps
+# the footprint and the pins, so the wires and this extraction stay valid.
+set spef_file [file rootname $::env(ODB_FILE)]_vt.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_file
+read_spef $spef_file
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_IN)
+set_propagated_clock [all_clocks]
+
+set margin $::env(VT_SETUP_MARGIN)
+
+# -----------------------------------------------------------------------------
+# Candidates
+# -----------------------------------------------------------------------------
+# Cells on a clock net, the clock gates, the clock mux and fixed cells keep
+# their flavour, so that insertion and skew stay as built.
+proc flavour_counts {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  return $counts
+}
+
+proc on_clock {inst} {
+  if {[$inst isDoNotTouch] || [string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Worst setup slack of the nets that the cell loads. A swapped cell loads its
+# driver differently, so a path that only passes its driver can fail too.
+proc input_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set slack [get_property $driver slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc output_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# One round from flavour FROM to flavour TO. Every candidate whose worst
+# setup slack is over the margin is swapped at once. Swapped cells that then
+# sit on or load a path under the margin go back, and that repeats until the
+# margin holds; the round is run again on what the first left, since a path
+# that went back whole may take part of its cells.
+proc swap_round {from to} {
+  global db margin
+  set swapped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp "^(.*_ASAP7_75t_)${from}\$" $name -> stem] || [on_clock $inst]} {
+      continue
+    }
+    set target [$db findMaster ${stem}${to}]
+    if {$target eq "NULL" || [output_slack $inst] < $margin} {
+      continue
+    }
+    lappend swapped [list $inst [$inst getMaster]]
+    $inst swapMaster $target
+  }
+  set tried [llength $swapped]
+
+  # A miss that no swapped cell shows at the margin (a changed slew or load
+  # further on) widens the band of cells that go back, 5 ps at a time
+  set band 0
+  while {[llength $swapped] > 0 && [worst_slack -max] < $margin} {
+    set kept {}
+    set restored 0
+    set limit [expr {$margin + $band}]
+    foreach entry $swapped {
+      lassign $entry inst master
+      if {[output_slack $inst] < $limit || [input_slack $inst] < $limit} {
+        $inst swapMaster $master
+        incr restored
+      } else {
+        lappend kept $entry
+      }
+    }
+    set swapped $kept
+    if {$restored == 0} {
+      incr band 5
+    }
+  }
+  puts "Round $from to $to: $tried tried, [llength $swapped] kept"
+  return [llength $swapped]
+}
+
+# -----------------------------------------------------------------------------
+# Swaps
+# -----------------------------------------------------------------------------
+puts "Flavours before: [flavour_counts]"
+puts [format "Worst setup before: %.2f" [worst_slack -max]]
+puts [format "Worst hold before: %.2f" [worst_slack -min]]
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+
+foreach pass $::env(VT_PASSES) {
+  lassign [split $pass :] from to
+  for {set round 0} {$round < $::env(VT_ROUNDS)} {incr round} {
+    if {[swap_round $from $to] == 0} {
+      break
+    }
+  }
+}
+
+puts "Flavours after: [flavour_counts]"
+puts [format "Worst setup after: %.2f" [worst_slack -max]]
+puts [format "Worst hold after: %.2f" [worst_slack -min]]
+
+# A weaker driver must not break a slew or load limit that held before
+set slew_after [sta::max_slew_violation_count]
+set cap_after [sta::max_capacitance_violation_count]
+puts "Slew violations $slew_before to $slew_after, capacitance $cap_before to $cap_after"
+if {$slew_after > $slew_before || $cap_after > $cap_before} {
+  error "threshold swaps added slew or capacitance violations"
+}
+
+check_placement
+write_db $::env(ODB_FILE)
