@@ -39,6 +39,13 @@ set die_height [expr {max($die_height, $grid_y * ceil($least_height / $grid_y))}
 set core_width [expr {$core_area / ($die_height - 2 * $margin)}]
 set die_width [expr {$grid_x * ceil(($core_width + 2 * $margin) / $grid_x)}]
 
+# A frozen outline stands, because the chip's floorplan and the top's die
+# were made with it. The derived one is only reported.
+if {[info exists ::env(OUTLINE_FROZEN)] && $::env(OUTLINE_FROZEN) ne ""} {
+  puts [format "Derived outline %.3f x %.3f um, frozen %s um" $die_width $die_height $::env(OUTLINE_FROZEN)]
+  lassign $::env(OUTLINE_FROZEN) die_width die_height
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

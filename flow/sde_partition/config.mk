@@ -40,7 +40,8 @@ export CORE_UTILIZATION    = 62
 export CORE_ASPECT_RATIO   = 0.98
 export CORE_MARGIN         = 0.54
 export OUTLINE_GRID        = 1.728 4.32
-# Outline frozen with the top's die, held by the floorplan check
+# Outline frozen with the top's die. The floorplan takes it in place of
+# the derived one, and the floorplan check holds it.
 export OUTLINE_FROZEN      = 138.240 133.920
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_partition.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_partition.tcl
