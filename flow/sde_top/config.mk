@@ -165,8 +165,9 @@ export ECO_DESIGN_ARGS      = -slew_margin 25 -cap_margin 10
 export ECO_SHIFT_HOLD_MARGIN = $(ROUTED_HOLD_MARGIN)
 
 # Cells off the clock trees take a higher threshold voltage wherever the
-# setup slack stays above the margin, SLVT to LVT and then LVT to RVT
-export VT_SETUP_MARGIN = 10
+# setup slack stays above the margin, SLVT to LVT and then LVT to RVT. With
+# 10 ps sign-off read the worst setup at SS 12.4 ps below the flow's.
+export VT_SETUP_MARGIN = 25
 export VT_PASSES       = SL:L L:R
 export VT_ROUNDS       = 3
 
