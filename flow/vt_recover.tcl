@@ -79,11 +79,13 @@ proc output_slack {inst} {
 
 # One round from flavour FROM to flavour TO. Every candidate whose worst
 # setup slack is over the margin is swapped at once. Swapped cells that then
-# sit on or load a path under the margin go back, and that repeats until the
-# margin holds; the round is run again on what the first left, since a path
-# that went back whole may take part of its cells.
+# sit on or load a path under the margin go back, until none is left there;
+# the round is run again on what the first left, since a path that went back
+# whole may take part of its cells. A path already under the margin before
+# the swaps holds its slack.
 proc swap_round {from to} {
   global db margin
+  set floor [expr {min($margin, [worst_slack -max])}]
   set swapped {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
@@ -102,7 +104,7 @@ proc swap_round {from to} {
   # A miss that no swapped cell shows at the margin (a changed slew or load
   # further on) widens the band of cells that go back, 5 ps at a time
   set band 0
-  while {[llength $swapped] > 0 && [worst_slack -max] < $margin} {
+  while {[llength $swapped] > 0} {
     set kept {}
     set restored 0
     set limit [expr {$margin + $band}]
@@ -117,6 +119,9 @@ proc swap_round {from to} {
     }
     set swapped $kept
     if {$restored == 0} {
+      if {[worst_slack -max] >= $floor} {
+        break
+      }
       incr band 5
     }
   }
