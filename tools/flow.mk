@@ -8,8 +8,11 @@ VIEWER_EXE   := $(shell command -v openroad)
 FLOW_THREADS := 8
 
 # Layout tool's own options: skew and slew bounds for the clock trees (the flow's
-# CTS_ARGS add them) and the repair hook on the routed layout
-LAYOUT_CTS_ARGS   := -max_skew 40 -max_slew 40
+# CTS_ARGS add them) and the repair hook on the routed layout. The tree builder
+# copies no gate of a clock network: copies of the top's clock muxes each take
+# scan_clk over a wire of their own, which skewed one functional tree by up to
+# 220 ps in shift.
+LAYOUT_CTS_ARGS   := -max_skew 40 -max_slew 40 -no_gate_clones
 ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
 
 # Flow targets of one level: $(call flow_make,LEVEL,TARGETS[,EXECUTABLE])
