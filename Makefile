@@ -103,7 +103,7 @@ build/$(1)/place/placed.def: build/$(1)/stamps/place.md5
 
 # Clock tree, with the macro clock pins moved onto the register tree
 build/$(1)/stamps/cts.md5: build/$(1)/place/placed.def flow/cts_pre.tcl flow/cts_post.tcl \
-    flow/shift_hold.tcl constraints/$(1)_shift.sdc FORCE
+    flow/shift_hold.tcl constraints/$(1)_shift.sdc tools/flow.mk FORCE
 	$$(call write_stamp,$$($(1)_CONFIG),Routing)
 
 build/$(1)/cts/cts.odb: build/$(1)/stamps/cts.md5

@@ -137,8 +137,11 @@ export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 # Finishing
 # -----------------------------------------------------------------------------
 # Cells off the clock trees take a higher threshold voltage wherever the
-# setup slack stays above the margin, SLVT to LVT and then LVT to RVT
-export VT_SETUP_MARGIN = 5
+# setup slack stays above the margin, SLVT to LVT and then LVT to RVT. With
+# 5 ps the partition's SS view gave clk_core a minimum period of 697.5 ps,
+# over its period, because the view reads the worst path about 8 ps below
+# the flow; 10 ps gives 692.5 ps.
+export VT_SETUP_MARGIN = 10
 export VT_PASSES       = SL:L L:R
 export VT_ROUNDS       = 3
 
