@@ -102,7 +102,9 @@ proc swap_round {from to} {
   set tried [llength $swapped]
 
   # A miss that no swapped cell shows at the margin (a changed slew or load
-  # further on) widens the band of cells that go back, 5 ps at a time
+  # further on) widens the band of cells that go back, 5 ps at a time. Past
+  # 50 ps the whole round goes back. The worst path may differ from its
+  # slack before the round by rounding alone, so 0.01 ps counts as equal.
   set band 0
   while {[llength $swapped] > 0} {
     set kept {}
@@ -110,7 +112,7 @@ proc swap_round {from to} {
     set limit [expr {$margin + $band}]
     foreach entry $swapped {
       lassign $entry inst master
-      if {[output_slack $inst] < $limit || [input_slack $inst] < $limit} {
+      if {$band > 50 || [output_slack $inst] < $limit || [input_slack $inst] < $limit} {
         $inst swapMaster $master
         incr restored
       } else {
@@ -118,8 +120,10 @@ proc swap_round {from to} {
       }
     }
     set swapped $kept
+    set worst [worst_slack -max]
+    puts [format "  band %d ps: %d put back, %d kept, worst setup %.2f" $band $restored [llength $swapped] $worst]
     if {$restored == 0} {
-      if {[worst_slack -max] >= $floor} {
+      if {$worst >= $floor - 0.01} {
         break
       }
       incr band 5
