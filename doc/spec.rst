@@ -542,9 +542,73 @@ the partition pin arrivals and its own sinks around the target.
 The trunk runs on M6 in the spine and M7 over the partitions, with a
 non-default rule (double width and spacing), and the tree builder is given
 those layers' RC. SRAM clock pins hang on the register tree, not on a tree
-of their own. The link clocks reach the partitions from the west edge
+of their own. The tree builder makes no copy of a clock mux: in shift each
+copy would take scan_clk over a wire of its own, and one functional tree
+would then reach its registers up to about 220 ps apart. The link clocks reach the partitions from the west edge
 across at most about 420 um and are built in the same way, to the same
 limits. Insertion and skew are judged at SS on the extracted layout.
+
+5.4 Hold margins
+----------------
+
+The layout flow repairs hold at SS and FF to a margin above the 8 ps
+uncertainty, on its own extraction of the routed layout. Sign-off then
+times the same endpoints on its own extraction, and the top is timed flat
+with the partitions' routed parasitics as well as against their views. The
+margin of each level must therefore cover the largest amount by which the
+flow reads a hold slack above sign-off, plus the largest amount by which
+flat timing reads it below the level's own sign-off. Both differences were
+measured at FF on the release 1.1 layouts, over every endpoint whose hold
+slack is below 30 ps in either source, in func and shift (Piapiac-SDE
+runs, record 21). The margins follow in the next table.
+
+=========  ====================  ======================  =====  ======
+Level      Flow over sign-off    Flat under the level    Sum    Margin
+=========  ====================  ======================  =====  ======
+partition  2.57 ps               0.03 ps                 2.6    4 ps
+top        5.37 ps               2.46 ps                 7.8    8 ps
+=========  ====================  ======================  =====  ======
+
+In shift the partition's synchronizer first stages are left out of the flat
+comparison, because the top's shift constraints give them no hold check
+(section 8). The top's flat figure is taken over all its endpoints, because
+its near endpoints drift by less than 0.01 ps.
+
+The partition repairs to its margin before and after routing. Before
+routing the top mends only the endpoints that miss, and takes its margin
+on the routed layout, in both modes. A margin on the estimated wires there
+padded the map bank inputs to 25 to 60 ps above it once routed. The routed
+repair adds delay only to endpoints below the margin, and it leaves every
+other endpoint as it is.
+
+5.5 Memory clock gates
+----------------------
+
+Each SRAM macro draws most of its power on its clock edges, whether it is
+accessed or not, so every macro clock passes a clock gate (sde_clock_gate)
+in its wrapper. The enables are given in the following table.
+
+====================  ===============  ======================  ==========
+Macro                 Clock pin        Gate enable             Instances
+====================  ===============  ======================  ==========
+fakeram7_64x256       clk              chip enable (ce)        16
+fakeregfile_32x46     wclk             write enable (wen)      8
+fakeregfile_32x46     rclk             read enable (ren)       8
+fakeram7_256x256      clk              chip enable (ce)        10
+====================  ===============  ======================  ==========
+
+The gate passes the edge that ends a cycle with its enable set, which is
+the edge at which the macro samples that access, so each macro sees the
+same accesses as with a free clock. Read data holds while the clock is
+stopped. scan_en drives each gate's test enable, as for every other gate.
+
+Each gate stands in for a leaf buffer of the clock tree. The tree is built
+with every macro clock pin off its net, and each pin is then hung on the
+tree at the depth of a leaf buffer, beside the nearest leaf (section 5.3).
+A macro with a gate keeps it there: the gate is sized to ICGx5, placed at
+the macro's clock pin and driven from the net that drives the nearest
+leaf's buffer. The insertion and skew of section 5.3 are judged on the
+built tree with the gates in it.
 
 6 Resets
 ========
@@ -971,6 +1035,40 @@ block       all 34 macros                      57.2 mW
 
 The cell power comes from the activity of the workload run (section 10.2).
 
+7.7 Threshold voltages and leakage
+----------------------------------
+
+Synthesis maps the logic to RVT, LVT and SLVT cells, and SLVT cells must
+stay at most 32% of a level's cells. After routing, a stage on the routed
+database swaps each cell that is not part of a clock tree to a higher
+threshold voltage, first SLVT to LVT and then LVT to RVT, wherever the
+setup slack on the flow's own extraction stays at or above a margin. A
+swapped cell that then sits on or loads a path under the margin goes back.
+Tree buffers, clock gates and clock muxes keep their flavour, so that
+insertion and skew stay as built. A swap keeps the cell's footprint and
+pins, so the routed wires stay as they are, and the stage fails if any slew
+or load violation is added. The margins are given in the following table.
+
+=========  ======  ==========================================================
+Level      Margin  Reason
+=========  ======  ==========================================================
+partition  10 ps   the partition's SS view reads its worst internal path
+                   about 8 ps below the flow, and the top checks the view's
+                   minimum period of clk_core against the period
+top        25 ps   sign-off read the top's worst setup at SS 12.4 ps below
+                   the flow's after swaps at a 10 ps margin
+=========  ======  ==========================================================
+
+A path that is already under the margin before the swaps keeps its slack.
+The figures behind both margins are given in Piapiac-SDE runs, record 24.
+
+The macros' own leakage is fixed by their Liberty views. In release 1.1 it
+was 0.773 mW of the partition's 0.915 mW of leakage and 1.289 mW of the
+top's 1.366 mW (the top's own cells and banks, without the partitions).
+With no cell leakage at all, a level's leakage would therefore fall by at
+most 15.5% at the partition and 5.6% at the top, and the swaps act on the
+standard cells' part only.
+
 8 Test
 ======
 
@@ -980,8 +1078,9 @@ and chains 16 to 19 are the top's own. The flops are swapped for SDFHx1
 floorplan, and stitched by location after the first global placement.
 A chain that crosses from one clock tree to another gets a lockup latch
 (DLLx1) at the crossing. Clock gates are ICGx1 cells behind the clock-gate
-wrapper (sde_clock_gate), with scan_en on the test enable. No chain ends
-on the first stage of a synchronizer, and scan_en gets a buffer tree.
+wrapper (sde_clock_gate), and the memory clock gates of section 5.5 are
+sized to ICGx5 after the clock tree. Every gate has scan_en on its test
+enable. No chain ends on the first stage of a synchronizer, and scan_en gets a buffer tree.
 
 In the shift mode every tree runs on scan_clk, so functional paths between
 domains become paths of one clock. Only the chain's own paths (into SI, the
@@ -1234,6 +1333,9 @@ shift exceptions                  endpoints of the top's shift-mode hold     eve
 timing model of the top           each corner's Liberty model against the    2% or 2 ps an arc,
                                   routed top's port timing under the same    every port
                                   budgets
+abstract against release 1.1      outline, pin names, layers and shapes of   no difference
+                                  each level's LEF against release 1.1's
+                                  list (after make handoff)
 ================================  =========================================  =====================
 
 The scan shift simulation of the top also asserts the shift-mode hold
@@ -1255,9 +1357,14 @@ The RTL is frozen from commit f3f46ba, whose last change made each map bank
 drive zeros on its read-out word outside its return cycle so that the
 read-out selects the word with an OR in each bank channel (section 7.1).
 A later RTL change needs a reason from a report, a review or a failing test.
-The one change since then keeps the two channel words as nets (section
+The first change since then keeps the two channel words as nets (section
 7.1), because the top's routing report showed the banks' words crossing the
-middle columns. It changes no function.
+middle columns. It changes no function. The second puts each SRAM macro's
+clock behind a clock gate in its wrapper (section 5.5), because the
+workload's power breakdown of release 1.1 gave the macros' clock pins
+25.2 mW of the partition's 43.2 mW and 38.7 mW of the top's own power. It
+changes no function at the ports, each macro sees the same accesses, and
+the bench runs unchanged on it.
 The outline was re-derived after the freeze, because the plan's
 partition aspect gave a die 2.39 times as wide as tall (section 7.2). The
 outline now in force is given in the following table.
