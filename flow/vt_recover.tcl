@@ -39,7 +39,8 @@ proc flavour_counts {} {
 }
 
 proc on_clock {inst} {
-  if {[$inst isDoNotTouch] || [string match ICG* [[$inst getMaster] getName]]} {
+  if {[$inst isDoNotTouch] || [string match ICG* [[$inst getMaster] getName]]
+      || [dict exists $::kept_cells [$inst getName]]} {
     return 1
   }
   foreach iterm [$inst getITerms] {
@@ -49,6 +50,29 @@ proc on_clock {inst} {
     }
   }
   return 0
+}
+
+# Cells between a register and a port of VT_KEEP_PORTS keep their flavour.
+# Those ports' budgets count from the clock's mean arrival, and flat timing
+# takes that arrival from a register inside a partition, up to about 32 ps
+# earlier than this level's own timing does.
+set kept_cells [dict create]
+if {[info exists ::env(VT_KEEP_PORTS)] && $::env(VT_KEEP_PORTS) ne ""} {
+  set keep_inputs [get_ports -quiet $::env(VT_KEEP_PORTS) -filter "direction == input"]
+  set keep_outputs [get_ports -quiet $::env(VT_KEEP_PORTS) -filter "direction == output"]
+  set cone {}
+  if {[llength $keep_inputs] > 0} {
+    set cone [concat $cone [get_fanout -from $keep_inputs -only_cells]]
+  }
+  if {[llength $keep_outputs] > 0} {
+    set cone [concat $cone [get_fanin -to $keep_outputs -only_cells]]
+  }
+  foreach cell $cone {
+    if {[get_full_name $cell] ne ""} {
+      dict set kept_cells [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+  puts "Cells kept for the ports' budgets: [dict size $kept_cells]"
 }
 
 # Worst setup slack of the nets that the cell loads. A swapped cell loads its
