@@ -186,13 +186,14 @@ F-01   serious   The bump file of the top's drop      Bumps remade from the new 
                  and the north 57 um have none.
 
 F-02   moderate  The partition width is 0.23% of      The partition outline is frozen as   floorplan check,    fixed
-                 cell area above a snap step: about   a setting beside the die, and the    outline
-                 80 fewer cells give a partition      floorplan check fails when the
-                 136.512 um wide and a die that       derivation leaves it.
+                 cell area above a snap step: about   a setting beside the die, and since  outline
+                 80 fewer cells give a partition      release 1.2 the floorplan takes it
+                 136.512 um wide and a die that       in place of the derived one.
                  fails its frozen outline. 6.8% more
                  cells snap the height up and give a
                  die of 170,722 um2, over the
-                 170,000 um2 goal.
+                 170,000 um2 goal. Release 1.2's
+                 gates gave the narrow partition.
 
 F-03   minor     Comments and text still gave old     Corrected: the M7 strap positions    none                fixed
                  sizes: the M7 straps over the east   over the east column (8.9 to
@@ -271,3 +272,39 @@ RV-08  minor     CI took 3,110 s against its 30       Bench, mutants and coverag
                                                       flow.
 =====  ========  ===================================  ===================================  ==================  ====================
 
+5 Review of the release 1.2 changes
+===================================
+
+The memory clock gates, the hold margins and the threshold swaps of
+release 1.2 (specification, sections 5.4, 5.5 and 7.7) were reviewed from
+the requirements, the specification, the RTL and the flow scripts, with no
+part in the changes. The review found no cycle in which a gate loses or
+adds a macro access in operation, and checked the enables' clock domains,
+read data across a stopped clock, scan shift and the power and leakage
+figures. Its findings are given in the following table.
+
+=====  ========  ===================================  ===================================  ==================  ====================
+ID     Severity  Failing case                         Fix                                  Covered by          Status
+=====  ========  ===================================  ===================================  ==================  ====================
+M-01   minor     An asynchronously asserted reset     Take each gate enable from a flop,   none                open
+                 reaches three gate enables: the      as the row store's sweep enable
+                 FIFO write and read gates through    already is, and correct the
+                 link_rst and held, and the map       constraint comments that say the
+                 bank gate through !rst. A reset      raw resets reach only their
+                 asserted in the gate's setup window  synchronizers.
+                 can give the macro a truncated
+                 clock pulse, where before it only
+                 broke the setup of a data pin.
+M-02   minor     Section 5.4 said that the top mends  Text corrected: before routing the   none                fixed in the
+                 every missing endpoint before        top leaves misses under 1 ps to the                      document
+                 routing, while its margin there is   routed repair.
+                 -1 ps.
+M-03   minor     The hold drift was measured at FF    Measure the drift again on the       runs, record 21     FF measured again,
+                 on release 1.1's layouts, which had  release 1.2 layouts at each corner,                      within the margins;
+                 no memory gates and no threshold     and let the threshold stage put                          SS, TT and the
+                 swaps, and the threshold stage only  cells back, or fail, when an                             stage's guard open
+                 prints the worst hold after the      endpoint's hold drops under the
+                 swaps. A swap lightens its driver's  margin.
+                 load, so an unswapped load of that
+                 driver can lose hold slack.
+=====  ========  ===================================  ===================================  ==================  ====================

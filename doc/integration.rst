@@ -65,18 +65,27 @@ must repeat the drop analysis. The partitions connect to the mesh through
 their M6 supply straps and the top's M7 straps.
 
 The static drop limit of 2% per rail is shared out: 0.5% to a partition and
-1.5% to the top, whose drops add. The figures of the release run (commit
-f26d52c) are given in the following table. Power is the workload run's activity with the
-specification's figure for each SRAM macro, so every power and drop figure
-is an estimate.
+1.5% to the top, whose drops add. The figures of the release run at commit
+03d34c4, the candidate for release 1.2 (Piapiac-SDE runs, record 26), are
+given in the following table, beside those of release 1.1. Power is the workload run's activity at TT with the
+specification's figure for each SRAM macro added to its Liberty power, so
+every power and drop figure is an estimate.
 
-===============  ==============  ===========  ===========================
-Level            Drop (limit)    Power        Basis
-===============  ==============  ===========  ===========================
-sde_partition    0.35% (0.5%)    43.2 mW      one copy, workload run
-sde_top          0.81% (1.5%)    259.9 mW     the block, four copies
-                                              and ten banks included
-===============  ==============  ===========  ===========================
+===============  ==============  ===========  ===========  ==================
+Level            Drop (limit)    Power, 1.2   Power, 1.1   Basis
+===============  ==============  ===========  ===========  ==================
+sde_partition    0.21% (0.5%)    28.4 mW      43.2 mW      one copy
+sde_top          0.47% (1.5%)    163.7 mW     259.9 mW     the block, four
+                                                           copies and ten
+                                                           banks included
+===============  ==============  ===========  ===========  ==================
+
+Each SRAM macro's clock is gated inside the block by its access, so a
+macro draws clock power only in the cycles in which it is read or written
+(specification, section 5.5). A chip-level power analysis must therefore
+use the block's activity, not a free-running macro clock. The leakage at
+TT is 0.857 mW in a partition and 1.312 mW in the top's own cells
+and banks, of which the macros' Liberty leakage is 0.773 mW and 1.289 mW.
 
 3 Clocks
 ========
@@ -86,23 +95,24 @@ chip's tree must account for the block's insertion delay, given here from
 the clock pin to the latest flop on the extracted layout, without on-chip
 variation. clk_core is balanced at the leaves across both levels (the
 specification, section 5.3). The clocks and their insertion delays from the
-release run are given in the following table.
+release run at commit 03d34c4 are given in the following table.
 
 =========  ==========  =====================  ==========================================
 Clock      Period      Source and pin         Insertion to the latest flop, SS / TT / FF
 =========  ==========  =====================  ==========================================
-clk_core   694.4 ps    core PLL, south edge   433.7 / 333.0 / 277.5 ps
-clk_evl    2,777.8 ps  left receiver, west    316.8 / 241.8 / 199.8 ps
-clk_evr    2,777.8 ps  right receiver, west   317.6 / 240.3 / 198.1 ps
-clk_fab    2,500 ps    fabric, north          180.8 / 133.3 / 106.7 ps
+clk_core   694.4 ps    core PLL, south edge   418.2 / 319.1 / 266.2 ps
+clk_evl    2,777.8 ps  left receiver, west    345.1 / 261.5 / 218.8 ps
+clk_evr    2,777.8 ps  right receiver, west   366.4 / 278.0 / 227.3 ps
+clk_fab    2,500 ps    fabric, north          223.9 / 167.6 / 135.9 ps
 scan_clk   10,000 ps   test pin, south        drives every tree through the test
                                               clock muxes, in shift only
 =========  ==========  =====================  ==========================================
 
 The insertion delays are those of the release run's build (commit
-f26d52c), measured by the clock-tree script at each corner. The skew of
-clk_core at SS is 23.1 ps across the block (limit 120 ps) and
-16.4 ps in each partition copy (limit 60 ps). The four clocks are
+03d34c4), measured by the clock-tree script at each corner. The skew of
+clk_core at SS is 29.3 ps across the block (limit 120 ps) and
+14.1 to 14.5 ps in each partition copy (limit 60 ps). In release 1.1 clk_core's
+insertion was 433.7, 333.0 and 277.5 ps. The four clocks are
 asynchronous to each other in functional mode. Every crossing is
 synchronized inside the block and bounded by a maximum delay of one core
 period in the constraints.
@@ -263,18 +273,16 @@ read at the 10 fF load plus the output pin's own capacitance, because a
 timer that reads the model adds that capacitance (the top's wire to the
 port) to the net, as the layout's extracted net does. Every arc must agree
 within 2% or 2 ps, whichever is larger, and a port or arc on one side only
-fails the check. The results on the layouts of the release run (commit
-f26d52c) are given in the following table. The check prints the largest
-difference of all arcs, and the split between inputs and outputs was read
-from a copy of it that prints every arc.
+fails the check. The results on the layouts of the release run at commit
+03d34c4 are given in the following table, with the arc that differs most.
 
-======  =============  ==================================  ==================================  ======
-Corner  Arcs compared  Largest difference, inputs (ps)     Largest difference, outputs (ps)    Result
-======  =============  ==================================  ==================================  ======
-SS      1,233          0.43 (ahb_hsel, setup)              1.37 (scan_out[11], early)          pass
-TT      1,233          0.68 (ahb_haddr[0], hold)           0.89 (ahb_hrdata[8], early)         pass
-FF      1,233          0.60 (ahb_haddr[0], hold)           0.86 (ahb_hrdata[0], early)         pass
-======  =============  ==================================  ==================================  ======
+======  =============  ==================================================  ======
+Corner  Arcs compared  Largest difference (ps)                             Result
+======  =============  ==================================================  ======
+SS      1,233          1.41 (scan_out[12], clock to output, early, rise)   pass
+TT      1,233          0.75 (scan_out[13], clock to output, early, rise)   pass
+FF      1,233          0.66 (scan_out[18], clock to output, early, rise)   pass
+======  =============  ==================================================  ======
 
 The model drives each input with an ideal ramp at the port, while the
 layout is timed behind the port's driving cell. Over a long wire from the
@@ -290,22 +298,24 @@ capacitance of the model.
 ===========================
 
 Hold buffers must stay under 7% of the standard-cell area at each level.
-The figures of the release run (commit f26d52c), from the hold-buffer
-script on the routed layouts, are given in the following table. The block
-counts the four partition copies and the top's own cells.
+The figures of the release run at commit 03d34c4, from the
+hold-buffer script on the routed layouts, are given in the following
+table. The block counts the four partition copies and the top's own cells.
 
 ===================  ===============  ==================  ==================  ======
 Level                Standard cells   Area (um2)          Hold buffers        Share
                                                           (count, um2)
 ===================  ===============  ==================  ==================  ======
-sde_partition        39,816           5,453.59            1,937, 132.43       2.43%
-sde_top, own cells   49,949           6,818.99            5,858, 430.47       6.31%
-block                209,213          28,633.35           13,606, 960.19      3.35%
+sde_partition        38,133           5,323.07            860, 72.91          1.37%
+sde_top, own cells   45,682           6,513.80            1,309, 112.32       1.72%
+block                198,214          27,806.08           4,749, 403.96       1.45%
 ===================  ===============  ==================  ==================  ======
 
-At the top, 40% of the hold-buffer area sits on the map banks' inputs,
-because the SRAM view asks for 50 ps of hold, and 38% on the scan chains'
-own paths (Piapiac-SDE runs, record 13).
+In release 1.1 the shares were 2.43% and 6.31% (block 3.35%), with 960.19
+um2 of hold buffers in the block. The hold margins are now 4 ps at the
+partition and 8 ps at the top (specification, section 5.4), and most of
+the top's former hold buffers stood on shift-mode paths that copies of
+its clock muxes had skewed (Piapiac-SDE runs, record 23).
 
 9 Open items and estimates
 ==========================
@@ -317,5 +327,16 @@ The following items are open or rest on estimates.
   estimates, and the macros' GDS must be supplied by the memory provider.
 * No timing model is written for the shift mode, which is handed over as
   constraints.
-* The block has about 174,000 cells against the planned 290,000, with
+* In the release run at commit 03d34c4, flat timing of the top missed
+  setup in func at SS by 3.9 ps on scan_out[19], against a budget counted
+  from the mean clock arrival (Piapiac-SDE runs, record 26). The flow now
+  keeps such port paths out of the threshold swaps, and the release waits
+  for a clean run of that change.
+* The block has about 170,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum of 16.
+* An asynchronously asserted reset reaches the enables of the FIFO and
+  map bank clock gates, so a reset that falls in a gate's setup window can
+  give that macro a short clock pulse (Piapiac-SDE design review, M-01).
+* The level leakage targets of the power and area recovery are not met, because the
+  macros' own leakage is fixed by their views (specification, section
+  7.7).

@@ -544,9 +544,10 @@ non-default rule (double width and spacing), and the tree builder is given
 those layers' RC. SRAM clock pins hang on the register tree, not on a tree
 of their own. The tree builder makes no copy of a clock mux: in shift each
 copy would take scan_clk over a wire of its own, and one functional tree
-would then reach its registers up to about 220 ps apart. The link clocks reach the partitions from the west edge
-across at most about 420 um and are built in the same way, to the same
-limits. Insertion and skew are judged at SS on the extracted layout.
+would then reach its registers up to about 270 ps apart. The link clocks
+reach the partitions from the west edge across at most about 420 um and
+are built in the same way, to the same limits. Insertion and skew are
+judged at SS on the extracted layout.
 
 5.4 Hold margins
 ----------------
@@ -569,15 +570,21 @@ partition  2.57 ps               0.03 ps                 2.6    4 ps
 top        5.37 ps               2.46 ps                 7.8    8 ps
 =========  ====================  ======================  =====  ======
 
-In shift the partition's synchronizer first stages are left out of the flat
-comparison, because the top's shift constraints give them no hold check
-(section 8). The top's flat figure is taken over all its endpoints, because
-its near endpoints drift by less than 0.01 ps.
+In shift the partition's synchronizer first stages are left out of the
+flat comparison, because the top's shift constraints give them no hold
+check (section 8). On the release 1.1 layouts the top's near endpoints
+drifted by less than 0.01 ps in flat timing, so its flat figure is taken
+over all its endpoints. Measured again at FF on the layouts of the release
+run at commit 03d34c4, with the memory clock gates and the threshold
+swaps, the sums were 3.64 ps at the partition and 7.78 ps at the top, the
+latter with 2.44 ps of flat drift on near endpoints, so both margins
+still hold.
 
 The partition repairs to its margin before and after routing. Before
-routing the top mends only the endpoints that miss, and takes its margin
-on the routed layout, in both modes. A margin on the estimated wires there
-padded the map bank inputs to 25 to 60 ps above it once routed. The routed
+routing the top mends only the endpoints that miss by more than 1 ps,
+leaving the rest to the routed repair, and takes its margin on the routed
+layout, in both modes. A margin on the estimated wires there padded the
+map bank inputs to 25 to 60 ps above it once routed. The routed
 repair adds delay only to endpoints below the margin, and it leaves every
 other endpoint as it is.
 
@@ -1060,7 +1067,12 @@ top        25 ps   sign-off read the top's worst setup at SS 12.4 ps below
 =========  ======  ==========================================================
 
 A path that is already under the margin before the swaps keeps its slack.
-The figures behind both margins are given in Piapiac-SDE runs, record 24.
+At the top, the cells between a register and a map, AHB-Lite or scan port
+keep their flavour as well. Those ports' budgets count from the mean
+arrival of their clock, which flat timing takes from a register inside a
+partition, up to about 32 ps earlier than the top's own timing. The
+figures behind the margins and this rule are given in Piapiac-SDE runs,
+records 24 and 26.
 
 The macros' own leakage is fixed by their Liberty views. In release 1.1 it
 was 0.773 mW of the partition's 0.915 mW of leakage and 1.289 mW of the

@@ -18,89 +18,136 @@ and the records.
 
 ## Status
 
-Release 1.1 is the commit tagged v1.1, whose message names the release.
-Its figures come from one `make signoff` and one `make handoff` on a clean
-checkout of commit f26d52c (the release run, runs/README.rst records 17
-and 18). After f26d52c the release commit changes only documents, records
-and the CI script, and removes the model check's row from signoff/pending.
-On the layouts of that run, `signoff run signoff/NAME.toml --release`
-ended SIGNOFF PASS at both levels (partition 29 checks, top 30, the lock
-and record checks included).
+Release 1.1 is the current release: the commit "Release 1.1: both levels
+signed off, every own check passing; CI of 1fc353e in 1,684 s" (12deeb2,
+`git log --grep "^Release 1.1:"`), whose figures come from the clean run
+of f26d52c. Release 1.0 is the commit "Release 1.0: README status and
+table from the closure run at 73e837a, ..." (810b806), whose check of the
+top's timing model missed one hold arc at SS by 0.01 ps. Tags v1.0 and
+v1.1 are not kept by the landed repository, so each release is named by
+its commit subject.
 
-Both levels end SIGNOFF PASS in the release run: the partition with 28
-checks and the top with 29, the lock check included, with setup and hold
-met at SS, TT and FF in both modes. Every one of the project's own checks
-passes on both routed levels, the check of the top's timing model
-included, so the block is signed off. `make handoff` builds the hand-off
-views (integration notes, section 7).
+Release 1.2, the power and area recovery, is not yet made. One `make
+signoff` and one `make handoff` on a clean checkout of commit 03d34c4 (the
+release run, Piapiac-SDE runs, record 26) ended SIGNOFF PASS at both
+levels, the partition with 28 checks and the top with 29, the lock check
+included, with setup and hold met at SS, TT and FF in both modes, and the
+abstracts of both levels equal to release 1.1's. On the same layouts
+`signoff run signoff/NAME.toml --release` ended SIGNOFF PASS at both
+levels (partition 29 checks, top 30, the lock and record checks
+included). One own check failed:
+flat timing in func at SS missed by 3.9 ps on the path to scan_out[19],
+whose buffers the threshold swaps had slowed. The swaps now leave the
+budgeted port paths as they are (commit 07de6a0), which gave +10.8 ps on
+the release run's layout swapped again, but a clean run of that commit
+has not been made. The figures below are those of the release run at
+03d34c4 and stand until then.
 
-Release 1.0 (tag v1.0, commit 810b806) had the same partition and the
-same top but for its input buffers. Its check of the top's timing model
-missed one hold arc at SS by 0.01 ps, so it was not fully signed off.
-Release 1.1 places the first buffer of each data input beside its pin,
-which brings every input arc of the model within 0.7 ps of the layout,
-and opens the PLL keep-out below M6 in the top's abstract (record 17).
+Against release 1.1, the work for release 1.2 changes the following:
+
+- Each SRAM macro's clock passes a clock gate enabled by its access, which
+  takes the block's workload power from 259.9 mW to 163.7 mW (Piapiac-SDE
+  runs, record 22).
+- The hold margins are 4 ps at the partition and 8 ps at the top, from the
+  measured drift between the flow, sign-off and flat timing, and the top
+  pads hold only on the routed layout (record 21, specification
+  section 5.4).
+- The tree builder makes no copies of the top's clock muxes, whose shift
+  skew had cost most of the top's hold buffers (record 23).
+- A stage after routing swaps cells to higher threshold voltages where the
+  setup slack allows, except on the top's budgeted port paths (record 24,
+  specification section 7.7).
+- The partition's floorplan takes the frozen outline, and an own check
+  holds both levels' abstracts to release 1.1's (record 25).
 
 The outline is 574.128 x 290.520 um (aspect 1.976, 166,796 um2), with
 partitions of 138.240 x 133.920 um at 62% utilization, an 11.880 um spine
-and an 11.664 um vertical channel (specification, section 7). The figures
-in the following table come from the release run (runs/signoff.csv,
-runs/sde_partition_signoff.txt, runs/sde_top_signoff.txt) and the own
-scripts in the same run. In both modes the worst hold path of each level is
-the same scan-chain path into an SI pin, which is timed in both modes on
-the same tree, so func and shift give the same hold figures.
+and an 11.664 um vertical channel (specification, section 7), as in
+release 1.1. The figures in the following table come from the release run
+of release 1.1 and from the release run at 03d34c4 (columns 1.2), with
+runs/signoff.csv, runs/sde_partition_signoff.txt and
+runs/sde_top_signoff.txt holding the latter's sign-off figures. Power and
+leakage are at the power corner (TT) with the bench's workload.
 
-| Target | Limit | Partition | Top |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS |
-| setup, func, SS / TT / FF | met | +20.6 / +149.9 / +207.4 ps | +28.0 / +140.8 / +195.5 ps |
-| setup, shift, SS / TT / FF | met | +628.0 / +648.8 / +661.5 ps | +165.0 / +328.8 / +420.0 ps |
-| hold, func, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +37.3 / +24.2 / +17.2 ps |
-| hold, shift, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +37.3 / +24.2 / +17.2 ps |
-| flat timing, both modes, SS / TT / FF | met | | met; worst setup +19.7 ps (func SS), worst hold +17.0 ps (FF) |
-| clk_core insertion to any flop, SS | at most 650 ps | 178.4 ps | 433.7 ps, flat |
-| clk_core skew | 60 ps in a partition, 120 ps across the block | 16.4 ps | 23.1 ps across the block, 16.4 ps in each copy |
-| hold buffers | under 7% of cell area | 2.43% (1,937) | 6.31% (5,858); block 3.35% |
-| SLVT share | at most 32% of cells | 18.80% | 9.00% |
-| static IR drop | 0.5% partition, 1.5% top | 0.35% | 0.81% (estimate: SRAM power) |
-| die area | at most 19,100 / 170,000 um2 | 18,513 um2 | 166,796 um2 |
-| router violations | 0 | 0 | 0 |
-| power, workload | | 43.2 mW | 259.9 mW (estimate: SRAM power) |
-| core cycles per event, partition backlogged | at most 4.0 | 3.196 | 3.196 |
-| burst lost events | 0 | 0 | 0 |
-| mutants caught, general / control | 85% / 70% | 86.7% / 95% | 93.3% / 90% |
-| line and branch coverage | 90% | 100% / 100% | 100% / 100% |
-| timing model of the top, each arc | 2% or 2 ps | | met; largest 1.37 ps (an output arc at SS), inputs 0.68 ps |
-| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,816 placed | 34,520 synthesized, 49,949 placed |
+| Target | Limit | Partition, 1.1 | Partition, 1.2 | Top, 1.1 | Top, 1.2 |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| setup, func, SS / TT / FF | met | +20.6 / +149.9 / +207.4 ps | +14.6 / +139.9 / +196.9 ps | +28.0 / +140.8 / +195.5 ps | +22.2 / +132.4 / +187.7 ps |
+| setup, shift, SS / TT / FF | met | +628.0 / +648.8 / +661.5 ps | +615.6 / +643.6 / +659.2 ps | +165.0 / +328.8 / +420.0 ps | +165.4 / +328.2 / +419.6 ps |
+| hold, func, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +18.4 / +10.4 / +5.4 ps | +37.3 / +24.2 / +17.2 ps | +21.4 / +14.6 / +5.7 ps |
+| hold, shift, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +18.4 / +10.4 / +5.7 ps | +37.3 / +24.2 / +17.2 ps | +21.4 / +14.6 / +5.7 ps |
+| flat timing, both modes, SS / TT / FF | met | | | met; worst setup +19.7 ps, worst hold +17.0 ps | missed: setup func SS -3.9 ps (scan_out[19]); the other five runs met, worst hold +5.7 ps |
+| clk_core insertion to any flop, SS | at most 650 ps | 178.4 ps | 183.2 ps | 433.7 ps, flat | 418.2 ps, flat |
+| clk_core skew | 60 ps in a partition, 120 ps across the block | 16.4 ps | 15.4 ps | 23.1 ps | 29.3 ps |
+| hold buffers, share of cell area | under 7%; top under 5.0% and partition no higher than 2.43% in 1.2 | 2.43% (1,937) | 1.37% (860) | 6.31% (5,858) | 1.72% (1,309) |
+| standard-cell area | no larger than in 1.1 | 5,453.6 um2 | 5,323.1 um2 | 6,819.0 um2 | 6,513.8 um2 |
+| SLVT share | at most 32% of cells | 18.80% | 8.30% | 9.00% | 1.06% |
+| power, workload | block at least 10% below 259.9 mW | 43.2 mW | 28.4 mW | 259.9 mW, block | 163.7 mW, block (-37.0%) |
+| leakage, level | at least 30% below 1.1 | 0.915 mW | 0.857 mW (-6.3%), pending | 1.366 mW | 1.312 mW (-4.0%), pending |
+| leakage, standard cells | | 0.142 mW | 0.085 mW (-40%) | 0.077 mW | 0.022 mW (-71%) |
+| static IR drop | 0.5% partition, 1.5% top | 0.35% | 0.21% | 0.81% | 0.47% |
+| die area | at most 19,100 / 170,000 um2 | 18,513 um2 | 18,513 um2 | 166,796 um2 | 166,796 um2 |
+| abstract against release 1.1 | no difference | | same (173 pins) | | same (336 pins) |
+| router violations | 0 | 0 | 0 | 0 | 0 |
+| core cycles per event, partition backlogged | at most 4.0 | 3.196 | 3.196 | 3.196 | 3.196 |
+| burst lost events | 0 | 0 | 0 | 0 | 0 |
+| mutants caught, general / control | 85% / 70% | 86.7% / 95% | 90% / 95% | 93.3% / 90% | 90% / 90% |
+| line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| timing model of the top, each arc | 2% or 2 ps | | | met; largest 1.37 ps | met; largest 1.41 ps (an output arc at SS) |
+| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,816 placed | 34,622 synthesized, 38,133 placed | 34,520 synthesized, 49,949 placed | 34,914 synthesized, 45,682 placed |
 
-ROW_DEPTH is 16, the largest allowed: the first synthesis at 16 gave about
-34,000 cells a partition, and every smaller depth moves further from the
-planned 65,000. No logic is added to reach a size, so the block is about
-174,000 cells in all against the planned 290,000.
+The level leakage target cannot be met with the macros kept: their Liberty
+leakage, fixed by their views, was 84.5% of the partition's leakage and
+94.3% of the top's own in release 1.1, so it stands in signoff/pending
+with its figures, and the cells' own leakage is given beside it. ROW_DEPTH
+is 16, the largest allowed: the first synthesis at 16 gave about 34,000
+cells a partition, and every smaller depth moves further from the planned
+65,000. No logic is added to reach a size, so the block is about 170,000
+cells in all against the planned 290,000.
 
 The insertion and skew figures are the project's own clock-tree script
 (flow/clock_tree.tcl) on the sign-off netlist and parasitics at SS, with
 derates removed. The SRAM views are the kit's typical models with a 10%
 derate at the top, so every SRAM timing figure is an estimate, and their
-power is the specification's figure for each macro, so power and drop are
-estimates. Hold-buffer area by level and the hand-off views are given in
-the integration notes.
+power is the specification's figure for each macro plus their Liberty
+clock-pin and leakage power, so power and drop are estimates. Hold-buffer
+area, power and insertion delays by level are given in the integration
+notes.
 
 What is open or not checked:
 
+- Release 1.2 waits for one clean run of commit 07de6a0 or later with
+  every own check passing. Flat timing in func at SS missed by 3.9 ps in
+  the release run at 03d34c4 and stands in signoff/pending (record 26).
+- Level leakage 30% below release 1.1 at each level is not met and stands
+  in signoff/pending: the partition's is 6.3% lower and the top's own
+  4.0%, against a bound of 15.5% and 5.6% that the macros' leakage sets
+  (record 24).
 - No timing model of the shift mode is handed over, only its constraints.
   A trial model was up to 82 ps off the layout at map_ready and the raw
   resets (record 17).
-- Nine mutants survive within the bars (records 11 and 15), among them the
-  partition's test_mode mask of a reset synchronizer, which the new
-  test-mode run does not reach.
+- Mutants survive within the bars (records 11 and 15), among them the
+  partition's test_mode mask of a reset synchronizer, which the test-mode
+  run does not reach.
 - The sign-off command still notes that the false paths inside scan_clk
-  need the project's proof or assertion. The gate-level shift bench now
+  need the project's proof or assertion. The gate-level shift bench
   asserts them at every shift edge (specification, section 10.3).
-- CI leaves the top's clock group, which alone takes 37 minutes, to make
-  signoff. CI (.ci/run) on a fresh clone of 1fc353e with an empty HOME
-  passed 20 of 20 steps in 1,684 s, within its 30 minute aim (record 19).
-- The block has about 174,000 cells against the planned 290,000, with
+- The partition's SS view reads its worst internal path about 8 ps below
+  the flow's own timing, which the top checks as the view's minimum period
+  of clk_core (record 24). The cause within the view was not found.
+- Down-sizing after routing and ordering the scan chains by clock arrival
+  were not tried, because the targets were met without them (records 23
+  and 24).
+- An asynchronously asserted reset reaches three of the memory clock
+  gates' enables, so a reset in a gate's setup window can give that macro
+  a short clock pulse (design review, M-01). The hold drift behind the
+  margins was measured on release 1.1's layouts at FF only, and the
+  threshold stage does not guard hold (M-03); sign-off's hold figures
+  above are met at every corner.
+- CI leaves the top's clock group to make signoff. CI (.ci/run) on a fresh
+  clone of 5b130fb, in an environment cleared but for PATH and with an
+  empty HOME, passed 20 of 20 steps in 1,765 s (record 25).
+- The block has about 170,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum.
 
 The sign-off command `signoff` is a tool that this project needs; only its
@@ -123,6 +170,8 @@ sign-off command `signoff`. Only SIGNOFF PASS counts as signed off.
 | `make scan-shift`, `make measure`, `make check-liberty-sde_top`, `make check-shift-exceptions-sde_top`, `make equiv-sde_top NETLIST=...`, `make fourstate-sde_top` | one of the project's own checks |
 | `make report-hold-classes-sde_top` | the top's hold buffers by the class of path |
 | `make report-power-sde_partition`, `make report-power-sde_top` | a level's workload power by group, kind, unit and flavour, from its sign-off run, in build/measure/LEVEL/power_breakdown.rpt |
+| `make report-hold-drift-sde_partition`, `make report-hold-drift-sde_top` | hold slack at FF from the flow, sign-off and flat timing on the same endpoints, and their drift (specification, section 5.4) |
+| `make check-abstract` | each level's LEF (the top's from `make handoff`) against release 1.1's outline and pins in tests/cases |
 | `make ci` | the continuous-integration test (tests/ci.sh); it ends with a line `N passed, N failed` |
 
 Results go to build/, which is not committed.
