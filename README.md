@@ -146,7 +146,11 @@ What is open or not checked:
   above are met at every corner.
 - CI leaves the top's clock group to make signoff. CI (.ci/run) on a fresh
   clone of 5b130fb, in an environment cleared but for PATH and with an
-  empty HOME, passed 20 of 20 steps in 1,765 s (record 25).
+  empty HOME, passed 20 of 20 steps in 1,765 s (record 25). On a fresh
+  clone of eb77b00 it passed the first 18 steps and was stopped before the
+  top's two routed groups ended. The threshold swaps took the partition's
+  flow from 106 s to 504 s and the top's from 305 s to 604 s, so CI is
+  likely to run over its 30 minute aim. A whole run was not timed.
 - The block has about 170,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum.
 
