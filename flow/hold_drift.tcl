@@ -2,9 +2,10 @@
 # hold_drift.tcl : hold slack of every near endpoint, one source
 # =============================================================================
 
-# Three sources of the same endpoints at the fast corner:
+# Three sources of the same endpoints at one corner:
 #   flow     the routed database with the flow's own extraction, libraries
-#            and constraints, as the last repair saw it
+#            and constraints, as the last repair saw it, read in the scene
+#            DRIFT_SCENE of the flow's corners
 #   signoff  the same database with sign-off's SPEF and its written SDC
 #   flat     both levels' sign-off netlists and SPEFs, partition copies by path
 set source $::env(DRIFT_SOURCE)
@@ -68,18 +69,25 @@ switch $source {
 # -----------------------------------------------------------------------------
 # Only endpoints below DRIFT_WINDOW ns of hold slack are listed, which holds
 # every endpoint that a repair margin can reach.
+set scene_options {}
+if {$source eq "flow"} {
+  set scene_options [list -scenes $::env(DRIFT_SCENE)]
+}
 set ends [sta::find_timing_paths -path_delay min -group_path_count 100000000 \
-  -endpoint_path_count 1 -slack_max $::env(DRIFT_WINDOW)]
+  -endpoint_path_count 1 -slack_max $::env(DRIFT_WINDOW) {*}$scene_options]
 if {[llength $ends] == 0} {
   error "no hold endpoint below $::env(DRIFT_WINDOW) ns"
 }
 
 set output [open $::env(DRIFT_OUT) w]
 puts $output "# endpoint\thold_slack_ns\tsource=$source"
+set worst 1e9
 foreach end $ends {
   set pin [get_full_name [get_property $end endpoint]]
-  puts $output [format "%s\t%.6f" $pin [get_property $end slack]]
+  set slack [get_property $end slack]
+  puts $output [format "%s\t%.6f" $pin $slack]
+  set worst [expr {min($worst, $slack)}]
 }
 close $output
 puts "Endpoints written: [llength $ends] to $::env(DRIFT_OUT)"
-report_worst_slack -min
+puts [format "Worst hold slack: %.4f ns" $worst]

@@ -225,71 +225,85 @@ measure: $(foreach level,$(LEVELS),check-hold-$(level) check-slvt-$(level) check
 # -----------------------------------------------------------------------------
 # Hold drift between the flow, sign-off and flat timing
 # -----------------------------------------------------------------------------
-# Hold slack at FF of every endpoint within DRIFT_WINDOW, from the flow's own
-# extraction, from sign-off's SPEF and from the flat design, in each mode, and
-# the drift of each against sign-off's. The drift sets the hold margins
-# (specification, section 5.4). A report only. In shift the synchronizer
-# first stages are left out of the flat comparison, because the top's
-# constraints give them no hold check in that mode.
+# Hold slack at each corner of every endpoint within DRIFT_WINDOW, from the
+# flow's own extraction, from sign-off's SPEF and from the flat design, in each
+# mode, and the drift of each against sign-off's. The drift sets the hold
+# margins (specification, section 5.4). A report only. In shift the
+# synchronizer first stages are left out of the flat comparison, because the
+# top's constraints give them no hold check in that mode.
 DRIFT_WINDOW   := 0.1
 DRIFT_REPAIRED := 0.030
 DRIFT_DIR      := build/measure
-drift_libs_$(PARTITION) = $(call measure_libs,FF)
-drift_libs_$(TOP)       = $(call measure_libs,FF) $(CURDIR)/build/$(PARTITION)/views/$(PARTITION)_ff.lib
+DRIFT_CORNERS  ?= $(MEASURE_CORNERS)
+# The flow's own session holds its slow and fast corners, and its SDC names
+# the slow library for the port drivers, so TT is read beside the slow one.
+FLOW_CORNERS_ss := slow fast
+FLOW_CORNERS_tt := slow typical
+FLOW_CORNERS_ff := slow fast
+FLOW_SCENE_ss   := slow
+FLOW_SCENE_tt   := typical
+FLOW_SCENE_ff   := fast
+drift_libs_$(PARTITION) = $(call measure_libs,$(CORNER_NAME_$(1)))
+drift_libs_$(TOP)       = $(call measure_libs,$(CORNER_NAME_$(1))) $(CURDIR)/build/$(PARTITION)/views/$(PARTITION)_$(1).lib
 drift_flow_sdc_func     = $(CURDIR)/$(LAYOUT_SDC_$(1))
 drift_flow_sdc_shift    = $(CURDIR)/constraints/$(1)_shift.sdc
 
-# $(call hold_drift_rules,LEVEL,MODE)
+# $(call hold_drift_rules,LEVEL,MODE,CORNER)
 define hold_drift_rules
-$(DRIFT_DIR)/$(1)/hold_flow_$(2).tsv: FORCE
+$(DRIFT_DIR)/$(1)/hold_flow_$(2)_$(3).tsv: FORCE
 	mkdir -p $$(@D)
-	$$(call flow_script,$(1),$$(CURDIR)/flow/hold_drift.tcl,measure_hold_drift_flow_$(2), \
-	  DRIFT_SOURCE=flow ODB_FILE=$$(CURDIR)/$$(LAYOUT_ODB_$(1)) \
+	$$(call flow_script,$(1),$$(CURDIR)/flow/hold_drift.tcl,measure_hold_drift_flow_$(2)_$(3), \
+	  DRIFT_SOURCE=flow CORNERS='$$(FLOW_CORNERS_$(3))' DRIFT_SCENE=$$(FLOW_SCENE_$(3)) ODB_FILE=$$(CURDIR)/$$(LAYOUT_ODB_$(1)) \
 	  DRIFT_SDC=$$(call drift_flow_sdc_$(2),$(1)) DRIFT_WINDOW=$$(DRIFT_WINDOW) DRIFT_OUT=$$(CURDIR)/$$@)
 
-$(DRIFT_DIR)/$(1)/hold_signoff_$(2).tsv: FORCE
+$(DRIFT_DIR)/$(1)/hold_signoff_$(2)_$(3).tsv: FORCE
 	mkdir -p $$(@D)
-	$$(call flow_script,$(1),$$(CURDIR)/flow/hold_drift.tcl,measure_hold_drift_signoff_$(2), \
+	$$(call flow_script,$(1),$$(CURDIR)/flow/hold_drift.tcl,measure_hold_drift_signoff_$(2)_$(3), \
 	  DRIFT_SOURCE=signoff ODB_FILE=$$(CURDIR)/$$(LAYOUT_ODB_$(1)) \
-	  DRIFT_LIBS='$$(drift_libs_$(1))' DRIFT_SPEF=$$(CURDIR)/$$(SIGNOFF_OUT_$(1))/parasitics/FF.spef \
-	  DRIFT_SDC=$$(CURDIR)/$$(SIGNOFF_OUT_$(1))/timing/$(2)/FF/effective.sdc \
+	  DRIFT_LIBS='$$(call drift_libs_$(1),$(3))' \
+	  DRIFT_SPEF=$$(CURDIR)/$$(SIGNOFF_OUT_$(1))/parasitics/$$(CORNER_NAME_$(3)).spef \
+	  DRIFT_SDC=$$(CURDIR)/$$(SIGNOFF_OUT_$(1))/timing/$(2)/$$(CORNER_NAME_$(3))/effective.sdc \
 	  DRIFT_WINDOW=$$(DRIFT_WINDOW) DRIFT_OUT=$$(CURDIR)/$$@)
 endef
 
-# $(call hold_flat_rule,MODE)
+# $(call hold_flat_rule,MODE,CORNER)
 define hold_flat_rule
-$(DRIFT_DIR)/flat/hold_flat_$(1).tsv: FORCE
+$(DRIFT_DIR)/flat/hold_flat_$(1)_$(2).tsv: FORCE
 	mkdir -p $$(@D)
-	$$(call flow_script,$$(TOP),$$(CURDIR)/flow/hold_drift.tcl,measure_hold_drift_flat_$(1), \
-	  DRIFT_SOURCE=flat $$(call flat_inputs,ff) DRIFT_LIBS='$$(call measure_libs,FF)' \
-	  DRIFT_SDC=$$(CURDIR)/$$(SIGNOFF_OUT_$$(TOP))/timing/$(1)/FF/effective.sdc \
+	$$(call flow_script,$$(TOP),$$(CURDIR)/flow/hold_drift.tcl,measure_hold_drift_flat_$(1)_$(2), \
+	  DRIFT_SOURCE=flat $$(call flat_inputs,$(2)) DRIFT_LIBS='$$(call measure_libs,$$(CORNER_NAME_$(2)))' \
+	  DRIFT_SDC=$$(CURDIR)/$$(SIGNOFF_OUT_$$(TOP))/timing/$(1)/$$(CORNER_NAME_$(2))/effective.sdc \
 	  DRIFT_WINDOW=$$(DRIFT_WINDOW) DRIFT_OUT=$$(CURDIR)/$$@)
 endef
 
-$(foreach mode,$(MEASURE_MODES),$(eval $(call hold_drift_rules,$(PARTITION),$(mode))) \
-  $(eval $(call hold_drift_rules,$(TOP),$(mode))) $(eval $(call hold_flat_rule,$(mode))))
+$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
+  $(eval $(call hold_drift_rules,$(PARTITION),$(mode),$(corner))) \
+  $(eval $(call hold_drift_rules,$(TOP),$(mode),$(corner))) \
+  $(eval $(call hold_flat_rule,$(mode),$(corner)))))
+
+drift_files = $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(DRIFT_CORNERS), \
+  $(DRIFT_DIR)/$(1)/hold_flow_$(mode)_$(corner).tsv $(DRIFT_DIR)/$(1)/hold_signoff_$(mode)_$(corner).tsv \
+  $(DRIFT_DIR)/flat/hold_flat_$(mode)_$(corner).tsv))
 
 .PHONY: report-hold-drift-$(PARTITION) report-hold-drift-$(TOP)
-report-hold-drift-$(PARTITION): $(foreach mode,$(MEASURE_MODES),$(DRIFT_DIR)/$(PARTITION)/hold_flow_$(mode).tsv \
-  $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$(mode).tsv $(DRIFT_DIR)/flat/hold_flat_$(mode).tsv)
-	@for mode in $(MEASURE_MODES); do \
-	  echo "flow against sign-off, $(PARTITION), $$mode"; \
-	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$$mode.tsv \
-	    $(DRIFT_DIR)/$(PARTITION)/hold_flow_$$mode.tsv $(DRIFT_REPAIRED) || exit 1; \
-	  echo "flat against sign-off of $(PARTITION) alone, $$mode"; \
+report-hold-drift-$(PARTITION): $(call drift_files,$(PARTITION))
+	@for corner in $(DRIFT_CORNERS); do for mode in $(MEASURE_MODES); do \
+	  echo "flow against sign-off, $(PARTITION), $$mode, $$corner"; \
+	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$${mode}_$$corner.tsv \
+	    $(DRIFT_DIR)/$(PARTITION)/hold_flow_$${mode}_$$corner.tsv $(DRIFT_REPAIRED) || exit 1; \
+	  echo "flat against sign-off of $(PARTITION) alone, $$mode, $$corner"; \
 	  exclude=; [ $$mode = shift ] && exclude='*.stage1*/D'; \
 	  tclsh flow/hold_drift_compare.tcl $${exclude:+-exclude "$$exclude"} \
-	    $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$$mode.tsv \
-	    $(DRIFT_DIR)/flat/hold_flat_$$mode.tsv $(DRIFT_REPAIRED) $(PARTITION_COPIES) || exit 1; \
-	done
+	    $(DRIFT_DIR)/$(PARTITION)/hold_signoff_$${mode}_$$corner.tsv \
+	    $(DRIFT_DIR)/flat/hold_flat_$${mode}_$$corner.tsv $(DRIFT_REPAIRED) $(PARTITION_COPIES) || exit 1; \
+	done; done
 
-report-hold-drift-$(TOP): $(foreach mode,$(MEASURE_MODES),$(DRIFT_DIR)/$(TOP)/hold_flow_$(mode).tsv \
-  $(DRIFT_DIR)/$(TOP)/hold_signoff_$(mode).tsv $(DRIFT_DIR)/flat/hold_flat_$(mode).tsv)
-	@for mode in $(MEASURE_MODES); do \
-	  echo "flow against sign-off, $(TOP), $$mode"; \
-	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(TOP)/hold_signoff_$$mode.tsv \
-	    $(DRIFT_DIR)/$(TOP)/hold_flow_$$mode.tsv $(DRIFT_REPAIRED) || exit 1; \
-	  echo "flat against sign-off of $(TOP) alone, $$mode"; \
-	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(TOP)/hold_signoff_$$mode.tsv \
-	    $(DRIFT_DIR)/flat/hold_flat_$$mode.tsv $(DRIFT_REPAIRED) || exit 1; \
-	done
+report-hold-drift-$(TOP): $(call drift_files,$(TOP))
+	@for corner in $(DRIFT_CORNERS); do for mode in $(MEASURE_MODES); do \
+	  echo "flow against sign-off, $(TOP), $$mode, $$corner"; \
+	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(TOP)/hold_signoff_$${mode}_$$corner.tsv \
+	    $(DRIFT_DIR)/$(TOP)/hold_flow_$${mode}_$$corner.tsv $(DRIFT_REPAIRED) || exit 1; \
+	  echo "flat against sign-off of $(TOP) alone, $$mode, $$corner"; \
+	  tclsh flow/hold_drift_compare.tcl $(DRIFT_DIR)/$(TOP)/hold_signoff_$${mode}_$$corner.tsv \
+	    $(DRIFT_DIR)/flat/hold_flat_$${mode}_$$corner.tsv $(DRIFT_REPAIRED) || exit 1; \
+	done; done
