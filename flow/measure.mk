@@ -212,6 +212,12 @@ endef
 $(eval $(call power_report_rule,$(PARTITION),))
 $(eval $(call power_report_rule,$(TOP),$(PARTITION)=$$(abspath $$(SIGNOFF_OUT_$(PARTITION)))/report.json))
 
+# Flop output toggles by unit in the sign-off run's workload, the basis for
+# clock gates on register groups whose data holds
+.PHONY: $(foreach level,$(LEVELS),report-register-activity-$(level))
+$(foreach level,$(LEVELS),report-register-activity-$(level)): report-register-activity-%:
+	tclsh flow/register_activity.tcl $(SIGNOFF_OUT_$*)/activity/activity.tcl
+
 # -----------------------------------------------------------------------------
 # All measurements
 # -----------------------------------------------------------------------------
