@@ -299,9 +299,9 @@ M-02   minor     Section 5.4 said that the top mends  Text corrected: before rou
                  every missing endpoint before        top leaves misses under 1 ps to the                      document
                  routing, while its margin there is   routed repair.
                  -1 ps.
-M-03   minor     The hold drift was measured at FF    Measure the drift again on the       runs, record 21     FF measured again,
-                 on release 1.1's layouts, which had  release 1.2 layouts at each corner,                      within the margins;
-                 no memory gates and no threshold     and let the threshold stage put                          SS, TT and the
+M-03   minor     The hold drift was measured at FF    Measure the drift again on the       runs, records 21    SS, TT and FF
+                 on release 1.1's layouts, which had  release 1.2 layouts at each corner,  and 27              measured, within
+                 no memory gates and no threshold     and let the threshold stage put                          the margins; the
                  swaps, and the threshold stage only  cells back, or fail, when an                             stage's guard open
                  prints the worst hold after the      endpoint's hold drops under the
                  swaps. A swap lightens its driver's  margin.

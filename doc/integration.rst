@@ -65,9 +65,9 @@ must repeat the drop analysis. The partitions connect to the mesh through
 their M6 supply straps and the top's M7 straps.
 
 The static drop limit of 2% per rail is shared out: 0.5% to a partition and
-1.5% to the top, whose drops add. The figures of the release run at commit
-03d34c4, the candidate for release 1.2 (Piapiac-SDE runs, record 26), are
-given in the following table, beside those of release 1.1. Power is the workload run's activity at TT with the
+1.5% to the top, whose drops add. The figures of release 1.2, from its
+release run at commit 88979d6 (Piapiac-SDE runs, record 27), are given in
+the following table, beside those of release 1.1. Power is the workload run's activity at TT with the
 specification's figure for each SRAM macro added to its Liberty power, so
 every power and drop figure is an estimate.
 
@@ -84,7 +84,7 @@ Each SRAM macro's clock is gated inside the block by its access, so a
 macro draws clock power only in the cycles in which it is read or written
 (specification, section 5.5). A chip-level power analysis must therefore
 use the block's activity, not a free-running macro clock. The leakage at
-TT is 0.857 mW in a partition and 1.312 mW in the top's own cells
+TT is 0.857 mW in a partition and 1.317 mW in the top's own cells
 and banks, of which the macros' Liberty leakage is 0.773 mW and 1.289 mW.
 
 3 Clocks
@@ -95,7 +95,7 @@ chip's tree must account for the block's insertion delay, given here from
 the clock pin to the latest flop on the extracted layout, without on-chip
 variation. clk_core is balanced at the leaves across both levels (the
 specification, section 5.3). The clocks and their insertion delays from the
-release run at commit 03d34c4 are given in the following table.
+release run of release 1.2 are given in the following table.
 
 =========  ==========  =====================  ==========================================
 Clock      Period      Source and pin         Insertion to the latest flop, SS / TT / FF
@@ -109,7 +109,7 @@ scan_clk   10,000 ps   test pin, south        drives every tree through the test
 =========  ==========  =====================  ==========================================
 
 The insertion delays are those of the release run's build (commit
-03d34c4), measured by the clock-tree script at each corner. The skew of
+88979d6), measured by the clock-tree script at each corner. The skew of
 clk_core at SS is 29.3 ps across the block (limit 120 ps) and
 14.1 to 14.5 ps in each partition copy (limit 60 ps). In release 1.1 clk_core's
 insertion was 433.7, 333.0 and 277.5 ps. The four clocks are
@@ -273,15 +273,16 @@ read at the 10 fF load plus the output pin's own capacitance, because a
 timer that reads the model adds that capacitance (the top's wire to the
 port) to the net, as the layout's extracted net does. Every arc must agree
 within 2% or 2 ps, whichever is larger, and a port or arc on one side only
-fails the check. The results on the layouts of the release run at commit
-03d34c4 are given in the following table, with the arc that differs most.
+fails the check. The results on the layouts of the release run of
+release 1.2 are given in the following table, with the arc that differs
+most.
 
 ======  =============  ==================================================  ======
 Corner  Arcs compared  Largest difference (ps)                             Result
 ======  =============  ==================================================  ======
-SS      1,233          1.41 (scan_out[12], clock to output, early, rise)   pass
-TT      1,233          0.75 (scan_out[13], clock to output, early, rise)   pass
-FF      1,233          0.66 (scan_out[18], clock to output, early, rise)   pass
+SS      1,233          1.34 (scan_out[6], clock to output, early, fall)    pass
+TT      1,233          0.78 (scan_out[13], clock to output, early, fall)   pass
+FF      1,233          0.74 (map_ready, hold, rise)                        pass
 ======  =============  ==================================================  ======
 
 The model drives each input with an ideal ramp at the port, while the
@@ -298,7 +299,7 @@ capacitance of the model.
 ===========================
 
 Hold buffers must stay under 7% of the standard-cell area at each level.
-The figures of the release run at commit 03d34c4, from the
+The figures of the release run of release 1.2, from the
 hold-buffer script on the routed layouts, are given in the following
 table. The block counts the four partition copies and the top's own cells.
 
@@ -327,11 +328,6 @@ The following items are open or rest on estimates.
   estimates, and the macros' GDS must be supplied by the memory provider.
 * No timing model is written for the shift mode, which is handed over as
   constraints.
-* In the release run at commit 03d34c4, flat timing of the top missed
-  setup in func at SS by 3.9 ps on scan_out[19], against a budget counted
-  from the mean clock arrival (Piapiac-SDE runs, record 26). The flow now
-  keeps such port paths out of the threshold swaps, and the release waits
-  for a clean run of that change.
 * The block has about 170,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum of 16.
 * An asynchronously asserted reset reaches the enables of the FIFO and

@@ -578,7 +578,10 @@ over all its endpoints. Measured again at FF on the layouts of the release
 run at commit 03d34c4, with the memory clock gates and the threshold
 swaps, the sums were 3.64 ps at the partition and 7.78 ps at the top, the
 latter with 2.44 ps of flat drift on near endpoints, so both margins
-still hold.
+still hold. On the layouts of release 1.2 the drift was measured at SS, TT
+and FF (Piapiac-SDE runs, record 27). The sums at SS and TT, at most
+2.21 ps at the partition and 5.60 ps at the top, stay below those at FF,
+which are unchanged, so FF sets both margins.
 
 The partition repairs to its margin before and after routing. Before
 routing the top mends only the endpoints that miss by more than 1 ps,

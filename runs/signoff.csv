@@ -26,7 +26,7 @@ sde_top,exceptions,26
 sde_top,hold_slack_ns,0.005747
 sde_top,max_delays_ns,0.6944
 sde_top,period_ns,0.6944
-sde_top,power_mw,163.676
+sde_top,power_mw,163.683
 sde_top,setup_slack_ns,0.022183
 sde_top,synth_cells,34914
 sde_top,timed_endpoints,38493

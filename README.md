@@ -18,39 +18,38 @@ and the records.
 
 ## Status
 
-Release 1.1 is the current release: the commit "Release 1.1: both levels
-signed off, every own check passing; CI of 1fc353e in 1,684 s" (12deeb2,
-`git log --grep "^Release 1.1:"`), whose figures come from the clean run
-of f26d52c. Release 1.0 is the commit "Release 1.0: README status and
-table from the closure run at 73e837a, ..." (810b806), whose check of the
-top's timing model missed one hold arc at SS by 0.01 ps. Tags v1.0 and
-v1.1 are not kept by the landed repository, so each release is named by
-its commit subject.
+Release 1.2, the power and area recovery, is the current release: the
+commit "Release 1.2: both levels signed off from a clean run of 88979d6,
+block power 37% lower, top hold buffers at 1.72%" (`git log --grep
+"^Release 1.2:"`), whose figures come from the clean run of 88979d6
+(Piapiac-SDE runs, record 27). The commits after 88979d6 change only two
+own reports (hold drift and register activity) and the documents. One
+`make signoff` and one `make handoff` on a clean checkout of 88979d6 ended
+SIGNOFF PASS at both levels, the partition with 28 checks and the top with
+29, the lock check included, with setup and hold met at SS, TT and FF in
+both modes, every own check passing and the abstracts of both levels equal
+to release 1.1's. On the same layouts `signoff run signoff/NAME.toml
+--release` ended SIGNOFF PASS at both levels (partition 29 checks, top 30,
+the lock and record checks included). The level leakage target is not met
+and stands in signoff/pending (see below).
 
-Release 1.2, the power and area recovery, is not yet made. One `make
-signoff` and one `make handoff` on a clean checkout of commit 03d34c4 (the
-release run, Piapiac-SDE runs, record 26) ended SIGNOFF PASS at both
-levels, the partition with 28 checks and the top with 29, the lock check
-included, with setup and hold met at SS, TT and FF in both modes, and the
-abstracts of both levels equal to release 1.1's. On the same layouts
-`signoff run signoff/NAME.toml --release` ended SIGNOFF PASS at both
-levels (partition 29 checks, top 30, the lock and record checks
-included). One own check failed:
-flat timing in func at SS missed by 3.9 ps on the path to scan_out[19],
-whose buffers the threshold swaps had slowed. The swaps now leave the
-budgeted port paths as they are (commit 07de6a0), which gave +10.8 ps on
-the release run's layout swapped again, but a clean run of that commit
-has not been made. The figures below are those of the release run at
-03d34c4 and stand until then.
+Release 1.1 is the commit "Release 1.1: both levels signed off, every own
+check passing; CI of 1fc353e in 1,684 s" (12deeb2), whose figures come
+from the clean run of f26d52c. Release 1.0 is the commit "Release 1.0:
+README status and table from the closure run at 73e837a, ..." (810b806),
+whose check of the top's timing model missed one hold arc at SS by
+0.01 ps. Tags v1.0, v1.1 and v1.2 mark these commits where the repository
+keeps tags, and each release is named by its commit subject, which finds
+it where tags are not kept.
 
-Against release 1.1, the work for release 1.2 changes the following:
+Against release 1.1, release 1.2 changes the following:
 
 - Each SRAM macro's clock passes a clock gate enabled by its access, which
   takes the block's workload power from 259.9 mW to 163.7 mW (Piapiac-SDE
   runs, record 22).
 - The hold margins are 4 ps at the partition and 8 ps at the top, from the
   measured drift between the flow, sign-off and flat timing, and the top
-  pads hold only on the routed layout (record 21, specification
+  pads hold only on the routed layout (records 21 and 27, specification
   section 5.4).
 - The tree builder makes no copies of the top's clock muxes, whose shift
   skew had cost most of the top's hold buffers (record 23).
@@ -63,28 +62,28 @@ Against release 1.1, the work for release 1.2 changes the following:
 The outline is 574.128 x 290.520 um (aspect 1.976, 166,796 um2), with
 partitions of 138.240 x 133.920 um at 62% utilization, an 11.880 um spine
 and an 11.664 um vertical channel (specification, section 7), as in
-release 1.1. The figures in the following table come from the release run
-of release 1.1 and from the release run at 03d34c4 (columns 1.2), with
-runs/signoff.csv, runs/sde_partition_signoff.txt and
-runs/sde_top_signoff.txt holding the latter's sign-off figures. Power and
+release 1.1. The figures in the following table come from the release runs
+of release 1.1 (f26d52c) and release 1.2 (88979d6), with runs/signoff.csv,
+runs/sde_partition_signoff.txt and runs/sde_top_signoff.txt holding the
+latter's sign-off figures. Power and
 leakage are at the power corner (TT) with the bench's workload.
 
 | Target | Limit | Partition, 1.1 | Partition, 1.2 | Top, 1.1 | Top, 1.2 |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| setup, func, SS / TT / FF | met | +20.6 / +149.9 / +207.4 ps | +14.6 / +139.9 / +196.9 ps | +28.0 / +140.8 / +195.5 ps | +22.2 / +132.4 / +187.7 ps |
+| setup, func, SS / TT / FF | met | +20.6 / +149.9 / +207.4 ps | +14.6 / +139.9 / +196.9 ps | +28.0 / +140.8 / +195.5 ps | +22.2 / +151.7 / +198.8 ps |
 | setup, shift, SS / TT / FF | met | +628.0 / +648.8 / +661.5 ps | +615.6 / +643.6 / +659.2 ps | +165.0 / +328.8 / +420.0 ps | +165.4 / +328.2 / +419.6 ps |
 | hold, func, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +18.4 / +10.4 / +5.4 ps | +37.3 / +24.2 / +17.2 ps | +21.4 / +14.6 / +5.7 ps |
 | hold, shift, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +18.4 / +10.4 / +5.7 ps | +37.3 / +24.2 / +17.2 ps | +21.4 / +14.6 / +5.7 ps |
-| flat timing, both modes, SS / TT / FF | met | | | met; worst setup +19.7 ps, worst hold +17.0 ps | missed: setup func SS -3.9 ps (scan_out[19]); the other five runs met, worst hold +5.7 ps |
+| flat timing, both modes, SS / TT / FF | met | | | met; worst setup +19.7 ps, worst hold +17.0 ps | met; worst setup +10.8 ps (func SS), worst hold +5.7 ps (FF) |
 | clk_core insertion to any flop, SS | at most 650 ps | 178.4 ps | 183.2 ps | 433.7 ps, flat | 418.2 ps, flat |
 | clk_core skew | 60 ps in a partition, 120 ps across the block | 16.4 ps | 15.4 ps | 23.1 ps | 29.3 ps |
 | hold buffers, share of cell area | under 7%; top under 5.0% and partition no higher than 2.43% in 1.2 | 2.43% (1,937) | 1.37% (860) | 6.31% (5,858) | 1.72% (1,309) |
 | standard-cell area | no larger than in 1.1 | 5,453.6 um2 | 5,323.1 um2 | 6,819.0 um2 | 6,513.8 um2 |
-| SLVT share | at most 32% of cells | 18.80% | 8.30% | 9.00% | 1.06% |
+| SLVT share | at most 32% of cells | 18.80% | 8.30% | 9.00% | 1.68% |
 | power, workload | block at least 10% below 259.9 mW | 43.2 mW | 28.4 mW | 259.9 mW, block | 163.7 mW, block (-37.0%) |
-| leakage, level | at least 30% below 1.1 | 0.915 mW | 0.857 mW (-6.3%), pending | 1.366 mW | 1.312 mW (-4.0%), pending |
-| leakage, standard cells | | 0.142 mW | 0.085 mW (-40%) | 0.077 mW | 0.022 mW (-71%) |
+| leakage, level | at least 30% below 1.1 | 0.915 mW | 0.857 mW (-6.3%), pending | 1.366 mW | 1.317 mW (-3.6%), pending |
+| leakage, standard cells | | 0.142 mW | 0.085 mW (-40%) | 0.077 mW | 0.028 mW (-64%) |
 | static IR drop | 0.5% partition, 1.5% top | 0.35% | 0.21% | 0.81% | 0.47% |
 | die area | at most 19,100 / 170,000 um2 | 18,513 um2 | 18,513 um2 | 166,796 um2 | 166,796 um2 |
 | abstract against release 1.1 | no difference | | same (173 pins) | | same (336 pins) |
@@ -93,7 +92,7 @@ leakage are at the power corner (TT) with the bench's workload.
 | burst lost events | 0 | 0 | 0 | 0 | 0 |
 | mutants caught, general / control | 85% / 70% | 86.7% / 95% | 90% / 95% | 93.3% / 90% | 90% / 90% |
 | line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| timing model of the top, each arc | 2% or 2 ps | | | met; largest 1.37 ps | met; largest 1.41 ps (an output arc at SS) |
+| timing model of the top, each arc | 2% or 2 ps | | | met; largest 1.37 ps | met; largest 1.34 ps (an output arc at SS) |
 | cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,816 placed | 34,622 synthesized, 38,133 placed | 34,520 synthesized, 49,949 placed | 34,914 synthesized, 45,682 placed |
 
 The level leakage target cannot be met with the macros kept: their Liberty
@@ -116,13 +115,16 @@ notes.
 
 What is open or not checked:
 
-- Release 1.2 waits for one clean run of commit 07de6a0 or later with
-  every own check passing. Flat timing in func at SS missed by 3.9 ps in
-  the release run at 03d34c4 and stands in signoff/pending (record 26).
 - Level leakage 30% below release 1.1 at each level is not met and stands
   in signoff/pending: the partition's is 6.3% lower and the top's own
-  4.0%, against a bound of 15.5% and 5.6% that the macros' leakage sets
-  (record 24).
+  3.6%, against a bound of 15.5% and 5.6% that the macros' leakage sets,
+  after three runs of the threshold stage (records 24 and 27).
+- CI on commit 88979d6 passed every step in 2,565 s, over its
+  30 minute aim. The threshold stage took the partition's flow from 106 s
+  to 504 s and the top's from 305 s to 604 s, and CI leaves the top's
+  clock group to make signoff. CI (.ci/run) on a fresh clone of 5b130fb,
+  in an environment cleared but for PATH and with an empty HOME, passed
+  20 of 20 steps in 1,765 s (record 25).
 - No timing model of the shift mode is handed over, only its constraints.
   A trial model was up to 82 ps off the layout at map_ready and the raw
   resets (record 17).
@@ -135,22 +137,18 @@ What is open or not checked:
 - The partition's SS view reads its worst internal path about 8 ps below
   the flow's own timing, which the top checks as the view's minimum period
   of clk_core (record 24). The cause within the view was not found.
-- Down-sizing after routing and ordering the scan chains by clock arrival
-  were not tried, because the targets were met without them (records 23
-  and 24).
+- Down-sizing after routing, ordering the scan chains by clock arrival and
+  clock gates for register groups were not tried, because the targets
+  that they serve were met without them (records 23, 24 and 27). The
+  flops' clock pins draw 23.8% of the partition's power, with 16.8% of
+  its flops behind a gate, while 97% of its flops change their output in
+  under 5% of the core cycles of the workload.
 - An asynchronously asserted reset reaches three of the memory clock
   gates' enables, so a reset in a gate's setup window can give that macro
   a short clock pulse (design review, M-01). The hold drift behind the
-  margins was measured on release 1.1's layouts at FF only, and the
-  threshold stage does not guard hold (M-03); sign-off's hold figures
-  above are met at every corner.
-- CI leaves the top's clock group to make signoff. CI (.ci/run) on a fresh
-  clone of 5b130fb, in an environment cleared but for PATH and with an
-  empty HOME, passed 20 of 20 steps in 1,765 s (record 25). On a fresh
-  clone of eb77b00 it passed the first 18 steps and was stopped before the
-  top's two routed groups ended. The threshold swaps took the partition's
-  flow from 106 s to 504 s and the top's from 305 s to 604 s, so CI is
-  likely to run over its 30 minute aim. A whole run was not timed.
+  margins is now measured at SS, TT and FF (record 27), but the threshold
+  stage does not guard hold (M-03). Sign-off's hold figures above are met
+  at every corner.
 - The block has about 170,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum.
 
@@ -174,7 +172,8 @@ sign-off command `signoff`. Only SIGNOFF PASS counts as signed off.
 | `make scan-shift`, `make measure`, `make check-liberty-sde_top`, `make check-shift-exceptions-sde_top`, `make equiv-sde_top NETLIST=...`, `make fourstate-sde_top` | one of the project's own checks |
 | `make report-hold-classes-sde_top` | the top's hold buffers by the class of path |
 | `make report-power-sde_partition`, `make report-power-sde_top` | a level's workload power by group, kind, unit and flavour, from its sign-off run, in build/measure/LEVEL/power_breakdown.rpt |
-| `make report-hold-drift-sde_partition`, `make report-hold-drift-sde_top` | hold slack at FF from the flow, sign-off and flat timing on the same endpoints, and their drift (specification, section 5.4) |
+| `make report-hold-drift-sde_partition`, `make report-hold-drift-sde_top` | hold slack at SS, TT and FF (DRIFT_CORNERS) from the flow, sign-off and flat timing on the same endpoints, and their drift (specification, section 5.4) |
+| `make report-register-activity-sde_partition`, `make report-register-activity-sde_top` | flop output toggles by unit in the sign-off run's workload |
 | `make check-abstract` | each level's LEF (the top's from `make handoff`) against release 1.1's outline and pins in tests/cases |
 | `make ci` | the continuous-integration test (tests/ci.sh); it ends with a line `N passed, N failed` |
 
