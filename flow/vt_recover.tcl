@@ -121,6 +121,9 @@ proc swap_round {from to} {
       continue
     }
     lappend swapped [list $inst [$inst getMaster]]
+    if {![dict exists $::original [$inst getName]]} {
+      dict set ::original [$inst getName] [$inst getMaster]
+    }
     $inst swapMaster $target
   }
   set tried [llength $swapped]
@@ -157,12 +160,24 @@ proc swap_round {from to} {
   return [llength $swapped]
 }
 
+# Hold slack of every endpoint under LIMIT
+proc hold_ends {limit} {
+  return [sta::find_timing_paths -path_delay min -group_path_count 100000000 \
+    -endpoint_path_count 1 -slack_max $limit]
+}
+
 # -----------------------------------------------------------------------------
 # Swaps
 # -----------------------------------------------------------------------------
+set hold_margin $::env(VT_HOLD_MARGIN)
+set original [dict create]
 puts "Flavours before: [flavour_counts]"
 puts [format "Worst setup before: %.2f" [worst_slack -max]]
 puts [format "Worst hold before: %.2f" [worst_slack -min]]
+set hold_before [dict create]
+foreach end [hold_ends [expr {$hold_margin + 10}]] {
+  dict set hold_before [get_full_name [get_property $end endpoint]] [get_property $end slack]
+}
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
 
@@ -172,6 +187,69 @@ foreach pass $::env(VT_PASSES) {
     if {[swap_round $from $to] == 0} {
       break
     }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Hold guard
+# -----------------------------------------------------------------------------
+# A flop swapped to a higher threshold needs more hold time, and a swapped
+# load changes the delay of the net that it loads. An endpoint whose hold
+# slack ends under the level's hold margin, and under its own slack before
+# the swaps, gets back the flavour of its own cell and of the swapped loads
+# beside its path. The cells along the path stay swapped, since they only
+# slow the path. The stage fails if such an endpoint is left.
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set failing 0
+  set restored 0
+  foreach end [hold_ends $hold_margin] {
+    set endpoint [get_property $end endpoint]
+    set floor $hold_margin
+    set name [get_full_name $endpoint]
+    if {[dict exists $hold_before $name]} {
+      set floor [expr {min($floor, [dict get $hold_before $name])}]
+    }
+    if {[get_property $end slack] >= $floor - 0.01} {
+      continue
+    }
+    incr failing
+    set path_cells [dict create]
+    set nets {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {$pin eq $endpoint} {
+        continue
+      }
+      dict set path_cells [get_full_name [get_cells -of_objects $pin]] 1
+      if {[get_property $pin direction] eq "output"} {
+        lappend nets [get_nets -of_objects $pin]
+      }
+    }
+    set cells [list [get_cells -of_objects $endpoint]]
+    foreach net $nets {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {![dict exists $path_cells [get_full_name $cell]]} {
+          lappend cells $cell
+        }
+      }
+    }
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set key [$inst getName]
+      if {[dict exists $original $key] && [$inst getMaster] ne [dict get $original $key]} {
+        $inst swapMaster [dict get $original $key]
+        incr restored
+        puts "  put back for hold: $key at $name"
+      }
+    }
+  }
+  puts "Hold guard pass $pass: $failing endpoints under the margin, $restored cells put back"
+  if {$failing == 0} {
+    break
+  }
+  if {$restored == 0 || $pass == 5} {
+    error "threshold swaps left $failing endpoints under the hold margin of $hold_margin ps"
   }
 }
 

@@ -142,6 +142,7 @@ export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 # over its period, because the view reads the worst path about 8 ps below
 # the flow; 10 ps gives 692.5 ps.
 export VT_SETUP_MARGIN = 10
+export VT_HOLD_MARGIN  = $(ROUTED_HOLD_MARGIN)
 export VT_PASSES       = SL:L L:R
 export VT_ROUNDS       = 3
 

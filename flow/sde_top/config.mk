@@ -168,6 +168,7 @@ export ECO_SHIFT_HOLD_MARGIN = $(ROUTED_HOLD_MARGIN)
 # setup slack stays above the margin, SLVT to LVT and then LVT to RVT. With
 # 10 ps sign-off read the worst setup at SS 12.4 ps below the flow's.
 export VT_SETUP_MARGIN = 25
+export VT_HOLD_MARGIN  = $(ROUTED_HOLD_MARGIN)
 # Cells between a register and a port whose budget counts from the mean
 # clock arrival keep their flavour, because flat timing takes that arrival
 # from a partition register, up to 32 ps earlier than the top's own timing
