@@ -299,12 +299,12 @@ M-02   minor     Section 5.4 said that the top mends  Text corrected: before rou
                  every missing endpoint before        top leaves misses under 1 ps to the                      document
                  routing, while its margin there is   routed repair.
                  -1 ps.
-M-03   minor     The hold drift was measured at FF    Measure the drift again on the       runs, records 21    SS, TT and FF
-                 on release 1.1's layouts, which had  release 1.2 layouts at each corner,  and 27              measured, within
-                 no memory gates and no threshold     and let the threshold stage put                          the margins; the
-                 swaps, and the threshold stage only  cells back, or fail, when an                             stage's guard open
-                 prints the worst hold after the      endpoint's hold drops under the
-                 swaps. A swap lightens its driver's  margin.
+M-03   minor     The hold drift was measured at FF    Measure the drift again on the       runs, records 21,   SS, TT and FF
+                 on release 1.1's layouts, which had  release 1.2 layouts at each corner,  27 and 28           measured, within
+                 no memory gates and no threshold     and let the threshold stage put                          the margins; guard
+                 swaps, and the threshold stage only  cells back, or fail, when an                             in the flow after
+                 prints the worst hold after the      endpoint's hold drops under the                          release 1.2, not
+                 swaps. A swap lightens its driver's  margin.                                                  yet signed off
                  load, so an unswapped load of that
                  driver can lose hold slack.
 =====  ========  ===================================  ===================================  ==================  ====================

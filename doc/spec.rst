@@ -1070,6 +1070,12 @@ top        25 ps   sign-off read the top's worst setup at SS 12.4 ps below
 =========  ======  ==========================================================
 
 A path that is already under the margin before the swaps keeps its slack.
+After the swaps, an endpoint whose hold slack on the flow's extraction ends
+under the level's hold margin (section 5.4), and under its own slack before
+the swaps, gets back the flavour of its capturing cell and of the swapped
+cells that load the nets of its path. A swapped cell on the path only
+slows it, so it keeps its flavour. The stage fails if such an endpoint is
+left.
 At the top, the cells between a register and a map, AHB-Lite or scan port
 keep their flavour as well. Those ports' budgets count from the mean
 arrival of their clock, which flat timing takes from a register inside a

@@ -22,16 +22,23 @@ Release 1.2, the power and area recovery, is the current release: the
 commit "Release 1.2: both levels signed off from a clean run of 88979d6,
 block power 37% lower, top hold buffers at 1.72%" (`git log --grep
 "^Release 1.2:"`), whose figures come from the clean run of 88979d6
-(Piapiac-SDE runs, record 27). The commits after 88979d6 change only two
-own reports (hold drift and register activity) and the documents. One
-`make signoff` and one `make handoff` on a clean checkout of 88979d6 ended
-SIGNOFF PASS at both levels, the partition with 28 checks and the top with
-29, the lock check included, with setup and hold met at SS, TT and FF in
-both modes, every own check passing and the abstracts of both levels equal
-to release 1.1's. On the same layouts `signoff run signoff/NAME.toml
---release` ended SIGNOFF PASS at both levels (partition 29 checks, top 30,
-the lock and record checks included). The level leakage target is not met
-and stands in signoff/pending (see below).
+(Piapiac-SDE runs, record 27). The commits from 88979d6 to the release
+commit change only two own reports (hold drift and register activity) and
+the documents. One `make signoff` and one `make handoff` on a clean
+checkout of 88979d6 ended SIGNOFF PASS at both levels, the partition with
+28 checks and the top with 29, the lock check included, with setup and
+hold met at SS, TT and FF in both modes, every own check passing and the
+abstracts of both levels equal to release 1.1's. On the same layouts
+`signoff run signoff/NAME.toml --release` ended SIGNOFF PASS at both
+levels (partition 29 checks, top 30, the lock and record checks included).
+The level leakage target is not met and stands in signoff/pending (see
+below).
+
+After release 1.2, the threshold stage puts back cells whose swap took an
+endpoint's hold under the level's margin (Piapiac-SDE runs, record 28).
+On the release run's routed layouts this changes the flavour of one cell
+at the top and none at the partition. The flow at this commit has not had
+a whole sign-off run, so the figures below are those of release 1.2.
 
 Release 1.1 is the commit "Release 1.1: both levels signed off, every own
 check passing; CI of 1fc353e in 1,684 s" (12deeb2), whose figures come
@@ -146,9 +153,11 @@ What is open or not checked:
 - An asynchronously asserted reset reaches three of the memory clock
   gates' enables, so a reset in a gate's setup window can give that macro
   a short clock pulse (design review, M-01). The hold drift behind the
-  margins is now measured at SS, TT and FF (record 27), but the threshold
-  stage does not guard hold (M-03). Sign-off's hold figures above are met
-  at every corner.
+  margins is now measured at SS, TT and FF (record 27). In release 1.2
+  the threshold stage took the top's worst hold on the flow's timing
+  from 8.07 to 7.83 ps, under its 8 ps margin, while sign-off's hold is
+  met at every corner. The guard that now prevents this (record 28) has
+  not had a whole build and sign-off run.
 - The block has about 170,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum.
 
