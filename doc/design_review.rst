@@ -304,7 +304,7 @@ M-03   minor     The hold drift was measured at FF    Measure the drift again on
                  no memory gates and no threshold     and let the threshold stage put                          the margins; guard
                  swaps, and the threshold stage only  cells back, or fail, when an                             in the flow after
                  prints the worst hold after the      endpoint's hold drops under the                          release 1.2, not
-                 swaps. A swap lightens its driver's  margin.                                                  yet signed off
+                 swaps. A swap lightens its driver's  margin.                                                  yet in a release run
                  load, so an unswapped load of that
                  driver can lose hold slack.
 =====  ========  ===================================  ===================================  ==================  ====================

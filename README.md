@@ -37,8 +37,10 @@ below).
 After release 1.2, the threshold stage puts back cells whose swap took an
 endpoint's hold under the level's margin (Piapiac-SDE runs, record 28).
 On the release run's routed layouts this changes the flavour of one cell
-at the top and none at the partition. The flow at this commit has not had
-a whole sign-off run, so the figures below are those of release 1.2.
+at the top and none at the partition, and the top's sign-off slack and
+electrical groups and flat timing gave release 1.2's figures. The flow at
+this commit has not had a whole `make signoff`, so the figures below are
+those of release 1.2.
 
 Release 1.1 is the commit "Release 1.1: both levels signed off, every own
 check passing; CI of 1fc353e in 1,684 s" (12deeb2), whose figures come
@@ -157,7 +159,8 @@ What is open or not checked:
   the threshold stage took the top's worst hold on the flow's timing
   from 8.07 to 7.83 ps, under its 8 ps margin, while sign-off's hold is
   met at every corner. The guard that now prevents this (record 28) has
-  not had a whole build and sign-off run.
+  had the top's slack, electrical and flat timing checks, but not a whole
+  `make signoff`.
 - The block has about 170,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum.
 
