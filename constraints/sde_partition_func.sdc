@@ -53,8 +53,8 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set_input_delay  {*}$core_clock -max 277.76 [get_ports {cfg_* acc_gnt}]
 set_input_delay  {*}$core_clock -min    0.0 [get_ports {cfg_* acc_gnt}]
-set_output_delay {*}$core_clock -max 277.76 [get_ports {match_* acc_req stat_busy}]
-set_output_delay {*}$core_clock -min    0.0 [get_ports {match_* acc_req stat_busy}]
+set_output_delay {*}$core_clock -max 277.76 [get_ports {match_* acc_req acc_strips* stat_busy}]
+set_output_delay {*}$core_clock -min    0.0 [get_ports {match_* acc_req acc_strips* stat_busy}]
 
 # Test: chain ends, timed with the core ports
 set_input_delay  {*}$core_clock -max 277.76 [get_ports scan_in*]

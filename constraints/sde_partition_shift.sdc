@@ -54,8 +54,8 @@ set_output_delay {*}$test_clock -min    0 [get_ports scan_out*]
 # Core: configuration, grant, matches and status
 set_input_delay  {*}$test_clock -max 2000 [get_ports {cfg_* acc_gnt}]
 set_input_delay  {*}$test_clock -min    0 [get_ports {cfg_* acc_gnt}]
-set_output_delay {*}$test_clock -max 2000 [get_ports {match_* acc_req stat_busy}]
-set_output_delay {*}$test_clock -min    0 [get_ports {match_* acc_req stat_busy}]
+set_output_delay {*}$test_clock -max 2000 [get_ports {match_* acc_req acc_strips* stat_busy}]
+set_output_delay {*}$test_clock -min    0 [get_ports {match_* acc_req acc_strips* stat_busy}]
 
 # Links: decoded entries and FIFO status
 set_input_delay  {*}$test_clock -max 2000 [get_ports {evl_* evr_*}]

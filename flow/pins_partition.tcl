@@ -11,7 +11,7 @@ set pin_groups {
   {clk_evr rst_evr_n evr_valid evr_store_only evr_row* evr_event*}
   {test_mode scan_en scan_in* scan_out*}
   {cfg_run cfg_set cfg_time_shift0* cfg_min_score0* cfg_ratio0* cfg_time_shift1* cfg_min_score1* cfg_ratio1*}
-  {acc_req acc_gnt}
+  {acc_req acc_strips* acc_gnt}
   {match_valid match_row* match_col* match_disparity*}
   {stat_busy stat_evl_full stat_evl_reset stat_evr_full stat_evr_reset}
 }

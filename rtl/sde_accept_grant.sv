@@ -3,26 +3,51 @@
 // ============================================================================
 
 module sde_accept_grant (
-  input  logic       clk,
-  input  logic       rst,
-  input  logic       run,
-  input  logic [3:0] acc_req,
-  output logic [3:0] acc_gnt
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        run,
+  input  logic [3:0]  acc_req,
+  input  logic [39:0] acc_strips,
+  output logic [3:0]  acc_gnt
 );
 
+  logic [9:0] request_banks [4];
+  logic [9:0] granted_banks;
+  logic [9:0] pick_banks;
+  logic [3:0] acc_gnt_prev;
+  logic [3:0] eligible;
   logic [1:0] next_first;
   logic [3:0] rotated;
   logic [3:0] pick_rotated;
   logic [3:0] pick;
   logic       grant_now;
 
-  // Request vector rotated so that bit 0 is the partition after the last grant
+  // Bank k holds strip s of partition p when k = (s + p) mod 10, so a
+  // partition's strips turn into banks by a fixed rotation
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 10; k++) begin
+        request_banks[p][k] = acc_strips[10*p + (k + 10 - p) % 10];
+      end
+    end
+  end
+
+  // A partition takes one slot in three cycles, and a bank one match in two.
+  // A request waits while its partition was granted in the last two cycles
+  // or while its banks meet those of the last cycle's grant.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      eligible[p] = acc_req[p] & ~acc_gnt[p] & ~acc_gnt_prev[p] & ((request_banks[p] & granted_banks) == 10'd0);
+    end
+  end
+
+  // Eligible vector rotated so that bit 0 is the partition after the last grant
   always_comb begin
     case (next_first)
-      2'd0:    rotated = acc_req;
-      2'd1:    rotated = {acc_req[0], acc_req[3:1]};
-      2'd2:    rotated = {acc_req[1:0], acc_req[3:2]};
-      default: rotated = {acc_req[2:0], acc_req[3]};
+      2'd0:    rotated = eligible;
+      2'd1:    rotated = {eligible[0], eligible[3:1]};
+      2'd2:    rotated = {eligible[1:0], eligible[3:2]};
+      default: rotated = {eligible[2:0], eligible[3]};
     endcase
   end
 
@@ -48,16 +73,32 @@ module sde_accept_grant (
     endcase
   end
 
-  // A grant cycle is always followed by a cycle without one
-  assign grant_now = run && (acc_gnt == 4'd0) && (acc_req != 4'd0);
+  always_comb begin
+    pick_banks = 10'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (pick[p]) begin
+        pick_banks = request_banks[p];
+      end
+    end
+  end
 
+  assign grant_now = run && (eligible != 4'd0);
+
+  // One grant a cycle
   always_ff @(posedge clk) begin
     if (rst) begin
-      acc_gnt <= 4'd0;
-    end else if (grant_now) begin
-      acc_gnt <= pick;
+      acc_gnt       <= 4'd0;
+      acc_gnt_prev  <= 4'd0;
+      granted_banks <= 10'd0;
     end else begin
-      acc_gnt <= 4'd0;
+      acc_gnt_prev <= acc_gnt;
+      if (grant_now) begin
+        acc_gnt       <= pick;
+        granted_banks <= pick_banks;
+      end else begin
+        acc_gnt       <= 4'd0;
+        granted_banks <= 10'd0;
+      end
     end
   end
 
@@ -72,5 +113,18 @@ module sde_accept_grant (
       end
     end
   end
+
+  // Grant rules of the partition port
+  logic [3:0] acc_req_prev;
+  logic [3:0] acc_gnt_prev_2;
+
+  always_ff @(posedge clk) begin
+    acc_req_prev <= acc_req;
+    acc_gnt_prev_2 <= acc_gnt_prev;
+  end
+
+  one_grant_a_cycle: assert property (@(posedge clk) disable iff (rst) $onehot0(acc_gnt));
+  grant_after_request: assert property (@(posedge clk) disable iff (rst) (acc_gnt & ~acc_req_prev) == 4'd0);
+  partition_grants_apart: assert property (@(posedge clk) disable iff (rst) (acc_gnt & (acc_gnt_prev | acc_gnt_prev_2)) == 4'd0);
 
 endmodule

@@ -12,6 +12,7 @@ module sde_event_arbiter (
   input  logic [3:0]  cfg_time_shift0,
   input  logic [3:0]  cfg_time_shift1,
   output logic        acc_req,
+  output logic [9:0]  acc_strips,
 
   input  logic        left_head_valid,
   input  logic        left_head_owner,
@@ -19,6 +20,7 @@ module sde_event_arbiter (
   input  logic [34:0] left_head_entry,
   input  logic        left_next_valid,
   input  logic        left_next_owner,
+  input  logic [8:0]  left_next_col,
   output logic        left_pop,
 
   input  logic        right_head_valid,
@@ -27,6 +29,7 @@ module sde_event_arbiter (
   input  logic [34:0] right_head_entry,
   input  logic        right_next_valid,
   input  logic        right_next_owner,
+  input  logic [8:0]  right_next_col,
   output logic        right_pop,
 
   output logic        slot_start,
@@ -57,9 +60,10 @@ module sde_event_arbiter (
   // --------------------------------------------------------------------------
 
   // grant is acc_gnt one cycle late, so it starts the owner slot at the next
-  // edge. A request of the last cycle can still bring an acceptance two edges
-  // ahead, unless a grant came the cycle before (no two grants in a row),
-  // and the request of this cycle one three edges ahead.
+  // edge. The top grants one partition at most once in three cycles. A
+  // request of the last cycle can still bring an acceptance two edges ahead,
+  // unless a grant came now, and the request of this cycle one three edges
+  // ahead.
   logic accept_in_two;
   logic accept_in_three;
 
@@ -136,7 +140,10 @@ module sde_event_arbiter (
   // The request looks at the heads as they will be after the next edge, so
   // that a second owner event can follow the one that leaves now, three
   // cycles apart. The three outcomes are worked out beside each other and
-  // chosen by the pops, which come late.
+  // chosen by the pops, which come late. The request stays up while the
+  // owner head waits: a grant comes at least three cycles after the last
+  // one, and no free slot starts while a request can be granted, so the
+  // slot is always free when the grant comes.
   logic left_next_owner_valid;
   logic right_next_owner_valid;
   logic request_stay;
@@ -149,6 +156,11 @@ module sde_event_arbiter (
   logic view_right;
   logic scrub_room;
   logic request;
+  logic [9:0] left_head_strips;
+  logic [9:0] right_head_strips;
+  logic [9:0] left_next_strips;
+  logic [9:0] right_next_strips;
+  logic [9:0] view_strips;
 
   assign left_next_owner_valid = left_next_valid & left_next_owner;
   assign right_next_owner_valid = right_next_valid & right_next_owner;
@@ -164,16 +176,36 @@ module sde_event_arbiter (
   assign source_right_gone = ~left_head_valid;
   assign request_right_gone = left_head_valid ? left_owner : right_next_owner_valid;
 
+  // Map strips that the match can write: a left event writes its own
+  // column, a right event its column plus up to 63
+  function automatic logic [9:0] left_strips(logic [8:0] col);
+    return 10'd1 << col[8:5];
+  endfunction
+
+  function automatic logic [9:0] right_strips(logic [8:0] col);
+    logic [9:0] first;
+    first = 10'd1 << col[8:5];
+    return first | (first << 1) | ((col[4:0] != 5'd0) ? first << 2 : 10'd0);
+  endfunction
+
+  assign left_head_strips = left_strips(left_head_entry[27:19]);
+  assign right_head_strips = right_strips(right_head_entry[27:19]);
+  assign left_next_strips = left_strips(left_next_col);
+  assign right_next_strips = right_strips(right_next_col);
+
   always_comb begin
     if (left_pop) begin
       view_owner = request_left_gone;
       view_right = source_left_gone;
+      view_strips = right_head_valid ? right_head_strips : left_next_strips;
     end else if (right_pop) begin
       view_owner = request_right_gone;
       view_right = source_right_gone;
+      view_strips = left_head_valid ? left_head_strips : right_next_strips;
     end else begin
       view_owner = request_stay;
       view_right = source_stay;
+      view_strips = pick_right ? right_head_strips : left_head_strips;
     end
   end
 
@@ -188,8 +220,7 @@ module sde_event_arbiter (
     end
   end
 
-  // No request while one of the last cycle may still be granted
-  assign request = run & view_owner & ~accept_in_two & scrub_room;
+  assign request = run & view_owner & scrub_room;
 
   // --------------------------------------------------------------------------
   // State
@@ -198,12 +229,14 @@ module sde_event_arbiter (
   always_ff @(posedge clk_core) begin
     if (rst) begin
       acc_req <= 1'b0;
+      acc_strips <= 10'd0;
       request_prev <= 1'b0;
       slot_age <= 2'd2;
       scrub_count <= 4'd0;
       turn <= 1'b0;
     end else begin
       acc_req <= request;
+      acc_strips <= request ? view_strips : 10'd0;
       request_prev <= acc_req;
       if (start_scrub | start_time) begin
         scrub_count <= 4'd0;
@@ -277,13 +310,17 @@ module sde_event_arbiter (
   // --------------------------------------------------------------------------
 
   logic request_prev_2;
+  logic grant_prev;
+  logic grant_prev_2;
 
   always_ff @(posedge clk_core) begin
     request_prev_2 <= request_prev;
+    grant_prev <= grant;
+    grant_prev_2 <= grant_prev;
   end
 
   grant_after_request: assert property (@(posedge clk_core) disable iff (rst) grant |-> request_prev_2);
   grant_on_free_slot: assert property (@(posedge clk_core) disable iff (rst) grant |-> slot_free);
-  no_request_after_grant: assert property (@(posedge clk_core) disable iff (rst) grant |-> !acc_req);
+  grants_slot_apart: assert property (@(posedge clk_core) disable iff (rst) grant |-> !grant_prev && !grant_prev_2);
 
 endmodule

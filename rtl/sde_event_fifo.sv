@@ -22,7 +22,8 @@ module sde_event_fifo (
   output logic        head_time,
   output logic [34:0] head_entry,
   output logic        next_valid,
-  output logic        next_owner
+  output logic        next_owner,
+  output logic [8:0]  next_col
 );
 
   // --------------------------------------------------------------------------
@@ -248,6 +249,8 @@ module sde_event_fifo (
     next_owner <= read_owner;
     next_time <= read_time;
   end
+
+  assign next_col = next_entry[27:19];
 
   assign busy = ~held & (~empty | head_valid | in_flight);
 

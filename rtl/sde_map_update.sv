@@ -61,7 +61,7 @@ module sde_map_update (
     end
   end
 
-  // Grants keep matches two cycles apart, so at most one stream is valid.
+  // The top grants one acceptance a cycle, so at most one stream is valid.
   // Any further one is dropped and counted rather than lost silently.
   always_comb begin
     chosen = 2'd0;

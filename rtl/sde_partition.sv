@@ -35,6 +35,7 @@ module sde_partition #(
   input  logic [7:0]  cfg_ratio1,
 
   output logic        acc_req,
+  output logic [9:0]  acc_strips,
   input  logic        acc_gnt,
 
   output logic        match_valid,
@@ -205,6 +206,7 @@ module sde_partition #(
   logic [34:0] left_head_entry;
   logic        left_next_valid;
   logic        left_next_owner;
+  logic [8:0]  left_next_col;
   logic        right_busy;
   logic        right_pop;
   logic        right_head_valid;
@@ -213,6 +215,7 @@ module sde_partition #(
   logic [34:0] right_head_entry;
   logic        right_next_valid;
   logic        right_next_owner;
+  logic [8:0]  right_next_col;
 
   sde_event_fifo u_left_fifo (
     .clk_link      (clk_evl),
@@ -233,7 +236,8 @@ module sde_partition #(
     .head_time     (left_head_time),
     .head_entry    (left_head_entry),
     .next_valid    (left_next_valid),
-    .next_owner    (left_next_owner)
+    .next_owner    (left_next_owner),
+    .next_col      (left_next_col)
   );
 
   sde_event_fifo u_right_fifo (
@@ -255,7 +259,8 @@ module sde_partition #(
     .head_time     (right_head_time),
     .head_entry    (right_head_entry),
     .next_valid    (right_next_valid),
-    .next_owner    (right_next_owner)
+    .next_owner    (right_next_owner),
+    .next_col      (right_next_col)
   );
 
   always_ff @(posedge clk_core) begin
@@ -306,12 +311,14 @@ module sde_partition #(
     .cfg_time_shift0  (cfg_time_shift0_q),
     .cfg_time_shift1  (cfg_time_shift1_q),
     .acc_req          (acc_req),
+    .acc_strips       (acc_strips),
     .left_head_valid  (left_head_valid),
     .left_head_owner  (left_head_owner),
     .left_head_time   (left_head_time),
     .left_head_entry  (left_head_entry),
     .left_next_valid  (left_next_valid),
     .left_next_owner  (left_next_owner),
+    .left_next_col    (left_next_col),
     .left_pop         (left_pop),
     .right_head_valid (right_head_valid),
     .right_head_owner (right_head_owner),
@@ -319,6 +326,7 @@ module sde_partition #(
     .right_head_entry (right_head_entry),
     .right_next_valid (right_next_valid),
     .right_next_owner (right_next_owner),
+    .right_next_col   (right_next_col),
     .right_pop        (right_pop),
     .slot_start       (slot_start),
     .slot_match       (slot_match),

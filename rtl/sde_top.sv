@@ -114,6 +114,7 @@ module sde_top (
 
   // Partition outputs
   logic [3:0]  acc_req;
+  logic [39:0] acc_strips;
   logic [3:0]  acc_gnt;
   logic [3:0]  match_valid;
   logic [23:0] match_row;
@@ -370,6 +371,7 @@ module sde_top (
     .cfg_min_score1       (cfg_min_score1),
     .cfg_ratio1           (cfg_ratio1),
     .acc_req              (acc_req[0]),
+    .acc_strips           (acc_strips[9:0]),
     .acc_gnt              (acc_gnt[0]),
     .match_valid          (match_valid[0]),
     .match_row            (match_row[5:0]),
@@ -410,6 +412,7 @@ module sde_top (
     .cfg_min_score1       (cfg_min_score1),
     .cfg_ratio1           (cfg_ratio1),
     .acc_req              (acc_req[1]),
+    .acc_strips           (acc_strips[19:10]),
     .acc_gnt              (acc_gnt[1]),
     .match_valid          (match_valid[1]),
     .match_row            (match_row[11:6]),
@@ -450,6 +453,7 @@ module sde_top (
     .cfg_min_score1       (cfg_min_score1),
     .cfg_ratio1           (cfg_ratio1),
     .acc_req              (acc_req[2]),
+    .acc_strips           (acc_strips[29:20]),
     .acc_gnt              (acc_gnt[2]),
     .match_valid          (match_valid[2]),
     .match_row            (match_row[17:12]),
@@ -490,6 +494,7 @@ module sde_top (
     .cfg_min_score1       (cfg_min_score1),
     .cfg_ratio1           (cfg_ratio1),
     .acc_req              (acc_req[3]),
+    .acc_strips           (acc_strips[39:30]),
     .acc_gnt              (acc_gnt[3]),
     .match_valid          (match_valid[3]),
     .match_row            (match_row[23:18]),
@@ -506,11 +511,12 @@ module sde_top (
   assign scan_out[19:16] = 4'd0;
 
   sde_accept_grant u_accept_grant (
-    .clk     (core_clock),
-    .rst     (rst_core),
-    .run     (cfg_run),
-    .acc_req (acc_req),
-    .acc_gnt (acc_gnt)
+    .clk        (core_clock),
+    .rst        (rst_core),
+    .run        (cfg_run),
+    .acc_req    (acc_req),
+    .acc_strips (acc_strips),
+    .acc_gnt    (acc_gnt)
   );
 
   // ==========================================================================

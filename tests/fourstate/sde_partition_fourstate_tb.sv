@@ -39,6 +39,7 @@ module sde_partition_fourstate_tb;
   logic        rst_evr_n  = 1'b0;
 
   logic        acc_req;
+  logic [9:0]  acc_strips;
   logic        match_valid;
   logic [5:0]  match_row;
   logic [8:0]  match_col;
@@ -78,6 +79,7 @@ module sde_partition_fourstate_tb;
     .cfg_min_score1  (14'd0),
     .cfg_ratio1      (8'd0),
     .acc_req         (acc_req),
+    .acc_strips      (acc_strips),
     .acc_gnt         (1'b0),
     .match_valid     (match_valid),
     .match_row       (match_row),
@@ -115,6 +117,7 @@ module sde_partition_fourstate_tb;
     if (checking) begin
       core_checks++;
       check_control(acc_req, "acc_req");
+      check_control(^acc_strips, "acc_strips");
       check_control(match_valid, "match_valid");
       check_control(stat_busy, "stat_busy");
     end

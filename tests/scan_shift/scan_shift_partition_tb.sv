@@ -39,6 +39,7 @@ module scan_shift_partition_tb;
     .cfg_min_score1  ('0),
     .cfg_ratio1      ('0),
     .acc_req         (),
+    .acc_strips      (),
     .acc_gnt         (1'b0),
     .match_valid     (),
     .match_row       (),
