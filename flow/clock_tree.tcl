@@ -166,9 +166,12 @@ foreach name $judged {
   check "${name}_skew" [expr {$skew <= $skew_limit}] \
     [format "%.1f ps from %s to %s, limit %s ps" $skew $early_pin $late_pin $skew_limit]
 
+  # A clock that reaches no partition (clk_fab) has no skew within one. One
+  # that reaches some copies must reach all of them.
+  set reached [llength [lmap copy $copies {expr {[dict exists $skews $name $copy] ? $copy : [continue]}}]]
   foreach copy $copies {
     if {![dict exists $skews $name $copy]} {
-      check "${name}_skew_$copy" 0 "no flops of $name in $copy"
+      check "${name}_skew_$copy" [expr {$reached == 0}] "no flops of $name in $copy"
       continue
     }
     lassign [dict get $skews $name $copy] skew early_pin late_pin

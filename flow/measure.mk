@@ -10,7 +10,7 @@ SLVT_SHARE_LIMIT     := 32
 INSERTION_LIMIT      := 650
 BLOCK_SKEW_LIMIT     := 120
 PARTITION_SKEW_LIMIT := 60
-JUDGED_CLOCKS        := clk_core
+JUDGED_CLOCKS        := clk_core clk_evl clk_evr clk_fab
 
 # -----------------------------------------------------------------------------
 # Inputs
