@@ -15,7 +15,8 @@ module sde_accept_grant (
   logic [9:0] granted_banks;
   logic [9:0] pick_banks;
   logic [3:0] acc_gnt_prev;
-  logic [3:0] eligible;
+  logic [3:0] waiting;
+  logic [3:0] bank_free;
   logic [1:0] next_first;
   logic [3:0] rotated;
   logic [3:0] pick_rotated;
@@ -33,21 +34,24 @@ module sde_accept_grant (
   end
 
   // A partition takes one slot in three cycles, and a bank one match in two.
-  // A request waits while its partition was granted in the last two cycles
-  // or while its banks meet those of the last cycle's grant.
+  // A request counts once its partition's last grant is two cycles old. When
+  // the first such request in round-robin order meets the banks of the last
+  // cycle's grant, nobody is granted, so that no request can be passed over
+  // for ever.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      eligible[p] = acc_req[p] & ~acc_gnt[p] & ~acc_gnt_prev[p] & ((request_banks[p] & granted_banks) == 10'd0);
+      waiting[p]   = acc_req[p] & ~acc_gnt[p] & ~acc_gnt_prev[p];
+      bank_free[p] = (request_banks[p] & granted_banks) == 10'd0;
     end
   end
 
-  // Eligible vector rotated so that bit 0 is the partition after the last grant
+  // Requests rotated so that bit 0 is the partition after the last grant
   always_comb begin
     case (next_first)
-      2'd0:    rotated = eligible;
-      2'd1:    rotated = {eligible[0], eligible[3:1]};
-      2'd2:    rotated = {eligible[1:0], eligible[3:2]};
-      default: rotated = {eligible[2:0], eligible[3]};
+      2'd0:    rotated = waiting;
+      2'd1:    rotated = {waiting[0], waiting[3:1]};
+      2'd2:    rotated = {waiting[1:0], waiting[3:2]};
+      default: rotated = {waiting[2:0], waiting[3]};
     endcase
   end
 
@@ -82,7 +86,7 @@ module sde_accept_grant (
     end
   end
 
-  assign grant_now = run && (eligible != 4'd0);
+  assign grant_now = run && ((pick & bank_free) != 4'd0);
 
   // One grant a cycle
   always_ff @(posedge clk) begin
