@@ -195,6 +195,11 @@ package sde_tb_pkg;
     int           pair_slot;
     int           v_slot [PARTITIONS];
     int           w_slot [PARTITIONS];
+    int           spread_slot [MAP_ROWS];
+    real          worst_cycles_per_event;
+    int           worst_lost_events;
+    bit           cycles_measured;
+    bit           lost_measured;
 
     function new();
       plan_state       = 32'h2545_F491;
@@ -210,6 +215,32 @@ package sde_tb_pkg;
         v_slot[p] = 0;
         w_slot[p] = 0;
       end
+      foreach (spread_slot[y]) spread_slot[y] = 0;
+      cycles_measured = 1'b0;
+      lost_measured   = 1'b0;
+    endfunction
+
+    // Each rate measurement is printed, and the figures are the worst of the
+    // simulation, so that one figure covers the grant used alone and shared
+    function void cycles_figure(string label, real cycles_per_event);
+      $display("%s: %0.3f core cycles per event while backlogged", label, cycles_per_event);
+      if (!cycles_measured || cycles_per_event > worst_cycles_per_event) begin
+        worst_cycles_per_event = cycles_per_event;
+      end
+      cycles_measured = 1'b1;
+    endfunction
+
+    function void lost_figure(string label, int lost_events);
+      $display("%s: %0d burst events lost", label, lost_events);
+      if (!lost_measured || lost_events > worst_lost_events) begin
+        worst_lost_events = lost_events;
+      end
+      lost_measured = 1'b1;
+    endfunction
+
+    function void print_figures();
+      if (cycles_measured) $display("FIGURE core_cycles_per_event %0.3f", worst_cycles_per_event);
+      if (lost_measured) $display("FIGURE burst_lost_events %0d", worst_lost_events);
     endfunction
 
     function void store_beat(int index, logic [127:0] data);
@@ -719,6 +750,87 @@ package sde_tb_pkg;
       end
       return plan_event(RIGHT, x - d, y, ts, polarity);
     endfunction
+
+    // Spread layout: left events on rows 5 to 14 of a partition and right
+    // events on rows 35 to 44, beside candidates 64 columns apart. The first
+    // 315 left events of a row each write a pixel of their own, and each right
+    // event writes its candidate's pixel one disparity above the event before.
+    function planned_t spread_event(int camera, int p, int index, int ts);
+      int y;
+      int slot;
+      if (camera == LEFT) begin
+        y = OWNED_ROWS * p + 5 + index % 10;
+      end else begin
+        y = OWNED_ROWS * p + 35 + index % 10;
+      end
+      slot = spread_slot[y] % (5 * 63);
+      spread_slot[y]++;
+      if (camera == LEFT) begin
+        return plan_event(LEFT, 64 * (slot / 63) + 1 + slot % 63, y, ts);
+      end
+      return plan_event(RIGHT, 64 * (slot / 63) + 62 - slot % 63, y, ts);
+    endfunction
+
+    function void push_spread_candidates(int p);
+      for (int r = 0; r < 10; r++) begin
+        for (int w = 0; w < 5; w++) begin
+          push_event(RIGHT, 64 * w, OWNED_ROWS * p + 5 + r, 50, 1'b0, 2'd0, 1);
+          push_event(LEFT, 64 * w + 63, OWNED_ROWS * p + 35 + r, 50, 1'b0, 2'd0, 1);
+        end
+      end
+    endfunction
+
+    // Event at a random column, time, polarity and orientation
+    function planned_t random_event(int camera, int y);
+      int x;
+      int ts;
+      int polarity;
+      int orientation;
+      x           = random_range(0, MAP_COLS - 1);
+      ts          = random_range(0, 1023);
+      polarity    = random_range(0, 1);
+      orientation = random_range(0, 3);
+      return plan_event(camera, x, y, ts, polarity[0], orientation[1:0]);
+    endfunction
+
+    function int random_row(int p, int first, int last);
+      return OWNED_ROWS * p + random_range(first, last);
+    endfunction
+
+    // Counters of a pass against the events sent: every owner event accepted
+    // in its partition, no FIFO drop and no map drop. Returns the events lost.
+    function int check_shared_pass(string label, bit [31:0] earlier [COUNTERS], int sent [PARTITIONS]);
+      int    accepted;
+      int    evl_full;
+      int    evr_full;
+      int    total;
+      int    lost;
+      int    map_dropped;
+      string evl_text;
+      string evr_text;
+      total    = 0;
+      lost     = 0;
+      evl_text = "";
+      evr_text = "";
+      for (int p = 0; p < PARTITIONS; p++) begin
+        accepted = int'(snap[pc(p, CNT_ACCEPTED)] - earlier[pc(p, CNT_ACCEPTED)]);
+        evl_full = int'(snap[pc(p, CNT_EVL_FULL)] - earlier[pc(p, CNT_EVL_FULL)]);
+        evr_full = int'(snap[pc(p, CNT_EVR_FULL)] - earlier[pc(p, CNT_EVR_FULL)]);
+        total += sent[p];
+        lost  += sent[p] - accepted;
+        evl_text = {evl_text, $sformatf(" %0d", evl_full)};
+        evr_text = {evr_text, $sformatf(" %0d", evr_full)};
+        if (accepted != sent[p] || evl_full != 0 || evr_full != 0) begin
+          fail($sformatf("%s: partition %0d accepted %0d of %0d events, EVL_FULL +%0d, EVR_FULL +%0d", label, p,
+                         accepted, sent[p], evl_full, evr_full));
+        end
+      end
+      map_dropped = int'(snap[CNT_MAP_DROPPED] - earlier[CNT_MAP_DROPPED]);
+      $display("%s: %0d of %0d events accepted, EVL_FULL rise by partition%s, EVR_FULL%s, MAP_DROPPED +%0d", label,
+               total - lost, total, evl_text, evr_text, map_dropped);
+      check(map_dropped == 0, $sformatf("%s: MAP_DROPPED rose by %0d", label, map_dropped));
+      return lost;
+    endfunction
   endclass
 
 endpackage
@@ -809,14 +921,18 @@ module sde_tb;
   real         period_ns;
   realtime     core_high;
   realtime     core_low;
-  realtime     link_high;
-  realtime     link_low;
+  realtime     link_high [CAMERAS];
+  realtime     link_low [CAMERAS];
+  realtime     link_stretch [CAMERAS];
+  longint      start_core_fs;
+  longint      start_link_fs;
   bit          clocks_on;
   bit          finished;
 
   task automatic finish_run();
     if (!finished) begin
       finished = 1'b1;
+      bench.print_figures();
       if (bench.errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -849,9 +965,10 @@ module sde_tb;
     #0.414;
     forever begin
       clk_evl = 1'b1;
-      #(link_high);
+      #(link_high[LEFT]);
       clk_evl = 1'b0;
-      #(link_low);
+      #(link_low[LEFT] + link_stretch[LEFT]);
+      link_stretch[LEFT] = 0.0;
     end
   end
 
@@ -861,9 +978,10 @@ module sde_tb;
     #1.953;
     forever begin
       clk_evr = 1'b1;
-      #(link_high);
+      #(link_high[RIGHT]);
       clk_evr = 1'b0;
-      #(link_low);
+      #(link_low[RIGHT] + link_stretch[RIGHT]);
+      link_stretch[RIGHT] = 0.0;
     end
   end
 
@@ -878,6 +996,60 @@ module sde_tb;
       #1.25;
     end
   end
+
+  realtime core_rise;
+
+  always @(posedge clk_core) begin
+    core_rise = $realtime;
+  end
+
+  function automatic longint femtoseconds(realtime t);
+    return longint'(t * 1.0e6);
+  endfunction
+
+  // High phase rounded down, so that the period stays whole femtoseconds
+  function automatic void set_core_period(longint period_fs);
+    core_high = (period_fs / 2) / 1.0e6;
+    core_low  = (period_fs - period_fs / 2) / 1.0e6;
+  endfunction
+
+  function automatic void set_link_period(int camera, longint period_fs);
+    link_high[camera] = (period_fs / 2) / 1.0e6;
+    link_low[camera]  = (period_fs - period_fs / 2) / 1.0e6;
+  endfunction
+
+  function automatic longint fs_modulo(longint value, longint period);
+    return ((value % period) + period) % period;
+  endfunction
+
+  // Stretches one low phase of each link clock, so that clk_evl next rises
+  // left_offset_fs after a rising edge of clk_core and clk_evr right_delay_fs
+  // (modulo its period) after clk_evl. No edge comes early, so no clock runs
+  // faster than its period.
+  task automatic align_links(longint left_offset_fs, longint right_delay_fs);
+    longint core_fs;
+    longint period_fs;
+    longint next_fs;
+    longint left_rise_fs;
+    longint stretch_fs;
+    core_fs = femtoseconds(core_high + core_low);
+
+    @(posedge clk_evl);
+    period_fs    = femtoseconds(link_high[LEFT] + link_low[LEFT]);
+    next_fs      = femtoseconds($realtime) + period_fs;
+    stretch_fs   = fs_modulo(left_offset_fs - (next_fs - femtoseconds(core_rise)), core_fs);
+    left_rise_fs = next_fs + stretch_fs;
+    link_stretch[LEFT] = stretch_fs / 1.0e6;
+
+    @(posedge clk_evr);
+    period_fs  = femtoseconds(link_high[RIGHT] + link_low[RIGHT]);
+    next_fs    = femtoseconds($realtime) + period_fs;
+    stretch_fs = fs_modulo(left_rise_fs + right_delay_fs - next_fs, period_fs);
+    link_stretch[RIGHT] = stretch_fs / 1.0e6;
+
+    // Words queued after this go out after both stretched edges
+    repeat (3) @(posedge clk_evl);
+  endtask
 
   initial begin
     scan_clk  = 1'b0;
@@ -1446,15 +1618,19 @@ module sde_tb;
 
   // Snapshot of the burst. Words driven 40 ns before the SNAP write have
   // passed the decoder and steering by the time the core copies its counters.
-  task automatic burst_snapshot(int unsigned burst_start, output int unsigned arrived, output realtime snap_time);
-    arrived = bench.words_sent[LEFT] + bench.words_sent[RIGHT] - burst_start;
+  task automatic rate_snapshot(string label, output realtime snap_time);
     #40;
     ahb_ops.delete();
     op_write(REG_SNAP, 32'h1);
     ahb_run();
     snap_time = $realtime;
-    wait_status_clear(STATUS_SNAP_BUSY, "workload rate snapshot");
+    wait_status_clear(STATUS_SNAP_BUSY, label);
     read_counters();
+  endtask
+
+  task automatic burst_snapshot(int unsigned burst_start, output int unsigned arrived, output realtime snap_time);
+    arrived = bench.words_sent[LEFT] + bench.words_sent[RIGHT] - burst_start;
+    rate_snapshot("workload rate snapshot", snap_time);
   endtask
 
   task automatic run_workload();
@@ -1546,7 +1722,7 @@ module sde_tb;
     accepted_delta = bench.snap[pc(1, CNT_ACCEPTED)] - accepted_first;
     window_cycles  = (second_snap_time - first_snap_time) / (core_high + core_low);
     cycles_per_event = (accepted_delta == 0) ? 0.0 : real'(busy_delta) / real'(accepted_delta);
-    $display("FIGURE core_cycles_per_event %0.3f", cycles_per_event);
+    bench.cycles_figure("workload", cycles_per_event);
     note($sformatf("workload: %0d waiting cycles for %0d accepted events in a window of %0.1f cycles", busy_delta,
                    accepted_delta, window_cycles));
     bench.check(int'(first_arrived) - int'(accepted_first - accepted_before) >= 4 &&
@@ -1583,7 +1759,7 @@ module sde_tb;
         n++;
       end
     end
-    $display("FIGURE burst_lost_events %0d", burst_events - present);
+    bench.lost_figure("workload", burst_events - present);
     bench.check(present == burst_events, $sformatf("workload: %0d of %0d left burst events in the map", present,
                                                    burst_events));
     void'(bench.compare_frame("workload"));
@@ -3466,6 +3642,247 @@ module sde_tb;
   endtask
 
   // ==========================================================================
+  // Runs: shared_four and shared_two
+  // ==========================================================================
+
+  localparam int SPREAD_EVENTS   = 1200;
+  localparam int PAIR_EVENTS     = 3000;
+  localparam int RATE_EVENTS     = 1000;
+  localparam int PAIR_CANDIDATES = 3;
+
+  // Link clocks of exactly four core periods, clk_evr slower by slow_fs
+  task automatic shared_clocks(string label, longint slow_fs);
+    longint core_fs;
+    core_fs = longint'($ceil(period_ns * 1.0e6 - 0.001));
+    set_core_period(core_fs);
+    set_link_period(LEFT, 4 * core_fs);
+    set_link_period(RIGHT, 4 * core_fs + slow_fs);
+    core_cycles(4);
+    $display("%s: clk_core %0.3f ps, clk_evl %0.3f ps, clk_evr %0.3f ps", label, core_fs / 1000.0,
+             4 * core_fs / 1000.0, (4 * core_fs + slow_fs) / 1000.0);
+  endtask
+
+  task automatic restore_clocks();
+    set_core_period(start_core_fs);
+    set_link_period(LEFT, start_link_fs);
+    set_link_period(RIGHT, start_link_fs);
+  endtask
+
+  // Phase k: clk_evl rises (2k + 1)/16 of a core period after clk_core, and
+  // clk_evr k/8 of a link period after clk_evl
+  task automatic shared_phase(string label, int phase);
+    longint core_fs;
+    longint left_offset_fs;
+    longint right_delay_fs;
+    core_fs        = femtoseconds(core_high + core_low);
+    left_offset_fs = core_fs * (2 * phase + 1) / 16;
+    right_delay_fs = femtoseconds(link_high[LEFT] + link_low[LEFT]) * phase / 8;
+    align_links(left_offset_fs, right_delay_fs);
+    $display("%s: phase %0d, clk_evl rises %0.1f ps after clk_core, clk_evr %0.1f ps after clk_evl", label, phase,
+             left_offset_fs / 1000.0, right_delay_fs / 1000.0);
+  endtask
+
+  function automatic void count_sent(planned_t events [$], ref int sent [PARTITIONS]);
+    foreach (events[i]) sent[events[i].y / OWNED_ROWS]++;
+  endfunction
+
+  // One time-high word on each link, then both event lists at full rate
+  task automatic shared_pass(string label, planned_t left_events [$], planned_t right_events [$], int phase,
+                             longint slow_fs);
+    int        sent [PARTITIONS];
+    bit [31:0] earlier [COUNTERS];
+    sent = '{default: 0};
+    count_sent(left_events, sent);
+    count_sent(right_events, sent);
+    settle(100);
+    take_snapshot({label, " before"});
+    earlier = bench.snap;
+    shared_clocks(label, slow_fs);
+    shared_phase(label, phase);
+    bench.push_time(LEFT, 0);
+    bench.push_time(RIGHT, 0);
+    foreach (left_events[i]) bench.push_planned(left_events[i]);
+    foreach (right_events[i]) bench.push_planned(right_events[i]);
+    bench.check_order_free(label);
+    settle(400);
+    take_snapshot(label);
+    void'(bench.check_shared_pass(label, earlier, sent));
+  endtask
+
+  // Rate of a backlogged partition p while others share the grant. The left
+  // link sends a full-rate burst into p, and the right link its first
+  // BACKLOG_WORDS events into p as well, so that both FIFOs back up, and its
+  // other events elsewhere. The rate is taken between two snapshots once
+  // the right link has left p, while at least four events still wait.
+  task automatic shared_rate(string label, int p, planned_t left_events [$], planned_t right_events [$]);
+    int          sent [PARTITIONS];
+    bit [31:0]   earlier [COUNTERS];
+    int unsigned left_start;
+    int unsigned right_start;
+    int unsigned right_in;
+    int unsigned window_start [2];
+    int unsigned arrived [2];
+    int unsigned accepted [2];
+    int unsigned busy [2];
+    realtime     snap_time [2];
+    int unsigned busy_delta;
+    int unsigned accepted_delta;
+    real         window_cycles;
+    real         cycles_per_event;
+    sent = '{default: 0};
+    count_sent(left_events, sent);
+    count_sent(right_events, sent);
+    settle(100);
+    take_snapshot({label, " before"});
+    earlier = bench.snap;
+    shared_clocks(label, 0);
+    shared_phase(label, 0);
+    bench.push_time(LEFT, 0);
+    bench.push_time(RIGHT, 0);
+    wait_links_idle();
+    left_start  = bench.words_sent[LEFT];
+    right_start = bench.words_sent[RIGHT];
+    foreach (left_events[i]) bench.push_planned(left_events[i]);
+    foreach (right_events[i]) bench.push_planned(right_events[i]);
+    bench.check_order_free(label);
+
+    // Rate window. It is shorter than the workload's, because the right
+    // link's backlog has to drain into p while p also shares the grant.
+    window_start = '{BACKLOG_WORDS + 4, BACKLOG_WORDS + 64};
+    for (int i = 0; i < 2; i++) begin
+      while (bench.words_sent[LEFT] < left_start + window_start[i]) @(posedge clk_core);
+      right_in    = bench.words_sent[RIGHT] - right_start;
+      arrived[i]  = bench.words_sent[LEFT] - left_start + ((right_in < BACKLOG_WORDS) ? right_in : BACKLOG_WORDS);
+      rate_snapshot({label, " rate snapshot"}, snap_time[i]);
+      busy[i]     = bench.snap[pc(p, CNT_BUSY)];
+      accepted[i] = bench.snap[pc(p, CNT_ACCEPTED)] - earlier[pc(p, CNT_ACCEPTED)];
+    end
+    busy_delta       = busy[1] - busy[0];
+    accepted_delta   = accepted[1] - accepted[0];
+    window_cycles    = (snap_time[1] - snap_time[0]) / (core_high + core_low);
+    cycles_per_event = (accepted_delta == 0) ? 0.0 : real'(busy_delta) / real'(accepted_delta);
+    note($sformatf("%s: %0d waiting cycles for %0d accepted events in partition %0d in a window of %0.1f cycles",
+                   label, busy_delta, accepted_delta, p, window_cycles));
+    bench.check(int'(arrived[0]) - int'(accepted[0]) >= 4 && int'(arrived[1]) - int'(accepted[1]) >= 4,
+                $sformatf("%s: the FIFOs ran dry in the rate window (%0d and %0d arrived, %0d and %0d accepted)",
+                          label, arrived[0], arrived[1], accepted[0], accepted[1]));
+    bench.check(real'(busy_delta) >= window_cycles - 4.0,
+                $sformatf("%s: stat_busy was 1 for %0d of %0.1f cycles with entries waiting", label, busy_delta,
+                          window_cycles));
+    bench.check(cycles_per_event <= 4.0, $sformatf("%s: %0.3f core cycles per event", label, cycles_per_event));
+    bench.check(cycles_per_event >= 3.0, $sformatf("%s: %0.3f core cycles per event, below SLOT_CYCLES", label,
+                                                   cycles_per_event));
+    bench.cycles_figure(label, cycles_per_event);
+
+    // Whole burst
+    settle(400);
+    take_snapshot(label);
+    bench.lost_figure(label, bench.check_shared_pass(label, earlier, sent));
+  endtask
+
+  // Both links spread over the four partitions: the left link's k-th event
+  // goes to partition k mod 4 and the right link's to (k + 2) mod 4, so that
+  // each partition takes an owner event every eight core cycles
+  task automatic run_shared_four();
+    planned_t left_events [$];
+    planned_t right_events [$];
+    int       phases [10];
+    longint   slow_fs [10];
+    shared_clocks("shared_four", 0);
+    start_up(default_config());
+    for (int p = 0; p < PARTITIONS; p++) bench.push_spread_candidates(p);
+    bench.check_order_free("shared_four candidates");
+    settle(300);
+    snapshot_and_check("shared_four candidates");
+
+    // Eight phases, then two passes with clk_evr slower
+    phases  = '{0, 1, 2, 3, 4, 5, 6, 7, 2, 5};
+    slow_fs = '{0, 0, 0, 0, 0, 0, 0, 0, 1500, 3000};
+    foreach (phases[pass]) begin
+      left_events.delete();
+      right_events.delete();
+      for (int k = 0; k < SPREAD_EVENTS; k++) begin
+        left_events.push_back(bench.spread_event(LEFT, k % 4, k / 4, 100 + k / 2));
+        right_events.push_back(bench.spread_event(RIGHT, (k + 2) % 4, k / 4, 100 + k / 2));
+      end
+      shared_pass($sformatf("shared_four pass %0d", pass), left_events, right_events, phases[pass], slow_fs[pass]);
+    end
+
+    // Backlog in partition 0, right link spread over partitions 1 to 3
+    left_events.delete();
+    right_events.delete();
+    for (int k = 0; k < RATE_EVENTS; k++) begin
+      left_events.push_back(bench.spread_event(LEFT, 0, k, 100 + k / 2));
+      right_events.push_back(bench.spread_event(RIGHT, (k < BACKLOG_WORDS) ? 0 : 1 + k % 3, k, 100 + k / 2));
+    end
+    shared_rate("shared_four rate", 0, left_events, right_events);
+
+    capture_frame("shared_four");
+    void'(bench.compare_frame("shared_four"));
+    snapshot_and_check("shared_four");
+    restore_clocks();
+  endtask
+
+  // Both links at full rate into two partitions, at random columns, times,
+  // polarities and orientations. Random candidates of the other camera wait
+  // in each partition first, so that some of the events match.
+  task automatic run_shared_two();
+    planned_t left_events [$];
+    planned_t right_events [$];
+    int       pairs [4][2];
+    int       phases [4];
+    longint   slow_fs [4];
+    int       left_partition;
+    int       right_partition;
+    shared_clocks("shared_two", 0);
+    start_up(default_config());
+
+    // Pairs across the block and side by side, the last with clk_evr slower
+    pairs   = '{'{0, 2}, '{1, 3}, '{1, 0}, '{2, 3}};
+    phases  = '{0, 2, 4, 6};
+    slow_fs = '{0, 0, 0, 3000};
+    foreach (phases[pass]) begin
+      left_partition  = pairs[pass][0];
+      right_partition = pairs[pass][1];
+      for (int r = 1; r <= 58; r++) begin
+        for (int c = 0; c < PAIR_CANDIDATES; c++) begin
+          bench.push_planned(bench.random_event(RIGHT, OWNED_ROWS * left_partition + r), 1);
+          bench.push_planned(bench.random_event(LEFT, OWNED_ROWS * right_partition + r), 1);
+        end
+      end
+      settle(300);
+      left_events.delete();
+      right_events.delete();
+      for (int k = 0; k < PAIR_EVENTS; k++) begin
+        left_events.push_back(bench.random_event(LEFT, bench.random_row(left_partition, 1, 58)));
+        right_events.push_back(bench.random_event(RIGHT, bench.random_row(right_partition, 1, 58)));
+      end
+      shared_pass($sformatf("shared_two pass %0d, partitions %0d and %0d", pass, left_partition, right_partition),
+                  left_events, right_events, phases[pass], slow_fs[pass]);
+    end
+
+    // Backlog in partition 1. The right link's events there stay on rows
+    // 45 to 58, away from the left burst's rows, so that the two links'
+    // order cannot change a match.
+    left_events.delete();
+    right_events.delete();
+    for (int k = 0; k < RATE_EVENTS; k++) begin
+      left_events.push_back(bench.random_event(LEFT, bench.random_row(1, 1, 40)));
+      if (k < BACKLOG_WORDS) begin
+        right_events.push_back(bench.random_event(RIGHT, bench.random_row(1, 45, 58)));
+      end else begin
+        right_events.push_back(bench.random_event(RIGHT, bench.random_row(2, 1, 58)));
+      end
+    end
+    shared_rate("shared_two rate", 1, left_events, right_events);
+
+    capture_frame("shared_two");
+    void'(bench.compare_frame("shared_two"));
+    snapshot_and_check("shared_two");
+    restore_clocks();
+  endtask
+
+  // ==========================================================================
   // Run: map_rule
   // ==========================================================================
 
@@ -4146,13 +4563,14 @@ module sde_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.6944;
 
     // Whole femtoseconds, rounded up so that no clock runs faster than its period
-    core_period = (test_name == "workload") ? period_ns * 1.0002 : period_ns;
+    core_period = selected("workload") ? period_ns * 1.0002 : period_ns;
     core_fs     = longint'($ceil(core_period * 1.0e6 - 0.001));
-    core_high   = (core_fs / 2) / 1.0e6;
-    core_low    = (core_fs - core_fs / 2) / 1.0e6;
     link_fs     = longint'($ceil(LINK_PERIOD_NS * 1.0e6 - 0.001));
-    link_high   = (link_fs / 2) / 1.0e6;
-    link_low    = (link_fs - link_fs / 2) / 1.0e6;
+    start_core_fs = core_fs;
+    start_link_fs = link_fs;
+    set_core_period(core_fs);
+    set_link_period(LEFT, link_fs);
+    set_link_period(RIGHT, link_fs);
     $display("run %s: clk_core %0.3f ps, clk_evl and clk_evr %0.3f ps, clk_fab 2500 ps", test_name, core_fs / 1000.0,
              link_fs / 1000.0);
     clocks_on = 1'b1;
@@ -4286,8 +4704,26 @@ module sde_tb;
 
   initial begin
     wait (start_runs);
+    if (selected("shared_four")) begin
+      take_turn("shared_four");
+      run_shared_four();
+      end_turn();
+    end
+  end
+
+  initial begin
+    wait (start_runs);
+    if (selected("shared_two")) begin
+      take_turn("shared_two");
+      run_shared_two();
+      end_turn();
+    end
+  end
+
+  initial begin
+    wait (start_runs);
     foreach (run_list[i]) begin
-      if (!(run_list[i] inside {"workload", "border", "pairs", "config", "reset_core", "reset_fab", "reset_link", "reset_all", "collide", "overflow", "map_rule", "ahb", "test_mode"})) begin
+      if (!(run_list[i] inside {"workload", "border", "pairs", "config", "reset_core", "reset_fab", "reset_link", "reset_all", "collide", "overflow", "map_rule", "ahb", "test_mode", "shared_four", "shared_two"})) begin
         bench.fail({"unknown test ", run_list[i]});
         finish_run();
       end
