@@ -12,10 +12,19 @@ module sde_accept_grant (
 );
 
   logic [9:0] request_banks [4];
-  logic [9:0] granted_banks;
+  logic [1:0] bank_backlog [10];
+  logic [1:0] bank_remaining [10];
+  logic [9:0] bank_full;
   logic [9:0] pick_banks;
   logic [3:0] acc_gnt_prev;
+  logic [3:0] acc_gnt_prev_2;
   logic [3:0] waiting;
+  logic [3:0] repeat_request;
+  logic       repeat_free;
+  logic       turn_due;
+  logic       take_repeat;
+  logic       take_first;
+  logic [3:0] grant_pick;
   logic [3:0] bank_free;
   logic [1:0] next_first;
   logic [3:0] rotated;
@@ -33,15 +42,35 @@ module sde_accept_grant (
     end
   end
 
-  // A partition takes one slot in three cycles, and a bank one match in two.
-  // A request counts once its partition's last grant is two cycles old. When
-  // the first such request in round-robin order meets the banks of the last
-  // cycle's grant, nobody is granted, so that no request can be passed over
-  // for ever.
+  // A partition takes one slot in three cycles. A request counts once its
+  // partition's last grant is two cycles old, and waits while one of its
+  // banks is full.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       waiting[p]   = acc_req[p] & ~acc_gnt[p] & ~acc_gnt_prev[p];
-      bank_free[p] = (request_banks[p] & granted_banks) == 10'd0;
+      bank_free[p] = (request_banks[p] & bank_full) == 10'd0;
+    end
+  end
+
+  // Bank backlog in cycles, as seen by a match granted now. A match takes
+  // two cycles of its bank, and a bank is full while its backlog would make
+  // the match wait more than one cycle.
+  always_comb begin
+    for (int k = 0; k < 10; k++) begin
+      bank_remaining[k] = (bank_backlog[k] == 2'd0) ? 2'd0 : bank_backlog[k] - 2'd1;
+      bank_full[k]      = bank_backlog[k] == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 10; k++) begin
+      if (rst) begin
+        bank_backlog[k] <= 2'd0;
+      end else if (grant_now && pick_banks[k]) begin
+        bank_backlog[k] <= bank_remaining[k] + 2'd2;
+      end else begin
+        bank_backlog[k] <= bank_remaining[k];
+      end
     end
   end
 
@@ -80,28 +109,44 @@ module sde_accept_grant (
   always_comb begin
     pick_banks = 10'd0;
     for (int p = 0; p < 4; p++) begin
-      if (pick[p]) begin
+      if (grant_pick[p]) begin
         pick_banks = request_banks[p];
       end
     end
   end
 
-  assign grant_now = run && ((pick & bank_free) != 4'd0);
+  // A partition that was granted three cycles ago and still requests has a
+  // backlog, and a grant in any later cycle costs it a cycle for good. It
+  // goes ahead of the round robin. When the first request in turn finds a
+  // bank full, nobody is granted. After either, the next grant goes in
+  // turn, so that every request is granted within three cycles a grant in
+  // turn.
+  assign repeat_request = waiting & acc_gnt_prev_2;
+  assign repeat_free    = (repeat_request & bank_free) != 4'd0;
+  assign take_repeat    = run && !turn_due && repeat_free;
+  assign take_first     = run && !take_repeat && ((pick & bank_free) != 4'd0);
+  assign grant_now      = take_repeat || take_first;
+  assign grant_pick     = take_repeat ? repeat_request : pick;
 
   // One grant a cycle
   always_ff @(posedge clk) begin
     if (rst) begin
-      acc_gnt       <= 4'd0;
-      acc_gnt_prev  <= 4'd0;
-      granted_banks <= 10'd0;
+      acc_gnt        <= 4'd0;
+      acc_gnt_prev   <= 4'd0;
+      acc_gnt_prev_2 <= 4'd0;
+      turn_due       <= 1'b0;
     end else begin
-      acc_gnt_prev <= acc_gnt;
+      acc_gnt_prev   <= acc_gnt;
+      acc_gnt_prev_2 <= acc_gnt_prev;
+      if (take_first) begin
+        turn_due <= 1'b0;
+      end else if (take_repeat || (run && pick != 4'd0)) begin
+        turn_due <= 1'b1;
+      end
       if (grant_now) begin
-        acc_gnt       <= pick;
-        granted_banks <= pick_banks;
+        acc_gnt <= grant_pick;
       end else begin
-        acc_gnt       <= 4'd0;
-        granted_banks <= 10'd0;
+        acc_gnt <= 4'd0;
       end
     end
   end
@@ -109,7 +154,7 @@ module sde_accept_grant (
   always_ff @(posedge clk) begin
     if (rst) begin
       next_first <= 2'd0;
-    end else if (grant_now) begin
+    end else if (take_first) begin
       for (int i = 0; i < 4; i++) begin
         if (pick[i]) begin
           next_first <= 2'(i + 1);
@@ -118,17 +163,27 @@ module sde_accept_grant (
     end
   end
 
-  // Grant rules of the partition port
+  // Grant rules of the partition port, and the longest wait of a request
+  localparam int WAIT_BOUND = 12;
+
   logic [3:0] acc_req_prev;
-  logic [3:0] acc_gnt_prev_2;
+  int         wait_length [4];
 
   always_ff @(posedge clk) begin
     acc_req_prev <= acc_req;
-    acc_gnt_prev_2 <= acc_gnt_prev;
+    for (int p = 0; p < 4; p++) begin
+      if (rst || !waiting[p] || acc_gnt[p]) begin
+        wait_length[p] <= 0;
+      end else begin
+        wait_length[p] <= wait_length[p] + 1;
+      end
+    end
   end
 
   one_grant_a_cycle: assert property (@(posedge clk) disable iff (rst) $onehot0(acc_gnt));
   grant_after_request: assert property (@(posedge clk) disable iff (rst) (acc_gnt & ~acc_req_prev) == 4'd0);
+  request_wait_bounded: assert property (@(posedge clk) disable iff (rst)
+    wait_length[0] <= WAIT_BOUND && wait_length[1] <= WAIT_BOUND && wait_length[2] <= WAIT_BOUND && wait_length[3] <= WAIT_BOUND);
   partition_grants_apart: assert property (@(posedge clk) disable iff (rst) (acc_gnt & (acc_gnt_prev | acc_gnt_prev_2)) == 4'd0);
 
 endmodule
