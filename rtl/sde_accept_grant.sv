@@ -164,26 +164,35 @@ module sde_accept_grant (
   end
 
   // Grant rules of the partition port, and the longest wait of a request
-  localparam int WAIT_BOUND = 12;
+  localparam logic [3:0] WAIT_BOUND = 4'd12;
 
-  logic [3:0] acc_req_prev;
-  int         wait_length [4];
+  logic [3:0]  acc_req_prev;
+  logic [15:0] wait_length;
+  logic        waits_bounded;
 
   always_ff @(posedge clk) begin
     acc_req_prev <= acc_req;
     for (int p = 0; p < 4; p++) begin
-      if (rst || !waiting[p] || acc_gnt[p]) begin
-        wait_length[p] <= 0;
-      end else begin
-        wait_length[p] <= wait_length[p] + 1;
+      if (rst || !run || !waiting[p] || acc_gnt[p]) begin
+        wait_length[4*p +: 4] <= 4'd0;
+      end else if (wait_length[4*p +: 4] != 4'd15) begin
+        wait_length[4*p +: 4] <= wait_length[4*p +: 4] + 4'd1;
       end
     end
   end
 
-  one_grant_a_cycle: assert property (@(posedge clk) disable iff (rst) $onehot0(acc_gnt));
+  always_comb begin
+    waits_bounded = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (wait_length[4*p +: 4] > WAIT_BOUND) begin
+        waits_bounded = 1'b0;
+      end
+    end
+  end
+
+  one_grant_a_cycle: assert property (@(posedge clk) disable iff (rst) (acc_gnt & (acc_gnt - 4'd1)) == 4'd0);
   grant_after_request: assert property (@(posedge clk) disable iff (rst) (acc_gnt & ~acc_req_prev) == 4'd0);
-  request_wait_bounded: assert property (@(posedge clk) disable iff (rst)
-    wait_length[0] <= WAIT_BOUND && wait_length[1] <= WAIT_BOUND && wait_length[2] <= WAIT_BOUND && wait_length[3] <= WAIT_BOUND);
   partition_grants_apart: assert property (@(posedge clk) disable iff (rst) (acc_gnt & (acc_gnt_prev | acc_gnt_prev_2)) == 4'd0);
+  request_wait_bounded: assert property (@(posedge clk) disable iff (rst) waits_bounded);
 
 endmodule
