@@ -3392,6 +3392,8 @@ module sde_tb;
     take_snapshot("collide after three and four partitions");
     dropped_before = bench.snap[CNT_MAP_DROPPED];
     $display("collide: %0d matches dropped at MAP_BOUND with three and four partitions", dropped_before);
+    bench.check(dropped_before == 0, $sformatf("collide: %0d matches dropped with three and four partitions on one bank",
+                                              dropped_before));
 
     // Two partitions on bank 1: row 30 strip 1, then row 90 strip 0. Left
     // events write columns 32 to 47 (1 to 15), right events 50 and 58 (20 and 28).
