@@ -10,7 +10,9 @@ SLVT_SHARE_LIMIT     := 32
 INSERTION_LIMIT      := 650
 BLOCK_SKEW_LIMIT     := 120
 PARTITION_SKEW_LIMIT := 60
-JUDGED_CLOCKS        := clk_core clk_evl clk_evr clk_fab
+# Functional clocks of each level; clk_fab reaches the top alone
+JUDGED_CLOCKS_$(PARTITION) := clk_core clk_evl clk_evr
+JUDGED_CLOCKS_$(TOP)       := clk_core clk_evl clk_evr clk_fab
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -89,13 +91,13 @@ check-clock-tree-$(PARTITION):
 	  PARTITION_SPEF= PARTITION_COPIES= TIMING_LIBS='$(call measure_libs,$(CORNER_NAME_ss))' \
 	  TIMING_SDC=$(CURDIR)/constraints/$(PARTITION)_func.sdc \
 	  INSERTION_LIMIT=$(INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) \
-	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS)')
+	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS_$(PARTITION))')
 
 check-clock-tree-$(TOP):
 	$(call flow_script,$(TOP),$(CURDIR)/flow/clock_tree.tcl,measure_clock_tree, \
 	  $(call flat_inputs,ss) TIMING_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc \
 	  INSERTION_LIMIT=$(INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
-	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS)')
+	  PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$(JUDGED_CLOCKS_$(TOP))')
 
 # The same at TT and FF, for the insertion delays of the integration notes
 define clock_tree_report_rule
@@ -104,7 +106,7 @@ report-clock-tree-$$(TOP)-$(1):
 	$$(call flow_script,$$(TOP),$$(CURDIR)/flow/clock_tree.tcl,measure_clock_tree_$(1), \
 	  $$(call flat_inputs,$(1)) TIMING_SDC=$$(CURDIR)/constraints/$$(TOP)_func.sdc \
 	  INSERTION_LIMIT=$$(INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$$(BLOCK_SKEW_LIMIT) \
-	  PARTITION_SKEW_LIMIT=$$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$$(JUDGED_CLOCKS)')
+	  PARTITION_SKEW_LIMIT=$$(PARTITION_SKEW_LIMIT) JUDGED_CLOCKS='$$(JUDGED_CLOCKS_$$(TOP))')
 endef
 
 $(foreach corner,tt ff,$(eval $(call clock_tree_report_rule,$(corner))))
