@@ -294,6 +294,17 @@ signoff: build/$(PARTITION)/layout/final.def $(VIEWS) build/$(TOP)/layout/final.
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Proofs
+# -----------------------------------------------------------------------------
+# The acceptance grant's wait bound for any requests (specification,
+# section 4.1), outside CI. The task 'tighter' asks for one cycle less and
+# must find a counterexample.
+.PHONY: proof-grant
+proof-grant:
+	rm -rf build/formal/grant_wait
+	sby -f tests/formal/grant_wait.sby -d build/formal/grant_wait bound
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 .PHONY: ci

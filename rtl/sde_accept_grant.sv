@@ -164,7 +164,7 @@ module sde_accept_grant (
   end
 
   // Grant rules of the partition port, and the longest wait of a request
-  localparam logic [3:0] WAIT_BOUND = 4'd12;
+  localparam logic [3:0] WAIT_BOUND = 4'd10;
 
   logic [3:0]  acc_req_prev;
   logic [15:0] wait_length;
