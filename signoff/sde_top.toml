@@ -94,7 +94,7 @@ reason = "configuration words held still from the request until the synchronized
 [[crossing]]
 scheme = "other"
 from   = ["u_core_counters.snapshot", "u_evl_counters.snapshot", "u_evr_counters.snapshot"]
-reason = "counter snapshots are held still once taken, and software reads them only after STATUS.SNAP_BUSY has cleared, which the synchronized acknowledge drives"
+reason = "counter snapshots are held still once taken, and a counter read while STATUS.SNAP_BUSY is 1 returns an undefined value (Piapiac-SDE interfaces and registers, section 6); SNAP_BUSY clears only after the synchronized acknowledge of every domain"
 
 [[crossing]]
 scheme = "other"
