@@ -296,13 +296,15 @@ signoff: build/$(PARTITION)/layout/final.def $(VIEWS) build/$(TOP)/layout/final.
 # -----------------------------------------------------------------------------
 # Proofs
 # -----------------------------------------------------------------------------
-# The acceptance grant's wait bound for any requests (specification,
-# section 4.1), outside CI. The task 'tighter' asks for one cycle less and
-# must find a counterexample.
-.PHONY: proof-grant
-proof-grant:
-	rm -rf build/formal/grant_wait
+# The acceptance grant's wait bound for any requests, and a map bank that
+# drops no match while the grant's per-bank rule holds (specification,
+# section 4.1), outside CI. The tasks 'tighter' and 'unlimited' ask for one
+# cycle less and drop the rule, and must each find a counterexample.
+.PHONY: proofs
+proofs:
+	rm -rf build/formal/grant_wait build/formal/bank_bound
 	sby -f tests/formal/grant_wait.sby -d build/formal/grant_wait bound
+	sby -f tests/formal/bank_bound.sby -d build/formal/bank_bound bound
 
 # -----------------------------------------------------------------------------
 # Continuous integration

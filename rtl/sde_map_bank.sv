@@ -318,11 +318,7 @@ module sde_map_bank (
   end
 
   // Every map write of a match lands by MAP_BOUND cycles after acceptance
-  property match_in_bound;
-    @(posedge clk) disable iff (rst) (op2_valid && op2_match) |-> (int'(op2_age) + 1 <= MAP_BOUND);
-  endproperty
-
-  assert property (match_in_bound);
+  match_in_bound: assert property (@(posedge clk) disable iff (rst) !(op2_valid && op2_match) || (int'(op2_age) + 1 <= MAP_BOUND));
 
   // Statistics
   always_ff @(posedge clk) begin

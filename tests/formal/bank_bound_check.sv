@@ -1,0 +1,78 @@
+// ============================================================================
+// bank_bound_check.sv : map bank under the grant's per-bank rule
+// ============================================================================
+
+module bank_bound_check #(
+  parameter bit GRANT_RULE = 1'b1
+) (
+  input logic         clk,
+  input logic         match_valid,
+  input logic [7:0]   match_address,
+  input logic [4:0]   match_pixel,
+  input logic [5:0]   match_disparity,
+  input logic         read_request,
+  input logic [7:0]   read_address,
+  input logic         read_aging
+);
+
+  logic       rst;
+  logic       started;
+  logic       sweep_done;
+  logic       read_taken;
+  logic       stat_written;
+  logic       stat_rejected;
+  logic       stat_dropped;
+  logic [1:0] backlog;
+  logic [1:0] remaining;
+
+  initial started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign rst = !started;
+
+  sde_map_bank dut (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (1'b0),
+    .sweep_done      (sweep_done),
+    .match_valid     (match_valid),
+    .match_address   (match_address),
+    .match_pixel     (match_pixel),
+    .match_disparity (match_disparity),
+    .read_request    (read_request),
+    .read_address    (read_address),
+    .read_aging      (read_aging),
+    .read_taken      (read_taken),
+    .read_data       (),
+    .stat_written    (stat_written),
+    .stat_rejected   (stat_rejected),
+    .stat_dropped    (stat_dropped)
+  );
+
+  // Matches arrive as the grant lets them: two cycles of backlog a match,
+  // none while one would wait more than one cycle, none during the sweep
+  assign remaining = (backlog == 2'd0) ? 2'd0 : backlog - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog <= 2'd0;
+    end else if (match_valid) begin
+      backlog <= remaining + 2'd2;
+    end else begin
+      backlog <= remaining;
+    end
+  end
+
+  always_comb begin
+    if (started) begin
+      assume (!match_valid || (sweep_done && (backlog != 2'd3 || !GRANT_RULE)));
+      assert (!stat_dropped);
+    end else begin
+      assume (!match_valid);
+    end
+  end
+
+endmodule
