@@ -1536,6 +1536,8 @@ module sde_tb;
   endfunction
 
   task automatic start_up(config_t c, bit [31:0] ctrl_value = CTRL_RUN);
+    stream_hold_check = 1'b0;
+    held_valid = 1'b0;
     rst_core_n = 1'b0;
     rst_evl_n  = 1'b0;
     rst_evr_n  = 1'b0;
