@@ -308,3 +308,50 @@ M-03   minor     The hold drift was measured at FF    Measure the drift again on
                  load, so an unswapped load of that
                  driver can lose hold slack.
 =====  ========  ===================================  ===================================  ==================  ====================
+
+6 Review of the acceptance grant rework
+=======================================
+
+Both links at their nominal rate into several partitions lost owner events
+at the FIFOs, because the grant carried exactly the two links' rate and a
+waiting partition's request fell into step with the others' (Piapiac-SDE
+runs, record 29). The grant was reworked (specification, sections 3.1,
+3.3, 4.1 and 4.2), and the rework was reviewed from the requirements, the
+specification and the interface document alone, with models of the
+review's own that worked the cases below. Its findings are given in the
+following table.
+
+=====  ========  ===================================  ===================================  ==================  ====================
+ID     Severity  Failing case                         Fix                                  Covered by          Status
+=====  ========  ===================================  ===================================  ==================  ====================
+G-01   serious   The documents did not say whether a  A grant out of turn leaves the       make proofs,        fixed in the
+                 grant out of turn moves the          round-robin order where it is, as    assertion in the    documents; the RTL
+                 round-robin order. If it does, with  the RTL does, and the order starts   grant, all runs     already did so
+                 four partitions requesting on        at partition 0 after a core reset.
+                 different banks, the grants run      The wait bound (10 cycles) is
+                 P0, P1, P2, P0 out of turn, P1, P2,  proved for any requests.
+                 ... and P3 is never granted.
+G-02   moderate  The scrub window is seven time-high  Window of 3,584 link cycles. The     make proofs         fixed
+                 intervals (3,584 link cycles,        proved bound gives acceptances at
+                 14,336 core cycles at nominal), not  most 12 cycles apart, a walk of
+                 eight. The walk bound of 14,880      11,904 cycles, and a link period of
+                 cycles (15-cycle slots) missed it    at least 2,306 ps.
+                 even at the nominal link rate.
+G-03   moderate  Section 4.2 did not give the bank's  Section 4.2 gives the macro's        make proofs         fixed
+                 use of the macro closely enough to   accesses, and a property check of
+                 prove that a match stays within the  the bank proves no drop and
+                 four cycles allowed.                 MAP_BOUND under the grant's rule.
+G-04   minor     "acc_req falls for two cycles        acc_req is 0 from the acceptance     grant_on_free_slot  fixed in the
+                 before a scrub slot" lets the top    that leaves a scrub slot due until   assertion, all      documents; the RTL
+                 grant 3 cycles after the 15th        that slot starts, as the RTL does.   runs                already did so
+                 acceptance, into the scrub slot.
+G-05   minor     A right event at columns 288 to 319  "one to three strips"                none                fixed in the
+                 names one strip, not "two or                                                                  document
+                 three".
+G-06   minor     The collide run allowed map drops    collide requires MAP_DROPPED to      collide             passes; with the
+                 with three and four partitions on    stay 0 in every phase.                                   bank rule removed
+                 one bank, which the grant now                                                                 only the
+                 rules out.                                                                                    two-partition phase
+                                                                                                               fails
+=====  ========  ===================================  ===================================  ==================  ====================
+

@@ -121,8 +121,9 @@ Decoding rules, per link:
   time as known. It is also sent to all four partitions as a time-only
   entry (section 3.3). Reserved bits are ignored.
 * A change-detection event with x > 319 or y > 239 is dropped and counted
-  in LINK_L_DROPPED or LINK_R_DROPPED. A word of kind 10 or 11 is dropped
-  and counted in the same counter.
+  in LINK_L_DROPPED or LINK_R_DROPPED. If it arrives while the time is not
+  known, it is counted in LINK_L_DROPPED or LINK_R_DROPPED only. A word of
+  kind 10 or 11 is dropped and counted in the same counter.
 * A change-detection event that arrives while the time is not known is
   dropped and counted in LINK_L_NOTIME or LINK_R_NOTIME. The time is not
   known after the link's reset until the first time-high word.
@@ -132,6 +133,18 @@ Decoding rules, per link:
   time must be at least 512 link cycles apart, which lets the scrub visit
   every row while a stored slot is 24,576 to 32,767 ticks old.
   Timestamps of both links share one time base and compare modulo 2^16.
+
+A link clock may run slower than nominal, and faster down to a period of
+2,306 ps (3.32 clk_core periods at 694.4 ps). Below that period the scrub
+is no longer sure to visit every stored slot within its window
+(Piapiac-SDE specification, section 3.3). Within that range one link at
+full rate into one partition loses no event, because a partition takes an
+owner event every 3.2 clk_core cycles under a backlog. Both links at full
+rate into two partitions, with random columns, lost no event in the
+testbench at the nominal period, and in a trial down to a period of
+2,300 ps (Piapiac-SDE runs, record 29). Where every match of both
+partitions falls into one map bank, events are lost even at the nominal
+period (specification, section 4.1).
 
 2.3 AHB-Lite subordinate
 ------------------------
@@ -179,7 +192,8 @@ map_last           out    1 on the last beat of a frame
 =================  =====  =====================================================
 
 A beat is transferred in a cycle where map_valid and map_ready are both 1.
-While map_valid is 1 and map_ready is 0, map_data and map_last hold. A
+Once map_valid is 1, it stays 1 until the beat is transferred, and while
+map_ready is 0, map_data and map_last hold. A
 pixel is {age[1:0], disparity[5:0]}. Beats run in raster order, row 0 to
 239, with 20 beats a row. Beat b of a row holds columns 16b to 16b+15.
 
@@ -303,32 +317,57 @@ tagged with it can still read it (section 5.3).
 3.5 Acceptance grant
 --------------------
 
-An owner event is accepted only with a grant from the top, so that owner
-acceptances of all four partitions are at least two cycles apart and no
-map bank receives more than one match every two cycles. The grant ports
-are given in the following table.
+An owner event is accepted only with a grant from the top, so that no map
+bank receives matches faster than it can write them. The grant ports are
+given in the following table.
 
-=============  =====  ==========================================================
-Port           Dir    Description
-=============  =====  ==========================================================
-acc_req        out    1: an owner event can be accepted GRANT_TO_ACCEPT cycles
-                      after a grant in the next cycle
-acc_gnt        in     one-cycle grant pulse
-=============  =====  ==========================================================
+=================  =====  ======================================================
+Port               Dir    Description
+=================  =====  ======================================================
+acc_req            out    1: an owner event can be accepted GRANT_TO_ACCEPT
+                          cycles after a grant in the next cycle
+acc_strips[9:0]    out    with acc_req = 1, bit s set for each map strip s
+                          (columns 32s to 32s + 31) that the event's match
+                          can write; 0 while acc_req is 0
+acc_gnt            in     one-cycle grant pulse
+=================  =====  ======================================================
 
 Rules:
 
+* acc_req is 1 in every cycle in which the head that the turn selects
+  (section 4) holds an owner event, the partition runs (cfg_run is 1 and
+  the row-store sweep has ended), and the next slot need not be a scrub
+  slot. Each such cycle is a request for the head that the turn selects in
+  that cycle, so a rise after a fall requests the head selected in the
+  cycle of the rise. acc_req stays 1 across a grant when the next head
+  that the turn selects is also an owner event. It is 0 from the cycle of
+  the acceptance that leaves a scrub slot due (t + GRANT_TO_ACCEPT for a
+  grant in cycle t) until the cycle in which that scrub slot starts, three
+  cycles.
+* acc_strips names one strip for a left event (its column x) and the
+  strips of columns x to min(x + 63, 319) for a right event.
 * The top asserts acc_gnt of partition p in cycle t only if acc_req of p
-  was 1 in cycle t-1, only to one partition in a cycle, and never in two
-  consecutive cycles.
-* The top grants the requesting partitions in round-robin order. The order
-  can move the cycle of a match, never its result, because the partitions
-  write different map rows.
+  was 1 in cycle t-1, only to one partition in a cycle, and never to p in
+  cycle t-1 or t-2.
+* A request's strips name banks k = (s + p) mod 10. In any n consecutive
+  cycles the top asserts at most floor(n/2) + 1 grants whose
+  requests name one bank.
+* The top grants the requesting partitions in round-robin order, except
+  that a partition granted in cycle t-3 goes first in cycle t. When the
+  first request in round-robin order is held by its banks, no partition is
+  granted in that cycle. After such a cycle, or after a grant out of turn,
+  the next grant goes in round-robin order. A grant out of turn leaves the
+  round-robin order where it is, and after a core reset the order starts
+  at partition 0. A request that stays up waits at most 10 cycles. The
+  order can move the cycle of a
+  match, never its result, because the partitions write different map
+  rows.
 * A partition that sees acc_gnt = 1 in cycle t accepts an owner event in
-  cycle t + GRANT_TO_ACCEPT exactly, unless the FIFO that holds it was
-  reset in between, in which case the slot stays empty.
-* acc_req is 0 in the cycle after a grant. While acc_req is 1, the
-  partition starts no other slot that would overlap the acceptance.
+  cycle t + GRANT_TO_ACCEPT exactly, from the FIFO whose head the granted
+  request named, unless that FIFO was reset in between, in which case the
+  slot stays empty.
+* While a request can still be granted, the partition starts no other slot
+  that would overlap the acceptance.
 * Store-only and time-only entries and scrub slots need no grant.
 
 3.6 Outputs
@@ -391,9 +430,9 @@ a round-robin arbiter between the heads of its two event FIFOs, as follows:
   be granted, so an owner head that has the turn also holds back the other
   FIFO.
 * A slot of any kind starts at most once every SLOT_CYCLES cycles. With
-  entries in both FIFOs and every grant given in the cycle after acc_req
-  rises, a slot starts every SLOT_CYCLES cycles, and the entries are taken
-  from the two FIFOs alternately.
+  entries in both FIFOs and every grant given as soon as the rules of
+  section 3.5 allow, a slot starts every SLOT_CYCLES cycles, and the
+  entries are taken from the two FIFOs alternately.
 * At most SCRUB_EVERY - 1 owner and store-only slots follow each other. The
   next slot is then a scrub slot or a time-only entry, which also serves the
   scrub.
@@ -463,10 +502,14 @@ word.
 ----------------------
 
 While CTRL.STREAM_EN is 1, the read-out streams frame after frame. Clearing
-STREAM_EN stops the stream at the end of the current frame. A core reset
-restarts it at row 0 without map_last. When CTRL.AGE_PERIOD = N is not 0,
-every N-th frame (frames N-1, 2N-1, ... counted from 0 after a core reset)
-is an aging frame. In an aging frame each word is streamed as read and then
+STREAM_EN stops the stream at the end of the current frame. The read-out
+looks at STREAM_EN, as transferred to clk_core, only when a frame ends, so
+the stream stops only if STREAM_EN is 0 when the frame ends. A core reset
+restarts it at row 0 without map_last. When CTRL.AGE_PERIOD = N is not 0, a
+frame is an aging frame when at least N - 1 frames have started since the
+last aging frame, or since the core reset, with N as set at the start of
+the frame. With N unchanged these are frames N-1, 2N-1, ... counted from 0
+after a core reset. In an aging frame each word is streamed as read and then
 written back with every age incremented, saturating at 3. A match to a word
 between its aging read and write-back is kept and its age is not
 incremented.
@@ -519,13 +562,16 @@ Address        Register   Type  Bits    Field       Reset        Description
                                                                  then link and map (table below)
 =============  =========  ====  ======  ==========  ===========  ==================================
 
-Unused bits read 0.
+Unused bits read 0, and COMMIT and SNAP read 0. CFG_BUSY and SNAP_BUSY
+read 1 from the transfer that directly follows the write of COMMIT or SNAP.
 
 The counters are 32 bits, wrap, and are cleared by the reset of the domain
 that counts them. They are read from a snapshot. A write to SNAP copies
 every counter in its own clock, and SNAP_BUSY is 1 until every domain has
 done so. A domain in reset finishes its copy after its reset ends. A write
-to SNAP while SNAP_BUSY is 1 is ignored. A pulse in the cycle in which its
+to SNAP while SNAP_BUSY is 1 is ignored. A counter read while SNAP_BUSY
+is 1 returns an undefined value, because each counter's copy is loaded in
+its own clock while the bus may read it. A pulse in the cycle in which its
 domain makes the copy can fall on either side of the snapshot (the order
 is free). The counters are given in the following table.
 

@@ -41,7 +41,8 @@ Figure                             Value
 event rate of one partition        one entry every 3 cycles, 1 in 16 slots
                                    kept for the scrub (3.2 cycles an entry)
 link rate                          one word every 4 core cycles
-owner acceptances of the block     at most one every 2 cycles
+owner acceptances of the block     at most one a cycle, and one every
+                                   2 cycles into one map bank on average
 acceptance to match_valid          15 cycles
 acceptance to latest map write     24 cycles
 map                                320 x 240 pixels of {age[1:0],
@@ -126,14 +127,25 @@ row at the edge after acceptance. An owner event needs an acceptance grant
 from the top (section 4.1). Store-only and time-only entries and scrub
 slots need none.
 
+While the head that the turn selects is an owner event, the arbiter holds
+acc_req at 1 and puts the map strips that the event's match can write on
+acc_strips. A left event writes its own column, and a right event its
+column plus a disparity of up to 63, so it names one to three strips. The
+top grants a partition at most once in three cycles, so a grant never
+finds the slot busy. No other slot starts while a request can still be
+granted. From the acceptance that leaves a scrub slot due until that slot
+starts, three cycles, acc_req is 0.
+
 A link delivers at most one word every four core cycles, and the
 partition takes one entry every three. The scrub keeps at least one slot in
-16 (SCRUB_EVERY). Under a full backlog the partition therefore takes 15
-entries in 48 cycles, 3.2 cycles an entry. The 20% in hand covers a link
-clock faster than nominal and drains the backlog that builds up during a
-reset. At a
-full-rate input a full FIFO of 34 entries empties in about
-34 / (1/3.2 - 1/4) = 544 cycles.
+16 (SCRUB_EVERY). Under a full backlog, with each grant in the cycle after
+the partition's last slot allows it, the partition therefore takes 15
+entries in 48 cycles, 3.2 cycles an entry. The 20% in hand drains the
+backlog that builds up during a reset and covers a link clock faster than
+nominal, within the range of section 3.3. At a full-rate input a full FIFO of 34 entries empties in about
+34 / (1/3.2 - 1/4) = 544 cycles. When two partitions wait for grants at
+once, a grant can be a cycle late for the other partition or for a map
+bank (section 4.1), which lowers the rate of each.
 
 3.2 Row store
 -------------
@@ -199,12 +211,18 @@ The scrub must reach each stored slot inside its 8,192-tick window, before
 the 16-bit difference wraps and the slot looks recent again. A time-high
 word that changes the time must come at least 512 link cycles after the
 previous one (Piapiac-SDE interfaces and registers, section 2.2), and each
-moves the time by 1024 ticks, so the window lasts at least
-8 x 512 x 4 = 16,384 core cycles. A slot of a partition that waits for its
-grant lasts at most 3 + 8 = 11 cycles (four partitions, one grant every two
-cycles), so a full walk of the 62 rows takes at most 62 x 16 x 11 = 10,912
-cycles, within the window. Time-only entries reach all four partitions, and
-a partition without events still clears its old slots.
+moves the time by 1024 ticks. A slot is in the clearing range at the
+latest from the time-high word after the one that makes it 24,576 ticks
+old, and can leave it just after the seventh word from there, so the
+window lasts at least 7 x 512 = 3,584 link cycles, 14,336 core cycles at
+the nominal link rate. A partition's acceptances are at most 12 cycles
+apart while it waits for grants (section 4.1), so a full walk of the 62
+rows takes at most 62 x 16 x 12 = 11,904 cycles. The walk fits the window
+while the link period is at least 11,904 / 3,584 = 3.32 core periods
+(2,306 ps), which bounds how much faster than nominal a link clock may
+run. Time-only
+entries reach all four partitions, and a partition without events still
+clears its old slots.
 
 3.4 Scoring
 -----------
@@ -305,18 +323,54 @@ cycles. Bank 1 would then receive two matches every three cycles while it
 serves one every two, and about a quarter of those matches would be
 dropped at the 24-cycle bound.
 
-The top therefore grants each owner acceptance. It sends acc_gnt to at
-most one partition in a cycle and never in two consecutive cycles, in round
-robin among the partitions that request. A grant seen in cycle t leads to
-the acceptance at E(t+2). Owner acceptances of all partitions are thus at
-least two cycles apart, and since all matches have the same latency, matches
-reach the map at most one every two cycles, which a bank can serve.
+The top therefore grants each owner acceptance (sde_accept_grant). With
+acc_req, a partition names the strips that its event's match can write
+(section 3.1), and the top turns them into banks by the table of
+section 4.2. The top sends acc_gnt to at most one partition in a cycle
+under the following rules:
+
+* A partition is granted at most once in three cycles, the length of its
+  slot.
+* A match takes two cycles of its bank. For each bank the top keeps the
+  backlog of the matches already granted into it, counting every bank
+  that a request names, and holds a request while one of its banks would
+  make its match wait more than one cycle. In any n consecutive cycles a
+  bank is thus named by at most floor(n/2) + 1 grants.
+* The requests are granted in round-robin order, except that a partition
+  granted three cycles before goes first. Its backlog would otherwise lose
+  a cycle for good, and a partition that waits for other partitions loses
+  none.
+* When the first request in round-robin order is held by its banks, no
+  partition is granted in that cycle. After such a cycle, or after a grant
+  out of turn, the next grant goes in round-robin order. A grant out of
+  turn leaves the round-robin order where it is, and after a core reset
+  the order starts at partition 0.
+
+A request that stays up then waits at most 10 cycles, so a partition's
+acceptances are at most 12 cycles apart while it waits for grants. A
+property check of sde_accept_grant with free requests and strips proves
+the bound and finds a counterexample for 9 (make proofs), and an assertion
+checks it in the testbench runs.
+
+A grant seen in cycle t leads to the acceptance at E(t+2). All matches have
+the same latency, so the map update receives at most one match a cycle, and
+a match finds at most one cycle of earlier matches ahead of it at its bank.
+A property check of sde_map_bank proves that a bank then drops no match
+and writes each within MAP_BOUND, whatever read-out and aging requests it
+gets, and finds a drop once the per-bank rule is removed (make proofs).
 The port rules are in Piapiac-SDE interfaces and registers, section 3.5.
 
-The grant limits the block to 720 million owner events a second, equal to
-the two links together at their nominal rate. One partition alone keeps its
-rate of one entry every three cycles, but two full-rate bursts into two
-partitions at once have no rate margin at the block level.
+The grant limits the block to one owner acceptance a cycle, a partition to
+one every three cycles and a map bank to one match every two cycles
+(720 million a second). Both links at their nominal rate into two
+partitions need one acceptance every two cycles. A request is held only
+where its banks are busy, so each partition keeps nearly its own rate of
+section 3.1 (3.26 cycles an entry in the testbench's shared_two run, against
+3.20 alone, Piapiac-SDE runs, record 29). Where every match of both partitions can fall into one bank,
+for example left events of partition 0 in strip 1 and right events of
+partition 1 in strips 0 to 2, that bank carries both links at exactly its
+own rate, which leaves nothing for the scrub, and events are lost at the
+FIFOs while such a burst lasts. This is the limit of the block.
 
 4.2 Map, bank mapping and update rule
 -------------------------------------
@@ -339,19 +393,27 @@ Partition  s0  s1  s2  s3  s4  s5  s6  s7  s8  s9
 =========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 
 Each bank (sde_map_bank) holds one fakeram7_256x256 and its
-read-modify-write pipeline. A bank takes one operation every two cycles, in
-order, with forwarding between back-to-back operations on one word. The
+read-modify-write pipeline. A bank takes one operation every two cycles on
+average, in order, with forwarding between back-to-back operations on one
+word. The
 map update (sde_map_update) routes each match to its bank. A match writes
 {0, disparity} when the stored age is 3 or the stored and new disparities
 differ by at most one. Otherwise the pixel is left as it is. A match that
 cannot reach its write by cycle 24 after acceptance is dropped and counted
 in MAP_DROPPED.
 
-Each bank serves matches first, then aging write-backs, then read-out
-reads, because only matches have a deadline. With the grant, matches reach
-a bank no faster than it serves them. A match then waits only for
-operations already under way, well inside the four cycles allowed
-(section 4.4).
+The macro of a bank does one access a cycle. An operation issues with its
+read in a cycle whose access is free. A match or an aging read then writes
+its word two cycles later, and that write takes the access of its cycle,
+so operations issued in two following cycles block the two cycles after
+them. Matches issue first, oldest first, then read-out and aging reads,
+which never issue in two following cycles or while a match waits, because
+only matches have a deadline. With the grant, a match finds at most one
+cycle of earlier matches ahead of it, so it waits for that and for the
+writes of operations already under way, within the four cycles allowed
+(section 4.4). The proof of section 4.1 covers this, and the assertion in
+each bank checks every map write against MAP_BOUND in the testbench
+runs.
 
 After a core reset each bank writes {3, 0} into its 256 words, one word a
 cycle, outside the read-modify-write pipeline.
@@ -895,9 +957,9 @@ and the pin edge. The candidate array, accumulator and winner lie between
 the stacks in a column about 67 um wide, and the logic behind the pins uses
 the rows across the whole width above the stacks.
 
-A partition has 171 pins: 16 for clocks, resets and test, 72 for
-events, 54 for configuration, 2 for the grant and 27 for matches and
-status. They take 76 um of the pin edge (52.8 to 128.8 um from the west
+A partition has 181 pins: 16 for clocks, resets and test, 72 for
+events, 54 for configuration, 12 for the grant and 27 for matches and
+status. They take 80 um of the pin edge (52.8 to 132.7 um from the west
 corner) at one pin every 0.384 um, with 1.92 um between groups, which uses
 a small part of the M5 tracks there. The core clock's group is centred on
 the edge, over the FIFO pair, so the span lies east of the centre.
@@ -911,12 +973,12 @@ layer over a partition is M7, which is vertical. At the busiest cut of the
 spine, between the two columns, the following nets cross: 88 event nets to
 the east partitions (two 28-bit payloads and 8 own bits for each of two
 partitions and cameras), 54 configuration nets to the west partitions, 44
-match nets and 10 status nets from them, 4 grant nets and about 20 reset
-and test nets, about 220 in all.
+match nets and 10 status nets from them, 24 grant nets and about 20 reset
+and test nets, about 240 in all.
 
 A 12 um spine offers 250 M4 and 187 M6 tracks (pitches 48 and 64 nm), about
 400 after the clock trunk and the power straps. At 12 um the cut is about
-55% full, which leaves the global route room without detours, while at
+60% full, which leaves the global route room without detours, while at
 8 um it would be over 80%. The spine is therefore 11.88 um, the widest
 whole number of 0.27 um rows under the 12 um limit. It also holds the top input and spine registers for the matches
 and the flops that drive the partition inputs.
@@ -1172,158 +1234,182 @@ testbench keeps time to 1 fs, so the core runs at 694.4 ps and the links at
 testbench checks that map_data and map_last hold while map_ready is 0, that
 map_last marks the last beat of every frame and no other, and that every
 AHB-Lite data phase outside reset completes at once with OKAY. The design's
-assertions, which check the grant protocol in each arbiter and MAP_BOUND in
-each map bank, are enabled from the first core release. At its checkpoints a
+assertions, which check the grant protocol in each arbiter and in the
+top's grant and MAP_BOUND in each map bank, are enabled from the first core release. At its checkpoints a
 run compares a streamed frame with the model's map and reads every counter
 through a snapshot, compared with the model's count. Where the order of the
 two links could change a result, the testbench first checks with the model
 that both extreme interleavings of the queued words give the same map.
 
-The testbench has thirteen runs, each selected by +test=NAME. The sign-off
-command takes at most twelve entries, so one entry runs ahb and then
-test_mode (+test=ahb+test_mode). The runs are given in the following table.
+The testbench has fifteen runs, each selected by +test=NAME. The sign-off
+command takes at most twelve entries, so one entry runs workload, shared_four
+and shared_two in turn (+test=workload+shared_four+shared_two), and another
+runs ahb and then test_mode (+test=ahb+test_mode). A simulation prints
+FIGURE core_cycles_per_event and FIGURE burst_lost_events once, as the worst
+of its measurements, so that the figures cover the grant used alone and
+shared. The runs are given in the following table.
 
-==========  ================================================================
-Run         Contents
-==========  ================================================================
-workload    The core period is 200 ppm above nominal (694.539 ps). After
-            matches in partitions 0 and 2 from both cameras, a full-rate
-            burst of 1,512 left events goes into partition 1, and for its
-            first part 48 right events at full rate go into rows 53 to 57
-            of the same partition, so that both FIFOs back up. ACCEPTED
-            must rise by exactly the left burst and the right events,
-            EVL_FULL must not rise, and every burst event must be in the
-            map. FIGURE core_cycles_per_event is the rise of BUSY over the
-            rise of ACCEPTED between two snapshots taken while at least
-            four entries wait, with stat_busy at 1 throughout; it is
-            checked between 3.0 and 4.0. The run also prints FIGURE
-            map_dropped_matches (checked 0 with the other counters) and
-            FIGURE burst_lost_events (0).
-border      Words that the decoders drop (kinds 10 and 11, a column or row
-            out of range), a time-high word with reserved bits set, events
-            on both sides of each border and on rows 0 and 239 that need the
-            border copies or must not see them, and twenty inserts into one
-            row of each camera, of which the last sixteen must remain. A
-            pair across each border may match in its owner or in neither.
-            Under a set with time_shift 0 and min_score 85, every slot of
-            both cameras in every partition is then probed alone over
-            disparities -1 to 64 in its own row and at four disparities from
-            each row beside it, each once just under min_score and once at
-            it. Two inserts into every row of both cameras check that the
-            write pointer steps per row.
-pairs       Directed winner cases (no candidate, two equal peaks at ratio
-            1.0, peaks of 255 and 254, equal neighbour bins, a runner-up
-            beside and below the best bin at ratio 2.0). A walk of 65
-            time-high steps at the minimum spacing carries right-first and
-            left-first pairs, pairs 15 steps long, pairs across the wrap, a
-            pair 20,000 ticks apart, candidates 16,383 and 16,384 ticks old,
-            and a quiet partition 0 whose old slot must be gone after a
-            whole wrap while a fresh pair beside it matches. After a right
-            link reset the age limit is checked at time_shift 7 and 15.
-            Runner-up cases at ratio 17/16, each with the largest rejected
-            best sum and with one more, move the best bin through every
-            position of the comparison tree.
-config      Template events in partitions 0 and 2 and single candidates in
-            partitions 1 and 3. After set A, one COMMIT in full traffic
-            transfers set B while the registers are rewritten with set C,
-            and a second COMMIT follows as soon as CFG_BUSY clears.
-            STATUS.SET must toggle twice, single candidates must show the
-            minimum score of set A before and of set C after, and the
-            outcome of every event must fit one of the three sets, in order,
-            with each set used.
-reset_core  Two passes of rst_core_n alone at the minimum length in
-            mid-traffic with the read-out stalled, the registers holding a
-            set that was never committed. The first pass cuts a COMMIT and
-            takes a SNAP in the reset, which must finish after it with core
-            counters of 0. The second fills every row store first. In both,
-            probes check that the sweep left no slot behind. Eight words per
-            link sent inside the reset must raise EVL_RESET and EVR_RESET of
-            partition 1 by exactly 8. An event on each link right after the
-            release must be stored. STATUS.RUN must be 0 in the reset and
-            rise only after the map sweep, the reloaded set must decide
-            matches, and the read-out must restart at row 0. A burst of 40
-            words into one FIFO before cfg_run must give exactly 34 to
-            ACCEPTED (the 32 macro words and the head and next registers)
-            and 6 to the full count. The run then cuts, with rst_core_n at
-            its minimum length, a SNAP, a COMMIT and an event crossing its
-            FIFO in each of the 41 core cycles from the start of the
-            transfer to its acknowledgement. A cut snapshot must hold all
-            old core counts or all zeros, the register set must be reloaded,
-            exactly one word a link must count as dropped in reset, and an
-            event in the first cycle after the release must be stored.
-reset_fab   Four passes of rst_fab_n alone at the minimum length, each
-            cutting a configuration transfer 0, 1, 3 or 6 clk_fab cycles
-            after its COMMIT while matching runs in all four partitions,
-            then twelve cuts of a SNAP and a COMMIT together, one in each
-            clk_fab cycle from the write to the acknowledgement (11 cycles
-            for a COMMIT, 7 for a SNAP, as measured through STATUS).
-            Each makes a write and a read, in four orders, starting in the
-            first clk_fab cycle after the release, and checks the reset
-            values, the cleared snapshot, the reload of the reset values and
-            a new transfer. The outcome of every event must fit the sets in
-            force, in order.
-reset_link  Six link resets at the minimum length, three of each link at
-            three phases of its clock, while that camera sends at full rate
-            and the other at half rate into the same partition. Of the
-            events near a reset, none may be accepted after an earlier one
-            was lost, nor one driven after the reset asserted. ACCEPTED may
-            exceed the model by at most one grant a reset, and events before
-            the first time-high word are counted as without time. A SNAP in
-            the first reset must wait for it. Then each link's reset cuts an
-            event crossing its FIFO and a SNAP in each of the 13 link cycles
-            from the word to 12 cycles later: the event must be matched or
-            lost, once one cut lets it through every later cut must, a
-            dropped word sent in the reset must not count and one sent in
-            the first cycle after the release must. For each camera in turn, the
-            scrub edge then places sixteen slots in every partition exactly
-            24,576 ticks before the newest time, and probes at their own
-            time must find nothing.
-reset_all   Three passes of random words, register writes and read-out
-            stalls, then all four resets together at their minimum lengths
-            with a COMMIT or SNAP in flight. The reset values are read in
-            the first clk_fab cycles after the release, a time-high word
-            follows on each link right after it, and matches under the
-            reset-value set follow in every pass.
-collide     Three and then four partitions on one bank, where each dropped
-            match must leave its own pixel stale and the stale pixels must
-            equal MAP_DROPPED, which the run prints. Two partitions on bank
-            1 (row 30, strip 1, then row 90, strip 0) must drop none.
-            Partitions 0 and 1 then write every bank in turn while aging
-            frames stream the rows of partitions 2 and 3, so that matches
-            wait behind aging write-backs, and none may be dropped.
-overflow    Both links at full rate into partition 2, so that both FIFOs
-            overflow. EVL_FULL must equal the left events missing from the
-            map and EVR_FULL the right words not accepted, and the two links
-            may lose at most 8 words more than each other. Traffic in
-            partitions 2 and 3 afterwards must match the model, with no
-            further drop. Equal bursts into partition 0 must have every word
-            accepted or counted, within the same skew of 8. The run prints
-            the counts of each burst.
-map_rule    The update rule (a stale pixel, a disparity within one, two
-            apart, the ends 0 and 63), aging every second frame under random
-            back-pressure and every frame until pixels are stale, matches
-            made while an aging frame is stalled at row 100, which must be
-            kept, and CTRL.STREAM_EN stopping the stream at the end of a
-            frame. Every frame is compared, and FRAMES must equal the frames
-            seen.
-ahb         Every register field with ones and patterns, unused bits reading
-            0, read-only ID, STATUS and counters, byte and halfword writes
-            and reads, a COMMIT or SNAP byte 1 that starts nothing, fifteen
-            unmapped addresses, pipelined transfers with a read straight
-            after a write, a transfer held in its address phase by another
-            subordinate's data phase, and a COMMIT or SNAP written while
-            busy, which is ignored. A snapshot must hold until the next
-            SNAP. With test_mode at 1 and scan_clk at rest, an AHB-Lite
-            write and link words are not taken and the map stream holds.
-test_mode   The statements of section 5.2 with scan_clk running and scan_en
-            at 0. Reset pins pulsed in test mode leave every domain running,
-            with STATUS.RUN, the frame, the counters and each link's time
-            kept. Test mode entered with all reset pins low lets the domains
-            run on scan_clk (STATUS.RUN rises, words and matches are taken).
-            rst_fab_n still clears the registers. Leaving test mode with the
-            pins low puts the domains in reset at once, and a full reset
-            then restores operation, checked by a frame and the counters.
-==========  ================================================================
+===========  ================================================================
+Run          Contents
+===========  ================================================================
+workload     The core period is 200 ppm above nominal (694.539 ps). After
+             matches in partitions 0 and 2 from both cameras, a full-rate
+             burst of 1,512 left events goes into partition 1, and for its
+             first part 48 right events at full rate go into rows 53 to 57
+             of the same partition, so that both FIFOs back up. ACCEPTED
+             must rise by exactly the left burst and the right events,
+             EVL_FULL must not rise, and every burst event must be in the
+             map. FIGURE core_cycles_per_event is the rise of BUSY over the
+             rise of ACCEPTED between two snapshots taken while at least
+             four entries wait, with stat_busy at 1 throughout; it is
+             checked between 3.0 and 4.0. The run also prints FIGURE
+             map_dropped_matches (checked 0 with the other counters) and
+             measures the burst events lost (0).
+shared_four  Both links at full rate spread over the four partitions: the
+             left link's k-th event on rows 5 to 14 of partition k mod 4, the
+             right link's on rows 35 to 44 of partition (k + 2) mod 4, beside
+             candidates so that every event matches. Ten passes of 1,200
+             events a link: eight phases of clk_evl and clk_evr against
+             clk_core, with each link clock exactly four core periods, then
+             two with clk_evr 1.5 ps and 3 ps slower. In each pass ACCEPTED
+             must rise by exactly the events sent to each partition, and no
+             EVL_FULL, EVR_FULL or MAP_DROPPED count may rise. Then a
+             backlogged partition 0 beside three others that share the grant:
+             a full-rate left burst into partition 0, with the right link's
+             first 48 events also there and the rest spread over partitions
+             1 to 3, measured as in workload over a window of 60 left link
+             cycles.
+shared_two   Both links at full rate into two partitions, 3,000 events a link
+             with random columns, polarities, orientations and low time bits
+             on random rows, beside random candidates: pairs (0,2), (1,3),
+             (1,0) and (2,3), the last with clk_evr 3 ps slower, each with
+             the checks of shared_four. Then a backlogged partition 1 that
+             shares the grant with partition 2, measured as in shared_four.
+border       Words that the decoders drop (kinds 10 and 11, a column or row
+             out of range), a time-high word with reserved bits set, events
+             on both sides of each border and on rows 0 and 239 that need the
+             border copies or must not see them, and twenty inserts into one
+             row of each camera, of which the last sixteen must remain. A
+             pair across each border may match in its owner or in neither.
+             Under a set with time_shift 0 and min_score 85, every slot of
+             both cameras in every partition is then probed alone over
+             disparities -1 to 64 in its own row and at four disparities from
+             each row beside it, each once just under min_score and once at
+             it. Two inserts into every row of both cameras check that the
+             write pointer steps per row.
+pairs        Directed winner cases (no candidate, two equal peaks at ratio
+             1.0, peaks of 255 and 254, equal neighbour bins, a runner-up
+             beside and below the best bin at ratio 2.0). A walk of 65
+             time-high steps at the minimum spacing carries right-first and
+             left-first pairs, pairs 15 steps long, pairs across the wrap, a
+             pair 20,000 ticks apart, candidates 16,383 and 16,384 ticks old,
+             and a quiet partition 0 whose old slot must be gone after a
+             whole wrap while a fresh pair beside it matches. After a right
+             link reset the age limit is checked at time_shift 7 and 15.
+             Runner-up cases at ratio 17/16, each with the largest rejected
+             best sum and with one more, move the best bin through every
+             position of the comparison tree.
+config       Template events in partitions 0 and 2 and single candidates in
+             partitions 1 and 3. After set A, one COMMIT in full traffic
+             transfers set B while the registers are rewritten with set C,
+             and a second COMMIT follows as soon as CFG_BUSY clears.
+             STATUS.SET must toggle twice, single candidates must show the
+             minimum score of set A before and of set C after, and the
+             outcome of every event must fit one of the three sets, in order,
+             with each set used.
+reset_core   Two passes of rst_core_n alone at the minimum length in
+             mid-traffic with the read-out stalled, the registers holding a
+             set that was never committed. The first pass cuts a COMMIT and
+             takes a SNAP in the reset, which must finish after it with core
+             counters of 0. The second fills every row store first. In both,
+             probes check that the sweep left no slot behind. Eight words per
+             link sent inside the reset must raise EVL_RESET and EVR_RESET of
+             partition 1 by exactly 8. An event on each link right after the
+             release must be stored. STATUS.RUN must be 0 in the reset and
+             rise only after the map sweep, the reloaded set must decide
+             matches, and the read-out must restart at row 0. A burst of 40
+             words into one FIFO before cfg_run must give exactly 34 to
+             ACCEPTED (the 32 macro words and the head and next registers)
+             and 6 to the full count. The run then cuts, with rst_core_n at
+             its minimum length, a SNAP, a COMMIT and an event crossing its
+             FIFO in each of the 41 core cycles from the start of the
+             transfer to its acknowledgement. A cut snapshot must hold all
+             old core counts or all zeros, the register set must be reloaded,
+             exactly one word a link must count as dropped in reset, and an
+             event in the first cycle after the release must be stored.
+reset_fab    Four passes of rst_fab_n alone at the minimum length, each
+             cutting a configuration transfer 0, 1, 3 or 6 clk_fab cycles
+             after its COMMIT while matching runs in all four partitions,
+             then twelve cuts of a SNAP and a COMMIT together, one in each
+             clk_fab cycle from the write to the acknowledgement (11 cycles
+             for a COMMIT, 7 for a SNAP, as measured through STATUS).
+             Each makes a write and a read, in four orders, starting in the
+             first clk_fab cycle after the release, and checks the reset
+             values, the cleared snapshot, the reload of the reset values and
+             a new transfer. The outcome of every event must fit the sets in
+             force, in order.
+reset_link   Six link resets at the minimum length, three of each link at
+             three phases of its clock, while that camera sends at full rate
+             and the other at half rate into the same partition. Of the
+             events near a reset, none may be accepted after an earlier one
+             was lost, nor one driven after the reset asserted. ACCEPTED may
+             exceed the model by at most one grant a reset, and events before
+             the first time-high word are counted as without time. A SNAP in
+             the first reset must wait for it. Then each link's reset cuts an
+             event crossing its FIFO and a SNAP in each of the 13 link cycles
+             from the word to 12 cycles later: the event must be matched or
+             lost, once one cut lets it through every later cut must, a
+             dropped word sent in the reset must not count and one sent in
+             the first cycle after the release must. For each camera in turn, the
+             scrub edge then places sixteen slots in every partition exactly
+             24,576 ticks before the newest time, and probes at their own
+             time must find nothing.
+reset_all    Three passes of random words, register writes and read-out
+             stalls, then all four resets together at their minimum lengths
+             with a COMMIT or SNAP in flight. The reset values are read in
+             the first clk_fab cycles after the release, a time-high word
+             follows on each link right after it, and matches under the
+             reset-value set follow in every pass.
+collide      Three and then four partitions on one bank, where each dropped
+             match must leave its own pixel stale and the stale pixels must
+             equal MAP_DROPPED, which the run prints. Two partitions on bank
+             1 (row 30, strip 1, then row 90, strip 0) must drop none.
+             Partitions 0 and 1 then write every bank in turn while aging
+             frames stream the rows of partitions 2 and 3, so that matches
+             wait behind aging write-backs, and none may be dropped.
+overflow     Both links at full rate into partition 2, so that both FIFOs
+             overflow. EVL_FULL must equal the left events missing from the
+             map and EVR_FULL the right words not accepted, and the two links
+             may lose at most 8 words more than each other. Traffic in
+             partitions 2 and 3 afterwards must match the model, with no
+             further drop. Equal bursts into partition 0 must have every word
+             accepted or counted, within the same skew of 8. The run prints
+             the counts of each burst.
+map_rule     The update rule (a stale pixel, a disparity within one, two
+             apart, the ends 0 and 63), aging every second frame under random
+             back-pressure and every frame until pixels are stale, matches
+             made while an aging frame is stalled at row 100, which must be
+             kept, and CTRL.STREAM_EN stopping the stream at the end of a
+             frame. Every frame is compared, and FRAMES must equal the frames
+             seen.
+ahb          Every register field with ones and patterns, unused bits reading
+             0, read-only ID, STATUS and counters, byte and halfword writes
+             and reads, a COMMIT or SNAP byte 1 that starts nothing, fifteen
+             unmapped addresses, pipelined transfers with a read straight
+             after a write, a transfer held in its address phase by another
+             subordinate's data phase, and a COMMIT or SNAP written while
+             busy, which is ignored. A snapshot must hold until the next
+             SNAP. With test_mode at 1 and scan_clk at rest, an AHB-Lite
+             write and link words are not taken and the map stream holds.
+test_mode    The statements of section 5.2 with scan_clk running and scan_en
+             at 0. Reset pins pulsed in test mode leave every domain running,
+             with STATUS.RUN, the frame, the counters and each link's time
+             kept. Test mode entered with all reset pins low lets the domains
+             run on scan_clk (STATUS.RUN rises, words and matches are taken).
+             rst_fab_n still clears the registers. Leaving test mode with the
+             pins low puts the domains in reset at once, and a full reset
+             then restores operation, checked by a frame and the counters.
+===========  ================================================================
 
 The findings of the design review and the run that covers each are listed
 in Piapiac-SDE design review.
