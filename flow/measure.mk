@@ -124,12 +124,14 @@ check-shift-exceptions-$(TOP):
 	  DEF_FILE=$(CURDIR)/$(LAYOUT_DEF_$(TOP)) SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC_$(TOP)))
 
 # -----------------------------------------------------------------------------
-# Abstracts against release 1.1
+# Abstracts against the committed lists
 # -----------------------------------------------------------------------------
-# The outline and pins of each level must stay as released, because the
-# chip's floorplan was made with them. The lists in tests/cases are written
-# by flow/abstract_list.tcl and are remade only when a release is meant to
-# move a pin. Both levels are checked before the target fails.
+# The outline and pins of each level must stay as listed, because the chip's
+# floorplan and the top's were made with them. The lists in tests/cases are
+# written by flow/abstract_list.tcl and are remade only when a change is
+# meant to move a pin. The top's list is release 1.1's; the partition's was
+# remade when the acceptance grant gained acc_strips. Both levels are
+# checked before the target fails.
 ABSTRACT_LEF_$(PARTITION) ?= $(VIEW_DIR)/$(PARTITION).lef
 ABSTRACT_LEF_$(TOP)       ?= $(HANDOFF_DIR)/$(TOP)/$(TOP).lef
 
