@@ -137,11 +137,6 @@ reason = "zero-wait subordinate that never signals an error, as the interface sp
 # -----------------------------------------------------------------------------
 
 [[coverage.exclude]]
-module = "sde_map_bank"
-text   = ["end else if (keep[1]) begin", "if (keep[0] && keep[1]) begin"]
-reason = "the second queue entry never fills: matches reach a bank at least two cycles apart and wait at most two cycles"
-
-[[coverage.exclude]]
 module = "sde_map_stream"
 text   = ["end else if (frames_since_aging != 8'd255) begin"]
 reason = "saturates only after 255 frames without aging, about 0.85 ms of simulated time, beyond the bench budget"
