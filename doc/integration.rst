@@ -65,26 +65,29 @@ must repeat the drop analysis. The partitions connect to the mesh through
 their M6 supply straps and the top's M7 straps.
 
 The static drop limit of 2% per rail is shared out: 0.5% to a partition and
-1.5% to the top, whose drops add. The figures of release 1.2, from its
-release run at commit 88979d6 (Piapiac-SDE runs, record 27), are given in
-the following table, beside those of release 1.1. Power is the workload run's activity at TT with the
-specification's figure for each SRAM macro added to its Liberty power, so
-every power and drop figure is an estimate.
+1.5% to the top, whose drops add. The figures of the sign-off run of
+commit f1b408a (Piapiac-SDE runs, record 29) are given in the following
+table, beside those of release 1.2 and release 1.1. Power is the workload
+run's activity at TT with the specification's figure for each SRAM macro
+added to its Liberty power, so every power and drop figure is an estimate.
+Since f1b408a the workload's activity also holds the two runs that load
+all four partitions at once, which raises the power without any change of
+the cells.
 
-===============  ==============  ===========  ===========  ==================
-Level            Drop (limit)    Power, 1.2   Power, 1.1   Basis
-===============  ==============  ===========  ===========  ==================
-sde_partition    0.21% (0.5%)    28.4 mW      43.2 mW      one copy
-sde_top          0.47% (1.5%)    163.7 mW     259.9 mW     the block, four
-                                                           copies and ten
-                                                           banks included
-===============  ==============  ===========  ===========  ==================
+===============  ==============  ===========  ===========  ===========  ==================
+Level            Drop (limit)    Power        Power, 1.2   Power, 1.1   Basis
+===============  ==============  ===========  ===========  ===========  ==================
+sde_partition    0.18% (0.5%)    30.0 mW      28.4 mW      43.2 mW      one copy
+sde_top          0.44% (1.5%)    171.3 mW     163.7 mW     259.9 mW     the block, four
+                                                                        copies and ten
+                                                                        banks included
+===============  ==============  ===========  ===========  ===========  ==================
 
 Each SRAM macro's clock is gated inside the block by its access, so a
 macro draws clock power only in the cycles in which it is read or written
 (specification, section 5.5). A chip-level power analysis must therefore
 use the block's activity, not a free-running macro clock. The leakage at
-TT is 0.857 mW in a partition and 1.317 mW in the top's own cells
+TT is 0.866 mW in a partition and 1.315 mW in the top's own cells
 and banks, of which the macros' Liberty leakage is 0.773 mW and 1.289 mW.
 
 3 Clocks
@@ -94,28 +97,31 @@ Every clock enters on its own pin and drives a tree inside the block. The
 chip's tree must account for the block's insertion delay, given here from
 the clock pin to the latest flop on the extracted layout, without on-chip
 variation. clk_core is balanced at the leaves across both levels (the
-specification, section 5.3). The clocks and their insertion delays from the
-release run of release 1.2 are given in the following table.
+specification, section 5.3). The clocks, their insertion delays and their
+skew at SS from the sign-off run of f1b408a (Piapiac-SDE runs, record 29)
+are given in the following table.
 
-=========  ==========  =====================  ==========================================
-Clock      Period      Source and pin         Insertion to the latest flop, SS / TT / FF
-=========  ==========  =====================  ==========================================
-clk_core   694.4 ps    core PLL, south edge   418.2 / 319.1 / 266.2 ps
-clk_evl    2,777.8 ps  left receiver, west    345.1 / 261.5 / 218.8 ps
-clk_evr    2,777.8 ps  right receiver, west   366.4 / 278.0 / 227.3 ps
-clk_fab    2,500 ps    fabric, north          223.9 / 167.6 / 135.9 ps
-scan_clk   10,000 ps   test pin, south        drives every tree through the test
-                                              clock muxes, in shift only
-=========  ==========  =====================  ==========================================
+=========  ==========  =====================  ================================  =====================
+Clock      Period      Source and pin         Insertion to the latest flop,     Skew at SS, block /
+                                              SS / TT / FF                      each partition copy
+=========  ==========  =====================  ================================  =====================
+clk_core   694.4 ps    core PLL, south edge   436.6 / 336.4 / 281.1 ps          19.8 / 17.9 ps
+clk_evl    2,777.8 ps  left receiver, west    386.7 / 286.9 / 231.2 ps          13.1 / 1.4 ps
+clk_evr    2,777.8 ps  right receiver, west   335.7 / 256.4 / 212.4 ps          7.0 / 1.6 ps
+clk_fab    2,500 ps    fabric, north          192.7 / 141.5 / 113.4 ps          5.3 ps / none
+scan_clk   10,000 ps   test pin, south        drives every tree through the     not judged
+                                              test clock muxes, in shift only
+=========  ==========  =====================  ================================  =====================
 
-The insertion delays are those of the release run's build (commit
-88979d6), measured by the clock-tree script at each corner. The skew of
-clk_core at SS is 29.3 ps across the block (limit 120 ps) and
-14.1 to 14.5 ps in each partition copy (limit 60 ps). In release 1.1 clk_core's
-insertion was 433.7, 333.0 and 277.5 ps. The four clocks are
-asynchronous to each other in functional mode. Every crossing is
-synchronized inside the block and bounded by a maximum delay of one core
-period in the constraints.
+The figures are the clock-tree script's at each corner, which holds all
+four functional clocks to the insertion limit of 650 ps and to the skew
+limits of 120 ps across the block and 60 ps within a partition copy.
+clk_fab reaches no partition. In release 1.2 clk_core's insertion was
+418.2, 319.1 and 266.2 ps. The four clocks are asynchronous to each other
+in functional mode. Every crossing is synchronized inside the block and
+bounded by a maximum delay of one core period in the constraints. A link
+clock may run faster than nominal down to the period given in Piapiac-SDE
+interfaces and registers, section 2.2.
 
 4 Resets
 ========
@@ -273,17 +279,20 @@ read at the 10 fF load plus the output pin's own capacitance, because a
 timer that reads the model adds that capacitance (the top's wire to the
 port) to the net, as the layout's extracted net does. Every arc must agree
 within 2% or 2 ps, whichever is larger, and a port or arc on one side only
-fails the check. The results on the layouts of the release run of
-release 1.2 are given in the following table, with the arc that differs
-most.
+fails the check. The results on the layouts of the sign-off run of
+f1b408a are given in the following table, with the arc that differs most.
 
 ======  =============  ==================================================  ======
 Corner  Arcs compared  Largest difference (ps)                             Result
 ======  =============  ==================================================  ======
-SS      1,233          1.34 (scan_out[6], clock to output, early, fall)    pass
-TT      1,233          0.78 (scan_out[13], clock to output, early, fall)   pass
-FF      1,233          0.74 (map_ready, hold, rise)                        pass
+SS      1,233          -5.77 (map_ready, hold, rise)                       pass
+TT      1,233          -2.38 (map_ready, hold, rise)                       pass
+FF      1,233          -2.83 (map_ready, hold, rise)                       pass
 ======  =============  ==================================================  ======
+
+In release 1.2 the largest differences were 1.34, 0.78 and 0.74 ps. The
+map_ready hold arc is now the largest at every corner and stays within
+2% of its value, so the check passes. Its cause was not looked into.
 
 The model drives each input with an ideal ramp at the port, while the
 layout is timed behind the port's driving cell. Over a long wire from the
@@ -299,21 +308,22 @@ capacitance of the model.
 ===========================
 
 Hold buffers must stay under 7% of the standard-cell area at each level.
-The figures of the release run of release 1.2, from the
-hold-buffer script on the routed layouts, are given in the following
-table. The block counts the four partition copies and the top's own cells.
+The figures of the sign-off run of f1b408a, from the hold-buffer script
+on the routed layouts, are given in the following table. The block counts
+the four partition copies and the top's own cells.
 
 ===================  ===============  ==================  ==================  ======
 Level                Standard cells   Area (um2)          Hold buffers        Share
                                                           (count, um2)
 ===================  ===============  ==================  ==================  ======
-sde_partition        38,133           5,323.07            860, 72.91          1.37%
-sde_top, own cells   45,682           6,513.80            1,309, 112.32       1.72%
-block                198,214          27,806.08           4,749, 403.96       1.45%
+sde_partition        38,180           5,333.26            774, 65.58          1.23%
+sde_top, own cells   45,145           6,624.16            1,676, 131.99       1.99%
+block                197,865          27,957.20           4,772, 394.31       1.41%
 ===================  ===============  ==================  ==================  ======
 
-In release 1.1 the shares were 2.43% and 6.31% (block 3.35%), with 960.19
-um2 of hold buffers in the block. The hold margins are now 4 ps at the
+In release 1.2 the shares were 1.37% and 1.72% (block 1.45%), and in
+release 1.1 2.43% and 6.31% (block 3.35%), with 960.19 um2 of hold
+buffers in the block. The hold margins are now 4 ps at the
 partition and 8 ps at the top (specification, section 5.4), and most of
 the top's former hold buffers stood on shift-mode paths that copies of
 its clock muxes had skewed (Piapiac-SDE runs, record 23).

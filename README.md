@@ -18,91 +18,92 @@ and the records.
 
 ## Status
 
-Release 1.2, the power and area recovery, is the current release: the
-commit "Release 1.2: both levels signed off from a clean run of 88979d6,
-block power 37% lower, top hold buffers at 1.72%" (`git log --grep
-"^Release 1.2:"`), whose figures come from the clean run of 88979d6
-(Piapiac-SDE runs, record 27). The commits from 88979d6 to the release
-commit change only two own reports (hold drift and register activity) and
-the documents. One `make signoff` and one `make handoff` on a clean
-checkout of 88979d6 ended SIGNOFF PASS at both levels, the partition with
-28 checks and the top with 29, the lock check included, with setup and
-hold met at SS, TT and FF in both modes, every own check passing and the
-abstracts of both levels equal to release 1.1's. On the same layouts
-`signoff run signoff/NAME.toml --release` ended SIGNOFF PASS at both
-levels (partition 29 checks, top 30, the lock and record checks included).
-The level leakage target is not met and stands in signoff/pending (see
-below).
+The current commit is signed off. One `make signoff` of commit f1b408a
+ended SIGNOFF PASS at both levels, the partition with 28 checks and the
+top with 29, with setup and hold met at SS, TT and FF in both modes and
+every own check passing (Piapiac-SDE runs, record 29). The commits after
+f1b408a change only the documents, the run records, the pictures and the
+pending list. That commit reworks the acceptance grant, so that both event
+links at their nominal rate lose no owner event when several partitions
+share it, and lays both levels out again. No release run (`signoff run
+--release`) and no whole `make handoff` were made at it, so release 1.2
+stays the latest release. The level leakage target is not met and stands
+in signoff/pending (see below).
 
-After release 1.2, the threshold stage puts back cells whose swap took an
-endpoint's hold under the level's margin (Piapiac-SDE runs, record 28).
-On the release run's routed layouts this changes the flavour of one cell
-at the top and none at the partition, and the top's sign-off slack and
-electrical groups and flat timing gave release 1.2's figures. The flow at
-this commit has not had a whole `make signoff`, so the figures below are
-those of release 1.2.
+Release 1.2, the power and area recovery, is the commit "Release 1.2:
+both levels signed off from a clean run of 88979d6, block power 37% lower,
+top hold buffers at 1.72%" (`git log --grep "^Release 1.2:"`), whose
+figures come from the clean run of 88979d6 (record 27). Release 1.1 is the
+commit "Release 1.1: both levels signed off, every own check passing; CI
+of 1fc353e in 1,684 s" (12deeb2), and release 1.0 the commit "Release 1.0:
+README status and table from the closure run at 73e837a, ..." (810b806).
+Tags v1.0, v1.1 and v1.2 mark these commits where the repository keeps
+tags, and each release is named by its commit subject, which finds it
+where tags are not kept.
 
-Release 1.1 is the commit "Release 1.1: both levels signed off, every own
-check passing; CI of 1fc353e in 1,684 s" (12deeb2), whose figures come
-from the clean run of f26d52c. Release 1.0 is the commit "Release 1.0:
-README status and table from the closure run at 73e837a, ..." (810b806),
-whose check of the top's timing model missed one hold arc at SS by
-0.01 ps. Tags v1.0, v1.1 and v1.2 mark these commits where the repository
-keeps tags, and each release is named by its commit subject, which finds
-it where tags are not kept.
+Against release 1.2, the current commit changes the following:
 
-Against release 1.1, release 1.2 changes the following:
-
-- Each SRAM macro's clock passes a clock gate enabled by its access, which
-  takes the block's workload power from 259.9 mW to 163.7 mW (Piapiac-SDE
-  runs, record 22).
-- The hold margins are 4 ps at the partition and 8 ps at the top, from the
-  measured drift between the flow, sign-off and flat timing, and the top
-  pads hold only on the routed layout (records 21 and 27, specification
-  section 5.4).
-- The tree builder makes no copies of the top's clock muxes, whose shift
-  skew had cost most of the top's hold buffers (record 23).
-- A stage after routing swaps cells to higher threshold voltages where the
-  setup slack allows, except on the top's budgeted port paths (record 24,
-  specification section 7.7).
-- The partition's floorplan takes the frozen outline, and an own check
-  holds both levels' abstracts to release 1.1's (record 25).
+- The top grants one owner acceptance a cycle, keeps the grants of one
+  partition three cycles apart and holds a request only while one of the
+  map banks that its match can write is busy. Each partition names those
+  banks' strips on ten new pins (acc_strips) and holds acc_req up while its
+  owner event waits (specification, sections 3.1 and 4.1). Both links at
+  their nominal rate into two or four partitions lose no event, where 131
+  to 468 were lost before (record 29).
+- Two property checks (`make proofs`) prove the grant's wait bound of
+  10 cycles and that a map bank drops no match under the grant. The
+  scrub's visit bound now rests on that proof and on a window of seven
+  time-high intervals, and allows link clocks down to 2,306 ps.
+- Two testbench runs, shared_four and shared_two, hold the block to no
+  loss with the grant shared, and the throughput figures cover the grant
+  shared as well as alone.
+- The clock-tree check judges clk_evl, clk_evr and clk_fab as well as
+  clk_core.
+- The interface document states the grant rules, acc_req's behaviour, the
+  link clock range and seven further points that a reader of the ports
+  had to guess.
+- The partition's abstract differs from release 1.2 in the ten new pins
+  and the pins east of them, which moved 3.84 um; its list in tests/cases
+  was remade. The top's abstract is release 1.1's.
 
 The outline is 574.128 x 290.520 um (aspect 1.976, 166,796 um2), with
 partitions of 138.240 x 133.920 um at 62% utilization, an 11.880 um spine
-and an 11.664 um vertical channel (specification, section 7), as in
-release 1.1. The figures in the following table come from the release runs
-of release 1.1 (f26d52c) and release 1.2 (88979d6), with runs/signoff.csv,
+and an 11.664 um vertical channel (specification, section 7). The figures
+in the following table come from the release run of release 1.2 (88979d6)
+and the sign-off run of f1b408a, with runs/signoff.csv,
 runs/sde_partition_signoff.txt and runs/sde_top_signoff.txt holding the
-latter's sign-off figures. Power and
-leakage are at the power corner (TT) with the bench's workload.
+latter's sign-off figures. Power and leakage are at the power corner (TT)
+with the bench's workload, which since f1b408a also holds the shared runs.
 
-| Target | Limit | Partition, 1.1 | Partition, 1.2 | Top, 1.1 | Top, 1.2 |
+| Target | Limit | Partition, 1.2 | Partition, f1b408a | Top, 1.2 | Top, f1b408a |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| setup, func, SS / TT / FF | met | +20.6 / +149.9 / +207.4 ps | +14.6 / +139.9 / +196.9 ps | +28.0 / +140.8 / +195.5 ps | +22.2 / +151.7 / +198.8 ps |
-| setup, shift, SS / TT / FF | met | +628.0 / +648.8 / +661.5 ps | +615.6 / +643.6 / +659.2 ps | +165.0 / +328.8 / +420.0 ps | +165.4 / +328.2 / +419.6 ps |
-| hold, func, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +18.4 / +10.4 / +5.4 ps | +37.3 / +24.2 / +17.2 ps | +21.4 / +14.6 / +5.7 ps |
-| hold, shift, SS / TT / FF | met | +34.5 / +24.1 / +17.0 ps | +18.4 / +10.4 / +5.7 ps | +37.3 / +24.2 / +17.2 ps | +21.4 / +14.6 / +5.7 ps |
-| flat timing, both modes, SS / TT / FF | met | | | met; worst setup +19.7 ps, worst hold +17.0 ps | met; worst setup +10.8 ps (func SS), worst hold +5.7 ps (FF) |
-| clk_core insertion to any flop, SS | at most 650 ps | 178.4 ps | 183.2 ps | 433.7 ps, flat | 418.2 ps, flat |
-| clk_core skew | 60 ps in a partition, 120 ps across the block | 16.4 ps | 15.4 ps | 23.1 ps | 29.3 ps |
-| hold buffers, share of cell area | under 7%; top under 5.0% and partition no higher than 2.43% in 1.2 | 2.43% (1,937) | 1.37% (860) | 6.31% (5,858) | 1.72% (1,309) |
-| standard-cell area | no larger than in 1.1 | 5,453.6 um2 | 5,323.1 um2 | 6,819.0 um2 | 6,513.8 um2 |
-| SLVT share | at most 32% of cells | 18.80% | 8.30% | 9.00% | 1.68% |
-| power, workload | block at least 10% below 259.9 mW | 43.2 mW | 28.4 mW | 259.9 mW, block | 163.7 mW, block (-37.0%) |
-| leakage, level | at least 30% below 1.1 | 0.915 mW | 0.857 mW (-6.3%), pending | 1.366 mW | 1.317 mW (-3.6%), pending |
-| leakage, standard cells | | 0.142 mW | 0.085 mW (-40%) | 0.077 mW | 0.028 mW (-64%) |
-| static IR drop | 0.5% partition, 1.5% top | 0.35% | 0.21% | 0.81% | 0.47% |
+| setup, func, SS / TT / FF | met | +14.6 / +139.9 / +196.9 ps | +15.1 / +144.7 / +202.6 ps | +22.2 / +151.7 / +198.8 ps | +21.3 / +157.8 / +210.2 ps |
+| setup, shift, SS / TT / FF | met | +615.6 / +643.6 / +659.2 ps | +621.3 / +647.1 / +661.1 ps | +165.4 / +328.2 / +419.6 ps | +233.4 / +385.5 / +471.9 ps |
+| hold, func, SS / TT / FF | met | +18.4 / +10.4 / +5.4 ps | +16.6 / +9.3 / +4.9 ps | +21.4 / +14.6 / +5.7 ps | +14.5 / +9.8 / +6.9 ps |
+| hold, shift, SS / TT / FF | met | +18.4 / +10.4 / +5.7 ps | +16.6 / +9.3 / +4.9 ps | +21.4 / +14.6 / +5.7 ps | +14.5 / +9.8 / +6.9 ps |
+| flat timing, both modes, SS / TT / FF | met | | | met; worst setup +10.8 ps (func SS), worst hold +5.7 ps (FF) | met; worst setup +3.5 ps (func SS), worst hold +4.9 ps (FF) |
+| clk_core insertion to any flop, SS | at most 650 ps | 183.2 ps | 183.6 ps | 418.2 ps, flat | 436.6 ps, flat |
+| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.4 ps | 17.9 ps | 29.3 ps | 19.8 ps |
+| clk_evl, clk_evr insertion, SS | at most 650 ps | not judged | 63.0 / 55.8 ps | not judged | 386.7 / 335.7 ps |
+| clk_evl, clk_evr skew | 60 ps in a partition, 120 ps across the block | not judged | 1.4 / 1.6 ps | not judged | 13.1 / 7.0 ps |
+| clk_fab insertion and skew, SS | 650 ps, 120 ps | | | not judged | 192.7 ps, 5.3 ps |
+| hold buffers, share of cell area | under 7%; top under 5.0% and partition no higher than 2.43% in 1.2 | 1.37% (860) | 1.23% (774) | 1.72% (1,309) | 1.99% (1,676) |
+| standard-cell area | no larger than in 1.1 (5,453.6 / 6,819.0 um2) | 5,323.1 um2 | 5,333.3 um2 | 6,513.8 um2 | 6,624.2 um2 |
+| SLVT share | at most 32% of cells | 8.30% | 12.08% | 1.68% | 1.63% |
+| power, workload | block at least 10% below 259.9 mW | 28.4 mW | 30.0 mW | 163.7 mW, block (-37.0%) | 171.3 mW, block (-34.1%) |
+| leakage, level | at least 30% below 1.1 (0.915 / 1.366 mW) | 0.857 mW (-6.3%), pending | 0.866 mW (-5.4%), pending | 1.317 mW (-3.6%), pending | 1.315 mW (-3.7%), pending |
+| static IR drop | 0.5% partition, 1.5% top | 0.21% | 0.18% | 0.47% | 0.44% |
 | die area | at most 19,100 / 170,000 um2 | 18,513 um2 | 18,513 um2 | 166,796 um2 | 166,796 um2 |
-| abstract against release 1.1 | no difference | | same (173 pins) | | same (336 pins) |
+| abstract | as listed in tests/cases | same as 1.1 (173 pins) | as remade (183 pins) | same as 1.1 (336 pins) | same as 1.1 (336 pins) |
 | router violations | 0 | 0 | 0 | 0 | 0 |
-| core cycles per event, partition backlogged | at most 4.0 | 3.196 | 3.196 | 3.196 | 3.196 |
-| burst lost events | 0 | 0 | 0 | 0 | 0 |
-| mutants caught, general / control | 85% / 70% | 86.7% / 95% | 90% / 95% | 93.3% / 90% | 90% / 90% |
-| line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| timing model of the top, each arc | 2% or 2 ps | | | met; largest 1.37 ps | met; largest 1.34 ps (an output arc at SS) |
-| cells | planned 65,000 / 30,000 | 35,275 synthesized, 39,816 placed | 34,622 synthesized, 38,133 placed | 34,520 synthesized, 49,949 placed | 34,914 synthesized, 45,682 placed |
+| core cycles per event, partition backlogged, grant alone and shared | at most 4.0 | 3.196 (alone only) | 3.260 (worst, shared_two) | 3.196 (alone only) | 3.260 (worst, shared_two) |
+| burst lost events, grant alone and shared | 0 | 0 | 0 | 0 | 0 |
+| events lost, both links at the nominal rate into two or four partitions | 0 | not tested | 0 | not tested | 0 |
+| mutants caught, general / control | 85% / 70% | 90% / 95% | 93.3% / 95% | 90% / 90% | 86.7% / 85% |
+| line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 98.75% / 99.07% |
+| timing model of the top, each arc | 2% or 2 ps | | | met; largest 1.34 ps | met; largest -5.77 ps (map_ready hold, SS) |
+| cells | planned 65,000 / 30,000 | 34,622 synthesized, 38,133 placed | 34,521 synthesized, 38,180 placed | 34,914 synthesized, 45,682 placed | 34,623 synthesized, 45,145 placed |
 
 The level leakage target cannot be met with the macros kept: their Liberty
 leakage, fixed by their views, was 84.5% of the partition's leakage and
@@ -125,10 +126,26 @@ notes.
 What is open or not checked:
 
 - Level leakage 30% below release 1.1 at each level is not met and stands
-  in signoff/pending: the partition's is 6.3% lower and the top's own
-  3.6%, against a bound of 15.5% and 5.6% that the macros' leakage sets,
-  after three runs of the threshold stage (records 24 and 27).
-- CI on commit 88979d6 passed every step in 2,565 s, over its
+  in signoff/pending: the partition's is 5.4% lower and the top's own
+  3.7% at f1b408a (6.3% and 3.6% in release 1.2), against a bound of
+  15.5% and 5.6% that the macros' leakage sets, after three runs of the
+  threshold stage (records 24, 27 and 29).
+- Where every match of two partitions that both links feed can fall into
+  one map bank, that bank carries both links at exactly its own rate and
+  events are lost at the FIFOs even at the nominal link rate (51 of 6,000
+  in a trial, record 29). This is the limit of the block (specification,
+  section 4.1). The bench has no pass for it, nor one with link clocks
+  faster than nominal; the link clock range rests on the proof and a
+  trial.
+- The bench's runs take 40 to 41 s together in the sign-off runs, at the
+  40 s that the sign-off command advises. The collide run's three- and
+  four-partition phases do not load one bank enough to fail without the
+  grant's bank rule.
+- Flat timing's worst setup is +3.5 ps (func SS) at f1b408a, the least
+  margin so far. The top's timing model differs most at map_ready's hold
+  arc (-5.77 ps at SS, within 2% of the arc); the cause was not looked
+  into.
+- CI was not run here on f1b408a. CI on commit 88979d6 passed every step in 2,565 s, over its
   30 minute aim. The threshold stage took the partition's flow from 106 s
   to 504 s and the top's from 305 s to 604 s, and CI leaves the top's
   clock group to make signoff. CI (.ci/run) on a fresh clone of 5b130fb,
@@ -158,9 +175,8 @@ What is open or not checked:
   margins is now measured at SS, TT and FF (record 27). In release 1.2
   the threshold stage took the top's worst hold on the flow's timing
   from 8.07 to 7.83 ps, under its 8 ps margin, while sign-off's hold is
-  met at every corner. The guard that now prevents this (record 28) has
-  had the top's slack, electrical and flat timing checks, but not a whole
-  `make signoff`.
+  met at every corner. The guard that now prevents this (record 28) ran
+  in the flows of f1b408a, whose make signoff passed.
 - The block has about 170,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum.
 
@@ -186,7 +202,8 @@ sign-off command `signoff`. Only SIGNOFF PASS counts as signed off.
 | `make report-power-sde_partition`, `make report-power-sde_top` | a level's workload power by group, kind, unit and flavour, from its sign-off run, in build/measure/LEVEL/power_breakdown.rpt |
 | `make report-hold-drift-sde_partition`, `make report-hold-drift-sde_top` | hold slack at SS, TT and FF (DRIFT_CORNERS) from the flow, sign-off and flat timing on the same endpoints, and their drift (specification, section 5.4) |
 | `make report-register-activity-sde_partition`, `make report-register-activity-sde_top` | flop output toggles by unit in the sign-off run's workload |
-| `make check-abstract` | each level's LEF (the top's from `make handoff`) against release 1.1's outline and pins in tests/cases |
+| `make check-abstract` | each level's LEF (the top's from `make handoff`) against the outline and pins listed in tests/cases (the top's are release 1.1's) |
+| `make proofs` | property checks of the acceptance grant's wait bound and of a map bank under the grant (tests/formal), outside CI |
 | `make ci` | the continuous-integration test (tests/ci.sh); it ends with a line `N passed, N failed` |
 
 Results go to build/, which is not committed.
