@@ -23,9 +23,9 @@ ended SIGNOFF PASS at both levels, the partition with 28 checks and the
 top with 29, with setup and hold met at SS, TT and FF in both modes and
 every own check passing (Piapiac-SDE runs, record 29). The commits after
 f1b408a change only the documents, the run records, the pictures and the
-pending list. That commit reworks the acceptance grant, so that both event
-links at their nominal rate lose no owner event when several partitions
-share it, and lays both levels out again. No release run (`signoff run
+pending list. The commits from 1815cfb to f1b408a rework the acceptance
+grant, so that both event links at their nominal rate lose no owner event
+when several partitions share it, and lay both levels out again. No release run (`signoff run
 --release`) and no whole `make handoff` were made at it, so release 1.2
 stays the latest release. The level leakage target is not met and stands
 in signoff/pending (see below).
