@@ -145,7 +145,9 @@ What is open or not checked:
   margin so far. The top's timing model differs most at map_ready's hold
   arc (-5.77 ps at SS, within 2% of the arc); the cause was not looked
   into.
-- CI was not run here on f1b408a. CI on commit 88979d6 passed every step in 2,565 s, over its
+- `make ci` on e755ae4 passed 20 of 20 steps in 1,562 s, but in a build
+  folder whose layout stages were already up to date, so it did not time
+  the flow from a clean checkout. CI on commit 88979d6 passed every step in 2,565 s, over its
   30 minute aim. The threshold stage took the partition's flow from 106 s
   to 504 s and the top's from 305 s to 604 s, and CI leaves the top's
   clock group to make signoff. CI (.ci/run) on a fresh clone of 5b130fb,
