@@ -1241,10 +1241,11 @@ through a snapshot, compared with the model's count. Where the order of the
 two links could change a result, the testbench first checks with the model
 that both extreme interleavings of the queued words give the same map.
 
-The testbench has fifteen runs, each selected by +test=NAME. The sign-off
-command takes at most twelve entries, so one entry runs workload, shared_four
-and shared_two in turn (+test=workload+shared_four+shared_two), and another
-runs ahb and then test_mode (+test=ahb+test_mode). A simulation prints
+The testbench has sixteen runs, each selected by +test=NAME. The sign-off
+command takes at most twelve entries, so one entry runs workload,
+shared_four, shared_two and shared_bank in turn
+(+test=workload+shared_four+shared_two+shared_bank), and another runs ahb
+and then test_mode (+test=ahb+test_mode). A simulation prints
 FIGURE core_cycles_per_event and FIGURE burst_lost_events once, as the worst
 of its measurements, so that the figures cover the grant used alone and
 shared. The runs are given in the following table.
@@ -1285,6 +1286,20 @@ shared_two   Both links at full rate into two partitions, 3,000 events a link
              (1,0) and (2,3), the last with clk_evr 3 ps slower, each with
              the checks of shared_four. Then a backlogged partition 1 that
              shares the grant with partition 2, measured as in shared_four.
+shared_bank  Both links at full rate into two partitions whose every
+             acceptance request names one map bank k: 2,400 events a link,
+             left events of partition pl in strip (k - pl) mod 10 and right
+             events of partition pr in strip (k - pr) mod 10, on random rows
+             60p + 1 to 60p + 58 and columns of the strip, beside random
+             candidates in the same rows and strips. Three passes (k, pl,
+             pr) of (0,1,0), (3,0,3) and (7,2,3) at phases 0, 3 and 6, each
+             with the checks of shared_four and its lost events counted in
+             FIGURE burst_lost_events. Then a backlogged partition 0 beside
+             partition 3 on bank 3, with the right link's first 24 events in
+             partition 0, measured over a window of 400 left link cycles.
+             BUSY may exceed four cycles an accepted event by 8 cycles in
+             that window, because the bank leaves the partition exactly the
+             link rate.
 border       Words that the decoders drop (kinds 10 and 11, a column or row
              out of range), a time-high word with reserved bits set, events
              on both sides of each border and on rows 0 and 239 that need the

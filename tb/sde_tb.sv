@@ -797,6 +797,14 @@ package sde_tb_pkg;
       return OWNED_ROWS * p + random_range(first, last);
     endfunction
 
+    // Random event on rows first to last of partition p, in map strip s
+    function planned_t strip_event(int camera, int p, int s, int first, int last);
+      planned_t e;
+      e   = random_event(camera, random_row(p, first, last));
+      e.x = 32 * s + random_range(0, 31);
+      return e;
+    endfunction
+
     // Counters of a pass against the events sent: every owner event accepted
     // in its partition, no FIFO drop and no map drop. Returns the events lost.
     function int check_shared_pass(string label, bit [31:0] earlier [COUNTERS], int sent [PARTITIONS]);
@@ -3646,13 +3654,18 @@ module sde_tb;
   endtask
 
   // ==========================================================================
-  // Runs: shared_four and shared_two
+  // Runs: shared_four, shared_two and shared_bank
   // ==========================================================================
 
-  localparam int SPREAD_EVENTS   = 1200;
-  localparam int PAIR_EVENTS     = 3000;
-  localparam int RATE_EVENTS     = 1000;
-  localparam int PAIR_CANDIDATES = 3;
+  localparam int SPREAD_EVENTS      = 1200;
+  localparam int PAIR_EVENTS        = 3000;
+  localparam int RATE_EVENTS        = 1000;
+  localparam int PAIR_CANDIDATES    = 3;
+  localparam int BANK_PASSES        = 3;
+  localparam int BANK_EVENTS        = 2400;
+  localparam int BANK_RATE_EVENTS   = 600;
+  localparam int BANK_BACKLOG_WORDS = 24;
+  localparam int BANK_WINDOW        = 400;
 
   // Link clocks of exactly four core periods, clk_evr slower by slow_fs
   task automatic shared_clocks(string label, longint slow_fs);
@@ -3692,8 +3705,9 @@ module sde_tb;
 
   // One time-high word on each link, then both event lists at full rate
   task automatic shared_pass(string label, planned_t left_events [$], planned_t right_events [$], int phase,
-                             longint slow_fs);
+                             longint slow_fs, bit measure_lost = 1'b0);
     int        sent [PARTITIONS];
+    int        lost;
     bit [31:0] earlier [COUNTERS];
     sent = '{default: 0};
     count_sent(left_events, sent);
@@ -3710,15 +3724,19 @@ module sde_tb;
     bench.check_order_free(label);
     settle(400);
     take_snapshot(label);
-    void'(bench.check_shared_pass(label, earlier, sent));
+    lost = bench.check_shared_pass(label, earlier, sent);
+    if (measure_lost) bench.lost_figure(label, lost);
   endtask
 
   // Rate of a backlogged partition p while others share the grant. The left
   // link sends a full-rate burst into p, and the right link its first
-  // BACKLOG_WORDS events into p as well, so that both FIFOs back up, and its
-  // other events elsewhere. The rate is taken between two snapshots once
-  // the right link has left p, while at least four events still wait.
-  task automatic shared_rate(string label, int p, planned_t left_events [$], planned_t right_events [$]);
+  // backlog events into p as well, so that both FIFOs back up, and its
+  // other events elsewhere. The rate is taken between two snapshots, window
+  // left link cycles apart, once the right link has left p, while at least
+  // four events still wait. BUSY may exceed four cycles an event by
+  // slack_cycles.
+  task automatic shared_rate(string label, int p, planned_t left_events [$], planned_t right_events [$],
+                             int backlog = BACKLOG_WORDS, int window = 60, int slack_cycles = 0);
     int          sent [PARTITIONS];
     bit [31:0]   earlier [COUNTERS];
     int unsigned left_start;
@@ -3750,13 +3768,13 @@ module sde_tb;
     foreach (right_events[i]) bench.push_planned(right_events[i]);
     bench.check_order_free(label);
 
-    // Rate window. It is shorter than the workload's, because the right
-    // link's backlog has to drain into p while p also shares the grant.
-    window_start = '{BACKLOG_WORDS + 4, BACKLOG_WORDS + 64};
+    // Rate window. By default it is shorter than the workload's, because the
+    // right link's backlog has to drain into p while p also shares the grant.
+    window_start = '{backlog + 4, backlog + 4 + window};
     for (int i = 0; i < 2; i++) begin
       while (bench.words_sent[LEFT] < left_start + window_start[i]) @(posedge clk_core);
       right_in    = bench.words_sent[RIGHT] - right_start;
-      arrived[i]  = bench.words_sent[LEFT] - left_start + ((right_in < BACKLOG_WORDS) ? right_in : BACKLOG_WORDS);
+      arrived[i]  = bench.words_sent[LEFT] - left_start + ((right_in < backlog) ? right_in : backlog);
       rate_snapshot({label, " rate snapshot"}, snap_time[i]);
       busy[i]     = bench.snap[pc(p, CNT_BUSY)];
       accepted[i] = bench.snap[pc(p, CNT_ACCEPTED)] - earlier[pc(p, CNT_ACCEPTED)];
@@ -3773,7 +3791,8 @@ module sde_tb;
     bench.check(real'(busy_delta) >= window_cycles - 4.0,
                 $sformatf("%s: stat_busy was 1 for %0d of %0.1f cycles with entries waiting", label, busy_delta,
                           window_cycles));
-    bench.check(cycles_per_event <= 4.0, $sformatf("%s: %0.3f core cycles per event", label, cycles_per_event));
+    bench.check(busy_delta <= 4 * accepted_delta + slack_cycles,
+                $sformatf("%s: %0.3f core cycles per event", label, cycles_per_event));
     bench.check(cycles_per_event >= 3.0, $sformatf("%s: %0.3f core cycles per event, below SLOT_CYCLES", label,
                                                    cycles_per_event));
     bench.cycles_figure(label, cycles_per_event);
@@ -3883,6 +3902,84 @@ module sde_tb;
     capture_frame("shared_two");
     void'(bench.compare_frame("shared_two"));
     snapshot_and_check("shared_two");
+    restore_clocks();
+  endtask
+
+  // Both links at full rate into two partitions with every acceptance request
+  // on one map bank k: the left link into partition pl at strip (k - pl) mod 10
+  // and the right link into partition pr at strip (k - pr) mod 10, on local
+  // rows 2 to 59, so that no event has a border copy. The candidates of the
+  // other camera keep to the same rows and strips.
+  task automatic run_shared_bank();
+    planned_t left_events [$];
+    planned_t right_events [$];
+    int       passes [BANK_PASSES][4];
+    int       bank;
+    int       left_partition;
+    int       right_partition;
+    int       left_strip;
+    int       right_strip;
+    string    label;
+    shared_clocks("shared_bank", 0);
+    start_up(default_config());
+
+    // Bank, left partition, right partition and link phase
+    passes = '{'{0, 1, 0, 0}, '{3, 0, 3, 3}, '{7, 2, 3, 6}};
+    foreach (passes[pass]) begin
+      bank            = passes[pass][0];
+      left_partition  = passes[pass][1];
+      right_partition = passes[pass][2];
+      left_strip      = (bank - left_partition + 10) % 10;
+      right_strip     = (bank - right_partition + 10) % 10;
+      label = $sformatf("shared_bank pass %0d, bank %0d, partitions %0d and %0d", pass, bank, left_partition,
+                        right_partition);
+
+      // Candidates
+      for (int r = 1; r <= 58; r++) begin
+        for (int c = 0; c < PAIR_CANDIDATES; c++) begin
+          bench.push_planned(bench.strip_event(RIGHT, left_partition, left_strip, r, r), 1);
+          bench.push_planned(bench.strip_event(LEFT, right_partition, right_strip, r, r), 1);
+        end
+      end
+      settle(300);
+
+      // Bursts
+      left_events.delete();
+      right_events.delete();
+      for (int i = 0; i < BANK_EVENTS; i++) begin
+        left_events.push_back(bench.strip_event(LEFT, left_partition, left_strip, 1, 58));
+        right_events.push_back(bench.strip_event(RIGHT, right_partition, right_strip, 1, 58));
+      end
+      shared_pass(label, left_events, right_events, passes[pass][3], 0, 1'b1);
+    end
+
+    // Backlog in the left partition of pass 1, with the right link's first
+    // events there on rows 45 to 58, away from the left burst's rows. The
+    // saturated bank never lets that backlog drain, so it is kept small
+    // enough to fit in the left FIFO alone once the right FIFO has emptied.
+    bank            = passes[1][0];
+    left_partition  = passes[1][1];
+    right_partition = passes[1][2];
+    left_strip      = (bank - left_partition + 10) % 10;
+    right_strip     = (bank - right_partition + 10) % 10;
+    left_events.delete();
+    right_events.delete();
+    for (int i = 0; i < BANK_RATE_EVENTS; i++) begin
+      left_events.push_back(bench.strip_event(LEFT, left_partition, left_strip, 1, 40));
+      if (i < BANK_BACKLOG_WORDS) begin
+        right_events.push_back(bench.strip_event(RIGHT, left_partition, left_strip, 45, 58));
+      end else begin
+        right_events.push_back(bench.strip_event(RIGHT, right_partition, right_strip, 1, 58));
+      end
+    end
+
+    // The bank leaves the backlogged partition exactly four cycles an event,
+    // so the check allows the two window edges to cut off one acceptance each.
+    shared_rate("shared_bank rate", left_partition, left_events, right_events, BANK_BACKLOG_WORDS, BANK_WINDOW, 8);
+
+    capture_frame("shared_bank");
+    void'(bench.compare_frame("shared_bank"));
+    snapshot_and_check("shared_bank");
     restore_clocks();
   endtask
 
@@ -4726,8 +4823,17 @@ module sde_tb;
 
   initial begin
     wait (start_runs);
+    if (selected("shared_bank")) begin
+      take_turn("shared_bank");
+      run_shared_bank();
+      end_turn();
+    end
+  end
+
+  initial begin
+    wait (start_runs);
     foreach (run_list[i]) begin
-      if (!(run_list[i] inside {"workload", "border", "pairs", "config", "reset_core", "reset_fab", "reset_link", "reset_all", "collide", "overflow", "map_rule", "ahb", "test_mode", "shared_four", "shared_two"})) begin
+      if (!(run_list[i] inside {"workload", "border", "pairs", "config", "reset_core", "reset_fab", "reset_link", "reset_all", "collide", "overflow", "map_rule", "ahb", "test_mode", "shared_four", "shared_two", "shared_bank"})) begin
         bench.fail({"unknown test ", run_list[i]});
         finish_run();
       end
