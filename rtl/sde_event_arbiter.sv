@@ -319,8 +319,8 @@ module sde_event_arbiter (
     grant_prev_2 <= grant_prev;
   end
 
-  grant_after_request: assert property (@(posedge clk_core) disable iff (rst) grant |-> request_prev_2);
-  grant_on_free_slot: assert property (@(posedge clk_core) disable iff (rst) grant |-> slot_free);
-  grants_slot_apart: assert property (@(posedge clk_core) disable iff (rst) grant |-> !grant_prev && !grant_prev_2);
+  grant_after_request: assert property (@(posedge clk_core) disable iff (rst) !grant || request_prev_2);
+  grant_on_free_slot: assert property (@(posedge clk_core) disable iff (rst) !grant || slot_free);
+  grants_slot_apart: assert property (@(posedge clk_core) disable iff (rst) !grant || (!grant_prev && !grant_prev_2));
 
 endmodule
