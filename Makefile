@@ -296,15 +296,20 @@ signoff: build/$(PARTITION)/layout/final.def $(VIEWS) build/$(TOP)/layout/final.
 # -----------------------------------------------------------------------------
 # Proofs
 # -----------------------------------------------------------------------------
-# The acceptance grant's wait bound for any requests, and a map bank that
-# drops no match while the grant's per-bank rule holds (specification,
-# section 4.1), outside CI. The tasks 'tighter' and 'unlimited' ask for one
-# cycle less and drop the rule, and must each find a counterexample.
+# The acceptance grant's wait bound for any requests, a map bank that drops
+# no match while the grant's per-bank rule holds, and a bank kept busy by
+# two backlogged partitions, for every pair (specification, section 4.1),
+# outside CI. The tasks 'tighter', 'deeper', 'unlimited' and 'shallow' ask
+# for one cycle less, a longer wait, no rule and a shorter wait, and must
+# each find a counterexample.
 .PHONY: proofs
+BUSY_PAIRS := 01 02 03 10 12 13 20 21 23 30 31 32
+
 proofs:
-	rm -rf build/formal/grant_wait build/formal/bank_bound
+	rm -rf build/formal/grant_wait build/formal/bank_bound build/formal/bank_busy_*
 	sby -f tests/formal/grant_wait.sby -d build/formal/grant_wait bound
 	sby -f tests/formal/bank_bound.sby -d build/formal/bank_bound bound
+	for pair in $(BUSY_PAIRS); do sby -f tests/formal/bank_busy.sby -d build/formal/bank_busy_$$pair pair_$$pair || exit 1; done
 
 # -----------------------------------------------------------------------------
 # Continuous integration

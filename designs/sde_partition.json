@@ -74,7 +74,7 @@
     "seconds": 40,
     "timescale": "1ns/1fs",
     "plusargs": [
-      "+test=workload+shared_four+shared_two",
+      "+test=workload+shared_four+shared_two+shared_bank",
       "+test=border",
       "+test=pairs",
       "+test=config",

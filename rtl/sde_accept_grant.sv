@@ -2,7 +2,9 @@
 // sde_accept_grant.sv : round-robin acceptance grant for the partitions
 // ============================================================================
 
-module sde_accept_grant (
+module sde_accept_grant #(
+  parameter int BANK_WAIT = 2
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        run,
@@ -12,8 +14,8 @@ module sde_accept_grant (
 );
 
   logic [9:0] request_banks [4];
-  logic [1:0] bank_backlog [10];
-  logic [1:0] bank_remaining [10];
+  logic [2:0] bank_backlog [10];
+  logic [2:0] bank_remaining [10];
   logic [9:0] bank_full;
   logic [9:0] pick_banks;
   logic [3:0] acc_gnt_prev;
@@ -54,20 +56,22 @@ module sde_accept_grant (
 
   // Bank backlog in cycles, as seen by a match granted now. A match takes
   // two cycles of its bank, and a bank is full while its backlog would make
-  // the match wait more than one cycle.
+  // the match wait more than BANK_WAIT cycles. Two waits cover the cycles
+  // that two partitions sharing one bank lose to scrub slots in step, and
+  // the bank still writes every match by MAP_BOUND.
   always_comb begin
     for (int k = 0; k < 10; k++) begin
-      bank_remaining[k] = (bank_backlog[k] == 2'd0) ? 2'd0 : bank_backlog[k] - 2'd1;
-      bank_full[k]      = bank_backlog[k] == 2'd3;
+      bank_remaining[k] = (bank_backlog[k] == 3'd0) ? 3'd0 : bank_backlog[k] - 3'd1;
+      bank_full[k]      = bank_remaining[k] > 3'(BANK_WAIT);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 10; k++) begin
       if (rst) begin
-        bank_backlog[k] <= 2'd0;
+        bank_backlog[k] <= 3'd0;
       end else if (grant_now && pick_banks[k]) begin
-        bank_backlog[k] <= bank_remaining[k] + 2'd2;
+        bank_backlog[k] <= bank_remaining[k] + 3'd2;
       end else begin
         bank_backlog[k] <= bank_remaining[k];
       end

@@ -4,6 +4,7 @@
 
 [tasks]
 bound
+deeper
 unlimited
 
 [options]
@@ -14,6 +15,7 @@ abc pdr
 
 [script]
 bound: read_slang sde_map_bank.sv sram_256x256_stub.sv bank_bound_check.sv --top bank_bound_check
+deeper: read_slang sde_map_bank.sv sram_256x256_stub.sv bank_bound_check.sv --top bank_bound_check -G BANK_WAIT=3
 unlimited: read_slang sde_map_bank.sv sram_256x256_stub.sv bank_bound_check.sv --top bank_bound_check -G GRANT_RULE=0
 prep -top bank_bound_check
 

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module bank_bound_check #(
-  parameter bit GRANT_RULE = 1'b1
+  parameter bit GRANT_RULE = 1'b1,
+  parameter int BANK_WAIT  = 2
 ) (
   input logic         clk,
   input logic         match_valid,
@@ -22,8 +23,8 @@ module bank_bound_check #(
   logic       stat_written;
   logic       stat_rejected;
   logic       stat_dropped;
-  logic [1:0] backlog;
-  logic [1:0] remaining;
+  logic [2:0] backlog;
+  logic [2:0] remaining;
 
   initial started = 1'b0;
 
@@ -53,14 +54,15 @@ module bank_bound_check #(
   );
 
   // Matches arrive as the grant lets them: two cycles of backlog a match,
-  // none while one would wait more than one cycle, none during the sweep
-  assign remaining = (backlog == 2'd0) ? 2'd0 : backlog - 2'd1;
+  // none while one would wait more than BANK_WAIT cycles, none during the
+  // sweep
+  assign remaining = (backlog == 3'd0) ? 3'd0 : backlog - 3'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      backlog <= 2'd0;
+      backlog <= 3'd0;
     end else if (match_valid) begin
-      backlog <= remaining + 2'd2;
+      backlog <= (remaining > 3'd5) ? 3'd7 : remaining + 3'd2;
     end else begin
       backlog <= remaining;
     end
@@ -68,7 +70,7 @@ module bank_bound_check #(
 
   always_comb begin
     if (started) begin
-      assume (!match_valid || (sweep_done && (backlog != 2'd3 || !GRANT_RULE)));
+      assume (!match_valid || (sweep_done && (remaining <= 3'(BANK_WAIT) || !GRANT_RULE)));
       assert (!stat_dropped);
     end else begin
       assume (!match_valid);
