@@ -137,14 +137,19 @@ Decoding rules, per link:
 A link clock may run slower than nominal, and faster down to a period of
 2,306 ps (3.32 clk_core periods at 694.4 ps). Below that period the scrub
 is no longer sure to visit every stored slot within its window
-(Piapiac-SDE specification, section 3.3). Within that range one link at
-full rate into one partition loses no event, because a partition takes an
-owner event every 3.2 clk_core cycles under a backlog. Both links at full
-rate into two partitions, with random columns, lost no event in the
-testbench at the nominal period, and in a trial down to a period of
-2,300 ps (Piapiac-SDE runs, record 29). Where every match of both
-partitions falls into one map bank, events are lost even at the nominal
-period (specification, section 4.1).
+(Piapiac-SDE specification, section 3.3).
+
+A partition takes an entry every 3.2 clk_core cycles under a backlog, and
+a map bank one match every two. The entries for one partition, from both
+links together, must therefore arrive at no more than one every 3.2
+clk_core cycles on average, and the owner events whose acceptance
+requests name one bank (section 3.5) at no more than one every two. Beyond
+either rate the FIFOs fill, and the excess is dropped and counted in
+EVL_FULL and EVR_FULL. One link at any period of the range above stays
+within both limits. Both links at their nominal period of four clk_core
+periods (2,777.8 ps at 694.4 ps) or slower stay within the bank limit
+wherever their matches fall. Where the matches of both links all fall
+into one bank, a link clock faster than nominal exceeds it.
 
 2.3 AHB-Lite subordinate
 ------------------------
@@ -350,8 +355,8 @@ Rules:
   was 1 in cycle t-1, only to one partition in a cycle, and never to p in
   cycle t-1 or t-2.
 * A request's strips name banks k = (s + p) mod 10. In any n consecutive
-  cycles the top asserts at most floor(n/2) + 1 grants whose
-  requests name one bank.
+  cycles the top asserts at most floor((n + 3)/2) grants whose requests
+  name one bank.
 * The top grants the requesting partitions in round-robin order, except
   that a partition granted in cycle t-3 goes first in cycle t. When the
   first request in round-robin order is held by its banks, no partition is

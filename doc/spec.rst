@@ -143,9 +143,10 @@ the partition's last slot allows it, the partition therefore takes 15
 entries in 48 cycles, 3.2 cycles an entry. The 20% in hand drains the
 backlog that builds up during a reset and covers a link clock faster than
 nominal, within the range of section 3.3. At a full-rate input a full FIFO of 34 entries empties in about
-34 / (1/3.2 - 1/4) = 544 cycles. When two partitions wait for grants at
-once, a grant can be a cycle late for the other partition or for a map
-bank (section 4.1), which lowers the rate of each.
+34 / (1/3.2 - 1/4) = 544 cycles. Partitions whose matches fall into one
+map bank share that bank's rate of one match every two cycles (section
+4.1), so with both links at full rate into two such partitions each takes
+exactly one entry every four cycles, the rate of its link.
 
 3.2 Row store
 -------------
@@ -334,8 +335,9 @@ under the following rules:
 * A match takes two cycles of its bank. For each bank the top keeps the
   backlog of the matches already granted into it, counting every bank
   that a request names, and holds a request while one of its banks would
-  make its match wait more than one cycle. In any n consecutive cycles a
-  bank is thus named by at most floor(n/2) + 1 grants.
+  make its match wait more than two cycles (BANK_WAIT). In any n
+  consecutive cycles a bank is thus named by at most floor((n + 3)/2)
+  grants.
 * The requests are granted in round-robin order, except that a partition
   granted three cycles before goes first. Its backlog would otherwise lose
   a cycle for good, and a partition that waits for other partitions loses
@@ -354,23 +356,45 @@ checks it in the testbench runs.
 
 A grant seen in cycle t leads to the acceptance at E(t+2). All matches have
 the same latency, so the map update receives at most one match a cycle, and
-a match finds at most one cycle of earlier matches ahead of it at its bank.
+a match finds at most two cycles of earlier matches ahead of it at its bank.
 A property check of sde_map_bank proves that a bank then drops no match
 and writes each within MAP_BOUND, whatever read-out and aging requests it
-gets, and finds a drop once the per-bank rule is removed (make proofs).
-The port rules are in Piapiac-SDE interfaces and registers, section 3.5.
+gets, and finds a drop with a wait of three cycles and once the per-bank
+rule is removed (make proofs). The port rules are in Piapiac-SDE
+interfaces and registers, section 3.5.
+
+Two partitions whose matches all fall into one bank need that bank in
+every cycle when both links run at full rate. Each partition leaves one
+slot in 16 for the scrub, and partitions that count their slots in step
+reach their scrub slots within two cycles of each other. Neither then
+requests for about two cycles, which a backlog of one cycle cannot cover.
+The backlog of up to two cycles keeps the bank busy across that gap, and
+the two partitions, which together can take two entries every three
+cycles, fill it again before their next scrub slots. A property check of
+sde_accept_grant with two sde_event_arbiter instances and no other
+requests covers this. Each arbiter sees free traffic of every kind until a
+free cycle, and from then on owner events without end, from the left
+link, the right link or both, whose matches begin in the bank's strip of
+its partition. The check proves that from the 24th cycle of that backlog
+the bank has a granted match in every cycle, for every ordered pair of
+partitions, and finds an idle bank cycle with a BANK_WAIT of one (make
+proofs).
 
 The grant limits the block to one owner acceptance a cycle, a partition to
 one every three cycles and a map bank to one match every two cycles
-(720 million a second). Both links at their nominal rate into two
-partitions need one acceptance every two cycles. A request is held only
-where its banks are busy, so each partition keeps nearly its own rate of
-section 3.1 (3.26 cycles an entry in the testbench's shared_two run, against
-3.20 alone, Piapiac-SDE runs, record 29). Where every match of both partitions can fall into one bank,
-for example left events of partition 0 in strip 1 and right events of
-partition 1 in strips 0 to 2, that bank carries both links at exactly its
-own rate, which leaves nothing for the scrub, and events are lost at the
-FIFOs while such a burst lasts. This is the limit of the block.
+(720 million a second). The two links at their nominal rate bring at most
+one owner event every two cycles, and so never more than one bank can
+take, wherever their matches fall. Where the matches spread over the
+banks, a request is held only where its banks are busy, so each partition
+keeps nearly its own rate of section 3.1 (3.216 cycles an entry in the
+testbench's shared_two run, against 3.196 alone). Where every match of both
+links falls into one bank, each of the two partitions takes one entry
+every four cycles (3.995 in the shared_bank run, Piapiac-SDE runs, record
+30). The limit of the block is therefore the rate of a bank: the
+owner events whose requests name one bank must not arrive faster than one
+every two cycles together. A link clock faster than nominal can exceed it,
+and the excess is then lost at the FIFOs once a burst outlasts them
+(Piapiac-SDE interfaces and registers, section 2.2).
 
 4.2 Map, bank mapping and update rule
 -------------------------------------
@@ -408,8 +432,8 @@ its word two cycles later, and that write takes the access of its cycle,
 so operations issued in two following cycles block the two cycles after
 them. Matches issue first, oldest first, then read-out and aging reads,
 which never issue in two following cycles or while a match waits, because
-only matches have a deadline. With the grant, a match finds at most one
-cycle of earlier matches ahead of it, so it waits for that and for the
+only matches have a deadline. With the grant, a match finds at most two
+cycles of earlier matches ahead of it, so it waits for those and for the
 writes of operations already under way, within the four cycles allowed
 (section 4.4). The proof of section 4.1 covers this, and the assertion in
 each bank checks every map write against MAP_BOUND in the testbench
