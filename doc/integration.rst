@@ -121,7 +121,9 @@ clk_fab reaches no partition. In release 1.2 clk_core's insertion was
 in functional mode. Every crossing is synchronized inside the block and
 bounded by a maximum delay of one core period in the constraints. A link
 clock may run faster than nominal down to the period given in Piapiac-SDE
-interfaces and registers, section 2.2.
+interfaces and registers, section 2.2. Where the matches of both links can
+all fall into one map bank, both link clocks must stay at their nominal
+period or slower, or owner events are dropped at the FIFOs (same section).
 
 4 Resets
 ========
