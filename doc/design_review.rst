@@ -355,3 +355,61 @@ G-06   minor     The collide run allowed map drops    collide requires MAP_DROPP
                                                                                                                fails
 =====  ========  ===================================  ===================================  ==================  ====================
 
+
+7 Review of the bank backlog of two cycles
+==========================================
+
+Both links at their nominal rate into two partitions whose matches all
+fall into one map bank lost owner events, because the partitions took
+their scrub slots in step and the bank's backlog of one cycle covered only
+half of the gap (Piapiac-SDE runs, record 30). The grant now lets a match
+wait up to two cycles at its bank (specification, section 4.1). The
+change was reviewed from the requirements, the specification and the
+interface document alone, with cycle models of the review's own of the
+arbiter, the grant and the bank. The models reproduced the loss with a
+wait of one cycle and none with two, in all 16 link phases, with and
+without time-high words every 512 words. Its findings are given in the
+following table.
+
+=====  ========  ===================================  ===================================  ==================  ====================
+ID     Severity  Failing case                         Fix                                  Covered by          Status
+=====  ========  ===================================  ===================================  ==================  ====================
+G-07   serious   The documents said that both links   The documents state the bank's rate  make proofs         open as a limit of
+                 at the nominal rate lose no event    as the limit, and that at that rate  (bank_busy) for     the block; no fix,
+                 wherever their matches fall. The     every event is taken only where      the case that is    because a partition
+                 left link into P0, every eighth      each of two partitions receives one  taken without loss  alone fills at most
+                 right word into P0 and the rest      link's owner events (interfaces,                         two of three bank
+                 into P1, all matches in bank 1,      section 2.2). Store-only copies, or                      cycles and a wait of
+                 lost 139 events in 40,000 cycles in  a partition fed by both links                            three cycles breaks
+                 the model: when P1 waits for its     beside another, can lose events at                       MAP_BOUND (make
+                 next word, P0 alone cannot fill the  that rate.                                               proofs, deeper)
+                 bank, and an idle bank cycle is
+                 never made up. Store-only copies of
+                 row 59 into P1 lost 92.
+G-08   moderate  At a bank's full rate the bank has   Specification 4.3 and interfaces     none                fixed in the
+                 no access free for a read-out read   5.2 state that the stream waits at                       documents
+                 (from cycle 2,000 to 59,900 in the   that bank's word until the burst
+                 model), so the stream stops, which   ends, and that no word is lost.
+                 the documents did not say.
+G-09   minor     In the one-bank case a backlog left  Specification 3.1 states that the    none                fixed in the
+                 by a core reset does not drain,      bank has no rate in hand there, and                      document
+                 against "the 20% in hand drains the  a backlog drains only in cycles
+                 backlog".                            that the links leave the bank free.
+G-10   minor     Interfaces 3.5 used "held by its     Interfaces 3.5 defines it by the     make proofs         fixed in the
+                 banks" without defining it, and      bound of floor((n + 3)/2) grants,    (bank_bound)        document
+                 BANK_WAIT was not among the          which the review showed equal to
+                 constants.                           the backlog rule, and lists
+                                                      BANK_WAIT.
+G-11   minor     The rate limits were stated "on      Interfaces 2.2 states the limits     none                partly fixed: no
+                 average", with no burst allowance,   with the FIFOs as the only burst                         burst envelope is
+                 and "2,777.8 ps at 694.4 ps" is not  allowance, and the nominal link                          derived
+                 four periods of 694.4 ps.            period as exactly four clk_core
+                                                      periods.
+=====  ========  ===================================  ===================================  ==================  ====================
+
+The review found no fault in the bank's latency (an exhaustive search of
+one bank with adversarial read-out and aging reads waited at most four
+cycles, the four allowed), in the wait bound of 10 cycles and the scrub
+walk bound (acceptances at most 12 cycles apart with either wait), in the
+bound of floor((n + 3)/2) grants, or in three and four partitions on one
+bank and right events that name three banks at the nominal rate.

@@ -57,6 +57,7 @@ FIFO_DEPTH                    34       entries an event FIFO holds before it dro
 SLOT_CYCLES                   3        core cycles per event slot
 SCRUB_EVERY                   16       the scrub owns at least one slot in 16
 GRANT_TO_ACCEPT               2        cycles from acc_gnt to the acceptance
+BANK_WAIT                     2        cycles a granted match may wait at its map bank
 MATCH_LATENCY                 15       acceptance to match_valid at the partition
 MAP_BOUND                     24       acceptance to the latest map write
 CONFIG_HOLD                   20       cycles an old configuration set stays intact
@@ -142,14 +143,24 @@ is no longer sure to visit every stored slot within its window
 A partition takes an entry every 3.2 clk_core cycles under a backlog, and
 a map bank one match every two. The entries for one partition, from both
 links together, must therefore arrive at no more than one every 3.2
-clk_core cycles on average, and the owner events whose acceptance
-requests name one bank (section 3.5) at no more than one every two. Beyond
-either rate the FIFOs fill, and the excess is dropped and counted in
-EVL_FULL and EVR_FULL. One link at any period of the range above stays
-within both limits. Both links at their nominal period of four clk_core
-periods (2,777.8 ps at 694.4 ps) or slower stay within the bank limit
-wherever their matches fall. Where the matches of both links all fall
-into one bank, a link clock faster than nominal exceeds it.
+clk_core cycles, and the owner events whose acceptance requests name one
+bank (section 3.5) at no more than one every two. A burst above either
+rate is absorbed only as far as the FIFOs hold it (FIFO_DEPTH entries
+each), and the excess is dropped and counted in EVL_FULL and EVR_FULL. One
+link at any period of the range above stays within both limits.
+
+A bank cycle left idle is never made up, and a partition alone fills at
+most two of every three cycles of a bank. At a bank's full rate every
+owner event is therefore taken only where each of two partitions receives
+the owner events of one link, with each link clock at exactly four
+clk_core periods (2,777.8 ps at 1.44 GHz) or slower. This covers both
+links at their nominal period with every match of both in one bank. A
+link clock faster than nominal then exceeds the bank's rate. Other
+traffic that names one bank at its full rate, for example one partition
+that receives owner events of both links beside another partition, or
+store-only copies beside the owner events, can leave one partition
+without an entry while the other waits, and owner events are then lost.
+Such traffic must stay below the bank's rate.
 
 2.3 AHB-Lite subordinate
 ------------------------
@@ -356,7 +367,10 @@ Rules:
   cycle t-1 or t-2.
 * A request's strips name banks k = (s + p) mod 10. In any n consecutive
   cycles the top asserts at most floor((n + 3)/2) grants whose requests
-  name one bank.
+  name one bank. A request is held by its banks in a cycle in which a
+  grant to it would break this bound for one of the banks that it names,
+  which is when a match granted then would wait more than BANK_WAIT
+  cycles behind the matches already granted into that bank.
 * The top grants the requesting partitions in round-robin order, except
   that a partition granted in cycle t-3 goes first in cycle t. When the
   first request in round-robin order is held by its banks, no partition is
@@ -518,6 +532,12 @@ after a core reset. In an aging frame each word is streamed as read and then
 written back with every age incremented, saturating at 3. A match to a word
 between its aging read and write-back is kept and its age is not
 incremented.
+
+Matches take a bank's accesses before the read-out does. While owner
+events whose requests name one bank arrive at the bank's full rate
+(section 2.2), that bank has no access free, so the stream waits at its
+next word of that bank for as long as such a burst lasts. No word is
+lost, and the stream goes on when the burst ends.
 
 5.3 Configuration transfer
 --------------------------

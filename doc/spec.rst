@@ -146,7 +146,9 @@ nominal, within the range of section 3.3. At a full-rate input a full FIFO of 34
 34 / (1/3.2 - 1/4) = 544 cycles. Partitions whose matches fall into one
 map bank share that bank's rate of one match every two cycles (section
 4.1), so with both links at full rate into two such partitions each takes
-exactly one entry every four cycles, the rate of its link.
+exactly one entry every four cycles, the rate of its link. The bank then
+has no rate in hand, and a backlog left by a reset drains only in cycles
+that the links leave the bank free.
 
 3.2 Row store
 -------------
@@ -382,19 +384,26 @@ proofs).
 
 The grant limits the block to one owner acceptance a cycle, a partition to
 one every three cycles and a map bank to one match every two cycles
-(720 million a second). The two links at their nominal rate bring at most
-one owner event every two cycles, and so never more than one bank can
-take, wherever their matches fall. Where the matches spread over the
-banks, a request is held only where its banks are busy, so each partition
-keeps nearly its own rate of section 3.1 (3.216 cycles an entry in the
-testbench's shared_two run, against 3.196 alone). Where every match of both
-links falls into one bank, each of the two partitions takes one entry
-every four cycles (3.995 in the shared_bank run, Piapiac-SDE runs, record
-30). The limit of the block is therefore the rate of a bank: the
-owner events whose requests name one bank must not arrive faster than one
-every two cycles together. A link clock faster than nominal can exceed it,
-and the excess is then lost at the FIFOs once a burst outlasts them
-(Piapiac-SDE interfaces and registers, section 2.2).
+(720 million a second). Where the matches spread over the banks, a request
+is held only where its banks are busy, so each partition keeps nearly its
+own rate of section 3.1 (3.216 cycles an entry in the testbench's
+shared_two run, against 3.196 alone). Where every match of both links
+falls into one bank, each of the two partitions takes one entry every four
+cycles (3.995 in the shared_bank run, Piapiac-SDE runs, record 30).
+
+The two links at their nominal rate bring at most one owner event every
+two cycles, which is one bank's rate. The limit of the block is therefore
+the rate of a bank: the owner events whose requests name one bank must not
+arrive faster than one every two cycles together. A bank cycle left idle
+is never made up, and a partition alone fills at most two of every three
+bank cycles, so at that rate every event is taken only where each of two
+partitions receives the events of one link, the case above. Where one
+partition receives owner events of both links beside another, or
+store-only copies come between the owner events, one partition can run
+out of entries while the other waits for the bank, and events are lost. A
+link clock faster than nominal can exceed the rate, and the excess is then
+lost at the FIFOs once a burst outlasts them (Piapiac-SDE interfaces and
+registers, section 2.2).
 
 4.2 Map, bank mapping and update rule
 -------------------------------------
@@ -454,6 +463,11 @@ When CTRL.AGE_PERIOD is N (not 0), every N-th frame is an aging frame, in
 which each word is also written back with every age incremented, saturating
 at 3. Because the write-back goes through the bank pipeline, a match to the
 word between its read and its write-back is kept and not aged.
+
+Matches issue before read-out reads (section 4.2). While the owner events
+whose requests name one bank arrive at the bank's full rate, the bank has
+no access free, and the read-out waits at that bank's next word until the
+burst ends.
 
 The read-out restarts at row 0 after a core reset without sending map_last
 for the cut frame, so the consumer of the stream must share rst_core_n.
