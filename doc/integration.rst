@@ -66,19 +66,19 @@ their M6 supply straps and the top's M7 straps.
 
 The static drop limit of 2% per rail is shared out: 0.5% to a partition and
 1.5% to the top, whose drops add. The figures of the sign-off run of
-commit f1b408a (Piapiac-SDE runs, record 29) are given in the following
+commit 1ce2a43 (Piapiac-SDE runs, record 30) are given in the following
 table, beside those of release 1.2 and release 1.1. Power is the workload
 run's activity at TT with the specification's figure for each SRAM macro
 added to its Liberty power, so every power and drop figure is an estimate.
-Since f1b408a the workload's activity also holds the two runs that load
-all four partitions at once, which raises the power without any change of
-the cells.
+Since release 1.2 the workload's activity also holds the three runs that
+load several partitions at once, which raises the power without any change
+of the cells.
 
 ===============  ==============  ===========  ===========  ===========  ==================
 Level            Drop (limit)    Power        Power, 1.2   Power, 1.1   Basis
 ===============  ==============  ===========  ===========  ===========  ==================
-sde_partition    0.18% (0.5%)    30.0 mW      28.4 mW      43.2 mW      one copy
-sde_top          0.44% (1.5%)    171.3 mW     163.7 mW     259.9 mW     the block, four
+sde_partition    0.18% (0.5%)    30.3 mW      28.4 mW      43.2 mW      one copy
+sde_top          0.53% (1.5%)    172.1 mW     163.7 mW     259.9 mW     the block, four
                                                                         copies and ten
                                                                         banks included
 ===============  ==============  ===========  ===========  ===========  ==================
@@ -87,7 +87,7 @@ Each SRAM macro's clock is gated inside the block by its access, so a
 macro draws clock power only in the cycles in which it is read or written
 (specification, section 5.5). A chip-level power analysis must therefore
 use the block's activity, not a free-running macro clock. The leakage at
-TT is 0.866 mW in a partition and 1.315 mW in the top's own cells
+TT is 0.865 mW in a partition and 1.323 mW in the top's own cells
 and banks, of which the macros' Liberty leakage is 0.773 mW and 1.289 mW.
 
 3 Clocks
@@ -98,17 +98,17 @@ chip's tree must account for the block's insertion delay, given here from
 the clock pin to the latest flop on the extracted layout, without on-chip
 variation. clk_core is balanced at the leaves across both levels (the
 specification, section 5.3). The clocks, their insertion delays and their
-skew at SS from the sign-off run of f1b408a (Piapiac-SDE runs, record 29)
+skew at SS from the sign-off run of 1ce2a43 (Piapiac-SDE runs, record 30)
 are given in the following table.
 
 =========  ==========  =====================  ================================  =====================
 Clock      Period      Source and pin         Insertion to the latest flop,     Skew at SS, block /
                                               SS / TT / FF                      each partition copy
 =========  ==========  =====================  ================================  =====================
-clk_core   694.4 ps    core PLL, south edge   436.6 / 336.4 / 281.1 ps          19.8 / 17.9 ps
-clk_evl    2,777.8 ps  left receiver, west    386.7 / 286.9 / 231.2 ps          13.1 / 1.4 ps
-clk_evr    2,777.8 ps  right receiver, west   335.7 / 256.4 / 212.4 ps          7.0 / 1.6 ps
-clk_fab    2,500 ps    fabric, north          192.7 / 141.5 / 113.4 ps          5.3 ps / none
+clk_core   694.4 ps    core PLL, south edge   439.9 / 339.9 / 284.7 ps          30.3 / 17.9 ps
+clk_evl    2,777.8 ps  left receiver, west    370.1 / 277.0 / 225.0 ps          11.4 / 1.4 ps
+clk_evr    2,777.8 ps  right receiver, west   326.0 / 249.4 / 206.1 ps          8.3 / 1.6 ps
+clk_fab    2,500 ps    fabric, north          234.3 / 180.5 / 150.7 ps          5.0 ps / none
 scan_clk   10,000 ps   test pin, south        drives every tree through the     not judged
                                               test clock muxes, in shift only
 =========  ==========  =====================  ================================  =====================
@@ -282,19 +282,20 @@ timer that reads the model adds that capacitance (the top's wire to the
 port) to the net, as the layout's extracted net does. Every arc must agree
 within 2% or 2 ps, whichever is larger, and a port or arc on one side only
 fails the check. The results on the layouts of the sign-off run of
-f1b408a are given in the following table, with the arc that differs most.
+1ce2a43 are given in the following table, with the arc that differs most.
 
 ======  =============  ==================================================  ======
 Corner  Arcs compared  Largest difference (ps)                             Result
 ======  =============  ==================================================  ======
-SS      1,233          -5.77 (map_ready, hold, rise)                       pass
-TT      1,233          -2.38 (map_ready, hold, rise)                       pass
-FF      1,233          -2.83 (map_ready, hold, rise)                       pass
+SS      1,233          -1.39 (scan_out[10], clock to output, early rise)   pass
+TT      1,233          -0.77 (scan_out[10], clock to output, early rise)   pass
+FF      1,233          -0.69 (scan_out[9], clock to output, early rise)    pass
 ======  =============  ==================================================  ======
 
-In release 1.2 the largest differences were 1.34, 0.78 and 0.74 ps. The
-map_ready hold arc is now the largest at every corner and stays within
-2% of its value, so the check passes. Its cause was not looked into.
+In release 1.2 the largest differences were 1.34, 0.78 and 0.74 ps, and
+in the sign-off run of f1b408a 5.77, 2.38 and 2.83 ps at map_ready's hold
+arc, within 2% of its value. The cause of that arc's difference was not
+looked into, and the top's layout of 1ce2a43 no longer shows it.
 
 The model drives each input with an ideal ramp at the port, while the
 layout is timed behind the port's driving cell. Over a long wire from the
@@ -310,7 +311,7 @@ capacitance of the model.
 ===========================
 
 Hold buffers must stay under 7% of the standard-cell area at each level.
-The figures of the sign-off run of f1b408a, from the hold-buffer script
+The figures of the sign-off run of 1ce2a43, from the hold-buffer script
 on the routed layouts, are given in the following table. The block counts
 the four partition copies and the top's own cells.
 
@@ -319,8 +320,8 @@ Level                Standard cells   Area (um2)          Hold buffers        Sh
                                                           (count, um2)
 ===================  ===============  ==================  ==================  ======
 sde_partition        38,180           5,333.26            774, 65.58          1.23%
-sde_top, own cells   45,145           6,624.16            1,676, 131.99       1.99%
-block                197,865          27,957.20           4,772, 394.31       1.41%
+sde_top, own cells   45,870           6,579.78            1,048, 82.55        1.25%
+block                198,590          27,912.82           4,144, 344.87       1.24%
 ===================  ===============  ==================  ==================  ======
 
 In release 1.2 the shares were 1.37% and 1.72% (block 1.45%), and in

@@ -18,17 +18,18 @@ and the records.
 
 ## Status
 
-The current commit is signed off. One `make signoff` of commit f1b408a
+The current commit is signed off. One `make signoff` of commit 1ce2a43
 ended SIGNOFF PASS at both levels, the partition with 28 checks and the
 top with 29, with setup and hold met at SS, TT and FF in both modes and
-every own check passing (Piapiac-SDE runs, record 29). The commits after
-f1b408a change only the documents, the run records, the pictures and the
-pending list. The commits from 1815cfb to f1b408a rework the acceptance
-grant, so that both event links at their nominal rate lose no owner event
-when several partitions share it, and lay both levels out again. No release run (`signoff run
---release`) and no whole `make handoff` were made at it, so release 1.2
-stays the latest release. The level leakage target is not met and stands
-in signoff/pending (see below).
+every own check passing (Piapiac-SDE runs, record 30). The commits after
+1ce2a43 change only the documents, the run records, the pictures and the
+pending list. Commit 25ae01d lets a map bank hold two cycles of backlog,
+so that both links at their nominal rate into two partitions whose matches
+all fall into one bank lose no owner event, and both levels were laid out
+again. No release run (`signoff run --release`) and no whole `make
+handoff` were made at it, so release 1.2 stays the latest release. The
+level leakage target is not met and stands in signoff/pending (see
+below).
 
 Release 1.2, the power and area recovery, is the commit "Release 1.2:
 both levels signed off from a clean run of 88979d6, block power 37% lower,
@@ -44,24 +45,28 @@ where tags are not kept.
 Against release 1.2, the current commit changes the following:
 
 - The top grants one owner acceptance a cycle, keeps the grants of one
-  partition three cycles apart and holds a request only while one of the
-  map banks that its match can write is busy. Each partition names those
-  banks' strips on ten new pins (acc_strips) and holds acc_req up while its
-  owner event waits (specification, sections 3.1 and 4.1). Both links at
-  their nominal rate into two or four partitions lose no event, where 131
-  to 468 were lost before (record 29).
-- Two property checks (`make proofs`) prove the grant's wait bound of
-  10 cycles and that a map bank drops no match under the grant. The
-  scrub's visit bound now rests on that proof and on a window of seven
-  time-high intervals, and allows link clocks down to 2,306 ps.
-- Two testbench runs, shared_four and shared_two, hold the block to no
-  loss with the grant shared, and the throughput figures cover the grant
-  shared as well as alone.
+  partition three cycles apart and holds a request only while a match
+  would wait more than two cycles at one of the map banks that it can
+  write. Each partition names those banks' strips on ten new pins
+  (acc_strips) and holds acc_req up while its owner event waits
+  (specification, sections 3.1 and 4.1). Both links at their nominal rate
+  into two or four partitions lose no event, where 131 to 468 were lost
+  before (record 29), and neither do two partitions whose matches all
+  fall into one bank, where 20 of 4,800 were lost with one cycle of
+  backlog (record 30).
+- Property checks (`make proofs`) prove the grant's wait bound of 10
+  cycles, that a map bank drops no match under the grant, and that two
+  partitions with a backlog of owner events keep a shared bank busy in
+  every cycle. The scrub's visit bound rests on the first and on a window
+  of seven time-high intervals, and allows link clocks down to 2,306 ps.
+- Three testbench runs, shared_four, shared_two and shared_bank, hold the
+  block to no loss with the grant shared, and the throughput figures
+  cover the grant shared as well as alone.
 - The clock-tree check judges clk_evl, clk_evr and clk_fab as well as
   clk_core.
 - The interface document states the grant rules, acc_req's behaviour, the
-  link clock range and seven further points that a reader of the ports
-  had to guess.
+  link clock range, the rate limits of a partition and of a bank, and
+  seven further points that a reader of the ports had to guess.
 - The partition's abstract differs from release 1.2 in the ten new pins
   and the pins east of them, which moved 3.84 um; its list in tests/cases
   was remade. The top's abstract is release 1.1's.
@@ -70,40 +75,41 @@ The outline is 574.128 x 290.520 um (aspect 1.976, 166,796 um2), with
 partitions of 138.240 x 133.920 um at 62% utilization, an 11.880 um spine
 and an 11.664 um vertical channel (specification, section 7). The figures
 in the following table come from the release run of release 1.2 (88979d6)
-and the sign-off run of f1b408a, with runs/signoff.csv,
+and the sign-off run of 1ce2a43, with runs/signoff.csv,
 runs/sde_partition_signoff.txt and runs/sde_top_signoff.txt holding the
 latter's sign-off figures. Power and leakage are at the power corner (TT)
-with the bench's workload, which since f1b408a also holds the shared runs.
+with the bench's workload, which since release 1.2 also holds the shared
+runs.
 
-| Target | Limit | Partition, 1.2 | Partition, f1b408a | Top, 1.2 | Top, f1b408a |
+| Target | Limit | Partition, 1.2 | Partition, 1ce2a43 | Top, 1.2 | Top, 1ce2a43 |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| setup, func, SS / TT / FF | met | +14.6 / +139.9 / +196.9 ps | +15.1 / +144.7 / +202.6 ps | +22.2 / +151.7 / +198.8 ps | +21.3 / +157.8 / +210.2 ps |
-| setup, shift, SS / TT / FF | met | +615.6 / +643.6 / +659.2 ps | +621.3 / +647.1 / +661.1 ps | +165.4 / +328.2 / +419.6 ps | +233.4 / +385.5 / +471.9 ps |
-| hold, func, SS / TT / FF | met | +18.4 / +10.4 / +5.4 ps | +16.6 / +9.3 / +4.9 ps | +21.4 / +14.6 / +5.7 ps | +14.5 / +9.8 / +6.9 ps |
-| hold, shift, SS / TT / FF | met | +18.4 / +10.4 / +5.7 ps | +16.6 / +9.3 / +4.9 ps | +21.4 / +14.6 / +5.7 ps | +14.5 / +9.8 / +6.9 ps |
-| flat timing, both modes, SS / TT / FF | met | | | met; worst setup +10.8 ps (func SS), worst hold +5.7 ps (FF) | met; worst setup +3.5 ps (func SS), worst hold +4.9 ps (FF) |
-| clk_core insertion to any flop, SS | at most 650 ps | 183.2 ps | 183.6 ps | 418.2 ps, flat | 436.6 ps, flat |
-| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.4 ps | 17.9 ps | 29.3 ps | 19.8 ps |
-| clk_evl, clk_evr insertion, SS | at most 650 ps | not judged | 63.0 / 55.8 ps | not judged | 386.7 / 335.7 ps |
-| clk_evl, clk_evr skew | 60 ps in a partition, 120 ps across the block | not judged | 1.4 / 1.6 ps | not judged | 13.1 / 7.0 ps |
-| clk_fab insertion and skew, SS | 650 ps, 120 ps | | | not judged | 192.7 ps, 5.3 ps |
-| hold buffers, share of cell area | under 7%; top under 5.0% and partition no higher than 2.43% in 1.2 | 1.37% (860) | 1.23% (774) | 1.72% (1,309) | 1.99% (1,676) |
-| standard-cell area | no larger than in 1.1 (5,453.6 / 6,819.0 um2) | 5,323.1 um2 | 5,333.3 um2 | 6,513.8 um2 | 6,624.2 um2 |
-| SLVT share | at most 32% of cells | 8.30% | 12.08% | 1.68% | 1.63% |
-| power, workload | block at least 10% below 259.9 mW | 28.4 mW | 30.0 mW | 163.7 mW, block (-37.0%) | 171.3 mW, block (-34.1%) |
-| leakage, level | at least 30% below 1.1 (0.915 / 1.366 mW) | 0.857 mW (-6.3%), pending | 0.866 mW (-5.4%), pending | 1.317 mW (-3.6%), pending | 1.315 mW (-3.7%), pending |
-| static IR drop | 0.5% partition, 1.5% top | 0.21% | 0.18% | 0.47% | 0.44% |
+| setup, func, SS / TT / FF | met | +14.6 / +139.9 / +196.9 ps | +15.1 / +144.7 / +202.6 ps | +22.2 / +151.7 / +198.8 ps | +21.3 / +157.1 / +215.4 ps |
+| setup, shift, SS / TT / FF | met | +615.6 / +643.6 / +659.2 ps | +621.3 / +647.1 / +661.1 ps | +165.4 / +328.2 / +419.6 ps | +193.2 / +342.2 / +426.4 ps |
+| hold, func, SS / TT / FF | met | +18.4 / +10.4 / +5.4 ps | +16.6 / +9.3 / +4.9 ps | +21.4 / +14.6 / +5.7 ps | +11.8 / +10.7 / +4.6 ps |
+| hold, shift, SS / TT / FF | met | +18.4 / +10.4 / +5.7 ps | +16.6 / +9.3 / +4.9 ps | +21.4 / +14.6 / +5.7 ps | +7.0 / +7.5 / +4.6 ps |
+| flat timing, both modes, SS / TT / FF | met | | | met; worst setup +10.8 ps (func SS), worst hold +5.7 ps (FF) | met; worst setup +7.7 ps (func SS), worst hold +4.5 ps (FF) |
+| clk_core insertion to any flop, SS | at most 650 ps | 183.2 ps | 183.6 ps | 418.2 ps, flat | 439.9 ps, flat |
+| clk_core skew | 60 ps in a partition, 120 ps across the block | 15.4 ps | 17.9 ps | 29.3 ps | 30.3 ps |
+| clk_evl, clk_evr insertion, SS | at most 650 ps | not judged | 63.0 / 55.8 ps | not judged | 370.1 / 326.0 ps |
+| clk_evl, clk_evr skew | 60 ps in a partition, 120 ps across the block | not judged | 1.4 / 1.6 ps | not judged | 11.4 / 8.3 ps |
+| clk_fab insertion and skew, SS | 650 ps, 120 ps | | | not judged | 234.3 ps, 5.0 ps |
+| hold buffers, share of cell area | under 7%; top under 5.0% and partition no higher than 2.43% in 1.2 | 1.37% (860) | 1.23% (774) | 1.72% (1,309) | 1.25% (1,048) |
+| standard-cell area | no larger than in 1.1 (5,453.6 / 6,819.0 um2) | 5,323.1 um2 | 5,333.3 um2 | 6,513.8 um2 | 6,579.8 um2 |
+| SLVT share | at most 32% of cells | 8.30% | 12.08% | 1.68% | 2.06% |
+| power, workload | block at least 10% below 259.9 mW | 28.4 mW | 30.3 mW | 163.7 mW, block (-37.0%) | 172.1 mW, block (-33.8%) |
+| leakage, level | at least 30% below 1.1 (0.915 / 1.366 mW) | 0.857 mW (-6.3%), pending | 0.865 mW (-5.4%), pending | 1.317 mW (-3.6%), pending | 1.323 mW (-3.1%), pending |
+| static IR drop | 0.5% partition, 1.5% top | 0.21% | 0.18% | 0.47% | 0.53% |
 | die area | at most 19,100 / 170,000 um2 | 18,513 um2 | 18,513 um2 | 166,796 um2 | 166,796 um2 |
 | abstract | as listed in tests/cases | same as 1.1 (173 pins) | as remade (183 pins) | same as 1.1 (336 pins) | same as 1.1 (336 pins) |
 | router violations | 0 | 0 | 0 | 0 | 0 |
-| core cycles per event, partition backlogged, grant alone and shared | at most 4.0 | 3.196 (alone only) | 3.260 (worst, shared_two) | 3.196 (alone only) | 3.260 (worst, shared_two) |
+| core cycles per event, partition backlogged, grant alone and shared | at most 4.0 | 3.196 (alone only) | 3.995 (worst, shared_bank) | 3.196 (alone only) | 3.995 (worst, shared_bank) |
 | burst lost events, grant alone and shared | 0 | 0 | 0 | 0 | 0 |
-| events lost, both links at the nominal rate into two or four partitions | 0 | not tested | 0 | not tested | 0 |
-| mutants caught, general / control | 85% / 70% | 90% / 95% | 93.3% / 95% | 90% / 90% | 86.7% / 85% |
+| events lost, both links at the nominal rate into two or four partitions, spread or on one bank | 0 | not tested | 0 | not tested | 0 |
+| mutants caught, general / control | 85% / 70% | 90% / 95% | 93.3% / 95% | 90% / 90% | 86.7% / 90% |
 | line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 98.75% / 99.07% |
-| timing model of the top, each arc | 2% or 2 ps | | | met; largest 1.34 ps | met; largest -5.77 ps (map_ready hold, SS) |
-| cells | planned 65,000 / 30,000 | 34,622 synthesized, 38,133 placed | 34,521 synthesized, 38,180 placed | 34,914 synthesized, 45,682 placed | 34,623 synthesized, 45,145 placed |
+| timing model of the top, each arc | 2% or 2 ps | | | met; largest 1.34 ps | met; largest -1.39 ps (scan_out[10], SS) |
+| cells | planned 65,000 / 30,000 | 34,622 synthesized, 38,133 placed | 34,521 synthesized, 38,180 placed | 34,914 synthesized, 45,682 placed | 34,938 synthesized, 45,870 placed |
 
 The level leakage target cannot be met with the macros kept: their Liberty
 leakage, fixed by their views, was 84.5% of the partition's leakage and
@@ -127,24 +133,29 @@ What is open or not checked:
 
 - Level leakage 30% below release 1.1 at each level is not met and stands
   in signoff/pending: the partition's is 5.4% lower and the top's own
-  3.7% at f1b408a (6.3% and 3.6% in release 1.2), against a bound of
+  3.1% at 1ce2a43 (6.3% and 3.6% in release 1.2), against a bound of
   15.5% and 5.6% that the macros' leakage sets, after three runs of the
   threshold stage (records 24, 27 and 29).
-- Where every match of two partitions that both links feed can fall into
-  one map bank, that bank carries both links at exactly its own rate and
-  events are lost at the FIFOs even at the nominal link rate (51 of 6,000
-  in a trial, record 29). This is the limit of the block (specification,
-  section 4.1). The bench has no pass for it, nor one with link clocks
-  faster than nominal; the link clock range rests on the proof and a
-  trial.
-- The bench's runs take 40 to 41 s together in the sign-off runs, at the
-  40 s that the sign-off command advises. The collide run's three- and
-  four-partition phases do not load one bank enough to fail without the
-  grant's bank rule.
-- Flat timing's worst setup is +3.5 ps (func SS) at f1b408a, the least
-  margin so far. The top's timing model differs most at map_ready's hold
-  arc (-5.77 ps at SS, within 2% of the arc); the cause was not looked
-  into.
+- A map bank's rate, one match every two cycles, equals both links at
+  their nominal rate. At that rate only two partitions that each receive
+  one link's owner events are taken without loss (interfaces, section
+  2.2). Other traffic at a bank's full rate, for example a partition fed
+  by both links beside another or store-only copies between the owner
+  events, loses events in the design review's models (design review,
+  G-07), because a partition alone fills at most two of three bank cycles
+  and a longer wait at the bank breaks MAP_BOUND. The documents state
+  this as the limit of the block, and the bench has no pass for these
+  mixes, nor one with link clocks faster than nominal; the link clock
+  range rests on the proof and a trial. While a bank is saturated the
+  stream waits for it, and no run bounds the frame time then (G-08).
+- The collide run's three- and four-partition phases do not load one bank
+  enough to fail without the grant's bank rule. The bench's runs take
+  31.9 s (partition) and 35.9 s (top) together in the sign-off runs of
+  1ce2a43.
+- Flat timing's worst setup is +7.7 ps (func SS) at 1ce2a43. At f1b408a
+  the top's timing model differed most at map_ready's hold arc (-5.77 ps
+  at SS), whose cause was not looked into; at 1ce2a43 the largest
+  difference is -1.39 ps.
 - `make ci` on e755ae4 passed 20 of 20 steps in 1,562 s, but in a build
   folder whose layout stages were already up to date, so it did not time
   the flow from a clean checkout. CI on commit 88979d6 passed every step in 2,565 s, over its
@@ -156,9 +167,10 @@ What is open or not checked:
 - No timing model of the shift mode is handed over, only its constraints.
   A trial model was up to 82 ps off the layout at map_ready and the raw
   resets (record 17).
-- Mutants survive within the bars (records 11 and 15), among them the
+- Mutants survive within the bars (records 11, 15 and 30), among them the
   partition's test_mode mask of a reset synchronizer, which the test-mode
-  run does not reach.
+  run does not reach, and in the top the grant's turn_due stuck at 0 and
+  two of the map bank's queue mutants.
 - The sign-off command still notes that the false paths inside scan_clk
   need the project's proof or assertion. The gate-level shift bench
   asserts them at every shift edge (specification, section 10.3).
@@ -178,7 +190,7 @@ What is open or not checked:
   the threshold stage took the top's worst hold on the flow's timing
   from 8.07 to 7.83 ps, under its 8 ps margin, while sign-off's hold is
   met at every corner. The guard that now prevents this (record 28) ran
-  in the flows of f1b408a, whose make signoff passed.
+  in the flows of 1ce2a43, whose make signoff passed.
 - The block has about 170,000 cells against the planned 290,000, with
   ROW_DEPTH at its maximum.
 
@@ -205,7 +217,7 @@ sign-off command `signoff`. Only SIGNOFF PASS counts as signed off.
 | `make report-hold-drift-sde_partition`, `make report-hold-drift-sde_top` | hold slack at SS, TT and FF (DRIFT_CORNERS) from the flow, sign-off and flat timing on the same endpoints, and their drift (specification, section 5.4) |
 | `make report-register-activity-sde_partition`, `make report-register-activity-sde_top` | flop output toggles by unit in the sign-off run's workload |
 | `make check-abstract` | each level's LEF (the top's from `make handoff`) against the outline and pins listed in tests/cases (the top's are release 1.1's) |
-| `make proofs` | property checks of the acceptance grant's wait bound and of a map bank under the grant (tests/formal), outside CI |
+| `make proofs` | property checks of the acceptance grant's wait bound, of a map bank under the grant and of a bank shared by two backlogged partitions (tests/formal), outside CI |
 | `make ci` | the continuous-integration test (tests/ci.sh); it ends with a line `N passed, N failed` |
 
 Results go to build/, which is not committed.
