@@ -156,7 +156,7 @@ What is open or not checked:
   the top's timing model differed most at map_ready's hold arc (-5.77 ps
   at SS), whose cause was not looked into; at 1ce2a43 the largest
   difference is -1.39 ps.
-- `make ci` on e755ae4 passed 20 of 20 steps in 1,562 s, but in a build
+- `make ci` on cdfd0df passed 20 of 20 steps in 1,195 s, but in a build
   folder whose layout stages were already up to date, so it did not time
   the flow from a clean checkout. CI on commit 88979d6 passed every step in 2,565 s, over its
   30 minute aim. The threshold stage took the partition's flow from 106 s
