@@ -366,8 +366,8 @@ half of the gap (Piapiac-SDE runs, record 30). The grant now lets a match
 wait up to two cycles at its bank (specification, section 4.1). The
 change was reviewed from the requirements, the specification and the
 interface document alone, with cycle models of the review's own of the
-arbiter, the grant and the bank. The models reproduced the loss with a
-wait of one cycle and none with two, in all 16 link phases, with and
+arbiter, the grant and the bank. With a wait of one cycle the models lost
+events in 14 of 16 link phases, and with two in none of the 16, with and
 without time-high words every 512 words. Its findings are given in the
 following table.
 
