@@ -26,8 +26,9 @@ every own check passing (Piapiac-SDE runs, record 30). The commits after
 pending list. Commit 25ae01d lets a map bank hold two cycles of backlog,
 so that both links at their nominal rate into two partitions whose matches
 all fall into one bank lose no owner event, and both levels were laid out
-again. No release run (`signoff run --release`) and no whole `make
-handoff` were made at it, so release 1.2 stays the latest release. The
+again. `make handoff` then wrote the views of both levels from these
+layouts. No release run (`signoff run --release`) was made at it, so
+release 1.2 stays the latest release. The
 level leakage target is not met and stands in signoff/pending (see
 below).
 
