@@ -400,8 +400,8 @@ bank cycles, so at that rate every event is taken only where each of two
 partitions receives the events of one link, the case above. Where one
 partition receives owner events of both links beside another, or
 store-only copies come between the owner events, one partition can run
-out of entries while the other waits for the bank, and events are lost. A
-link clock faster than nominal can exceed the rate, and the excess is then
+out of entries while the other waits for the bank, and events can then be
+lost. A link clock faster than nominal can exceed the rate, and the excess is then
 lost at the FIFOs once a burst outlasts them (Piapiac-SDE interfaces and
 registers, section 2.2).
 
