@@ -157,14 +157,14 @@ What is open or not checked:
   the top's timing model differed most at map_ready's hold arc (-5.77 ps
   at SS), whose cause was not looked into; at 1ce2a43 the largest
   difference is -1.39 ps.
-- `make ci` on cdfd0df passed 20 of 20 steps in 1,195 s, but in a build
-  folder whose layout stages were already up to date, so it did not time
-  the flow from a clean checkout. CI on commit 88979d6 passed every step in 2,565 s, over its
-  30 minute aim. The threshold stage took the partition's flow from 106 s
-  to 504 s and the top's from 305 s to 604 s, and CI leaves the top's
-  clock group to make signoff. CI (.ci/run) on a fresh clone of 5b130fb,
-  in an environment cleared but for PATH and with an empty HOME, passed
-  20 of 20 steps in 1,765 s (record 25).
+- CI (.ci/run) on a fresh clone of 1c90b8d, in an environment cleared
+  but for PATH and with an empty HOME, passed 20 of 20 steps in 2,390 s,
+  over its 30 minute aim, and its routed netlists of both levels were
+  identical to those that make signoff of 1ce2a43 signed off. The
+  threshold stage takes most of each level's flow (596 s for the
+  partition and 580 s for the top to GDS), and CI leaves the top's clock
+  group to make signoff. `make ci` on cdfd0df, in a build whose layout
+  stages were up to date, passed 20 of 20 steps in 1,195 s.
 - No timing model of the shift mode is handed over, only its constraints.
   A trial model was up to 82 ps off the layout at map_ready and the raw
   resets (record 17).
