@@ -1361,7 +1361,11 @@ pairs        Directed winner cases (no candidate, two equal peaks at ratio
              link reset the age limit is checked at time_shift 7 and 15.
              Runner-up cases at ratio 17/16, each with the largest rejected
              best sum and with one more, move the best bin through every
-             position of the comparison tree.
+             position of the comparison tree. At time_shift 0, pairs 254 and
+             255 ticks apart must match and must not, and pairs 8,192 and
+             8,300 ticks apart, with the right link eight time-high steps
+             ahead and the event newer or older than its candidate, must not
+             match.
 config       Template events in partitions 0 and 2 and single candidates in
              partitions 1 and 3. After set A, one COMMIT in full traffic
              transfers set B while the registers are rewritten with set C,

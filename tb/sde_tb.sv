@@ -2181,9 +2181,10 @@ module sde_tb;
     snapshot_and_check("pairs");
 
     tree_cases(22);
-    capture_frame("pairs tree cases");
-    void'(bench.compare_frame("pairs tree cases"));
-    snapshot_and_check("pairs tree cases");
+    shift_zero_cases(23);
+    capture_frame("pairs tree and shift 0 cases");
+    void'(bench.compare_frame("pairs tree and shift 0 cases"));
+    snapshot_and_check("pairs tree and shift 0 cases");
   endtask
 
   // ==========================================================================
@@ -2271,6 +2272,64 @@ module sde_tb;
     end
     settle(300);
   endtask
+
+  // ==========================================================================
+  // Time limit at time shift 0
+  // ==========================================================================
+
+  // At time shift 0 a candidate dt ticks from the event scores 255 - dt up
+  // to 254 ticks and 0 from 255 ticks (specification, section 3.4). Pairs
+  // 254 and 255 ticks apart mark that edge. Pairs 8,192 and 8,300 ticks
+  // apart set bit 13 of the shifted difference with bits 12 to 8 clear, and
+  // must score 0 like any difference of 256 or more: one with the event
+  // newer than its candidate and one with it older. The right link runs
+  // eight time-high steps ahead of the left one, one step every STEP_CYCLES
+  // link cycles. The older event of the last pair lags its partition's
+  // newest time by exactly 8,192 ticks, the most that the scrub allows
+  // (specification, section 3.3).
+  task automatic shift_zero_cases(int time_high);
+    config_t  c;
+    planned_t cand [5];
+    planned_t ev [5];
+    int       want [5];
+    string    label [5];
+    int       base;
+    int       ahead;
+    c     = make_config(0, 1, 8'h10);
+    base  = 1024 * time_high;
+    ahead = 1024 * (time_high + 8);
+    apply_config(c, "pairs shift 0 set");
+    bench.push_time(LEFT, time_high, STEP_CYCLES - 1);
+    bench.push_time(RIGHT, time_high, STEP_CYCLES - 1);
+
+    // Left candidates, all in the left link's step
+    bench.left_first(base + 700, base + 700 + 254, 20, cand[0], ev[0]);
+    bench.left_first(base + 710, base + 710 + 255, 21, cand[1], ev[1]);
+    bench.left_first(base + 300, ahead + 300, 12, cand[2], ev[2]);
+    bench.left_first(base + 310, ahead + 418, 14, cand[3], ev[3]);
+    want  = '{20, -1, -1, -1, -1};
+    label = '{"254 ticks at shift 0", "255 ticks at shift 0", "8,192 ticks at shift 0, event newer",
+              "8,300 ticks at shift 0, event newer", "8,192 ticks at shift 0, event older"};
+    for (int i = 0; i < 4; i++) bench.push_planned(cand[i], 2);
+    settle(100);
+    for (int i = 0; i < 2; i++) begin
+      bench.expect_outcome(ev[i], c, want[i], label[i]);
+      bench.push_planned(ev[i], 2);
+    end
+    settle(100);
+
+    // The right link steps ahead, then its candidate of the last pair
+    for (int t = time_high + 1; t <= time_high + 8; t++) bench.push_time(RIGHT, t, STEP_CYCLES - 1);
+    bench.right_first(ahead + 500, base + 500, 16, cand[4], ev[4]);
+    bench.push_planned(cand[4], 2);
+    settle(100);
+    for (int i = 2; i < 5; i++) begin
+      bench.expect_outcome(ev[i], c, want[i], label[i]);
+      bench.push_planned(ev[i], 2);
+    end
+    settle(300);
+  endtask
+
   // ==========================================================================
   // Template slots
   // ==========================================================================
