@@ -18,12 +18,16 @@ and the records.
 
 ## Status
 
-The current commit is signed off. One `make signoff` of commit 1ce2a43
-ended SIGNOFF PASS at both levels, the partition with 28 checks and the
-top with 29, with setup and hold met at SS, TT and FF in both modes and
-every own check passing (Piapiac-SDE runs, record 30). The commits after
-1ce2a43 change only the documents, the run records, the pictures and the
-pending list. Commit 25ae01d lets a map bank hold two cycles of backlog,
+The current commit is signed off. One `make signoff` of commit 9702844,
+from an empty build, ended SIGNOFF PASS at both levels, the partition with
+28 checks and the top with 29, with setup and hold met at SS, TT and FF in
+both modes and every own check passing (Piapiac-SDE runs, record 31). It
+rebuilt both layouts, and every figure of the table below equals that of
+the sign-off run of 1ce2a43 (record 30). Commit 9702844 adds pairs at
+time_shift 0 to the bench's pairs run, 254, 255, 8,192 and 8,300 ticks
+apart, which catch a score test that ignores bit 13 of the shifted time
+difference; before, every run passed with that fault. The commits after
+9702844 change only the documents and the run records. Commit 25ae01d lets a map bank hold two cycles of backlog,
 so that both links at their nominal rate into two partitions whose matches
 all fall into one bank lose no owner event, and both levels were laid out
 again. `make handoff` then wrote the views of both levels from these
@@ -76,9 +80,9 @@ The outline is 574.128 x 290.520 um (aspect 1.976, 166,796 um2), with
 partitions of 138.240 x 133.920 um at 62% utilization, an 11.880 um spine
 and an 11.664 um vertical channel (specification, section 7). The figures
 in the following table come from the release run of release 1.2 (88979d6)
-and the sign-off run of 1ce2a43, with runs/signoff.csv,
-runs/sde_partition_signoff.txt and runs/sde_top_signoff.txt holding the
-latter's sign-off figures. Power and leakage are at the power corner (TT)
+and the sign-off run of 1ce2a43, whose figures the sign-off run of 9702844
+repeated, with runs/signoff.csv, runs/sde_partition_signoff.txt and
+runs/sde_top_signoff.txt holding the latter's sign-off figures. Power and leakage are at the power corner (TT)
 with the bench's workload, which since release 1.2 also holds the shared
 runs.
 
@@ -151,8 +155,10 @@ What is open or not checked:
   stream waits for it, and no run bounds the frame time then (G-08).
 - The collide run's three- and four-partition phases do not load one bank
   enough to fail without the grant's bank rule. The bench's runs take
-  31.9 s (partition) and 35.9 s (top) together in the sign-off runs of
-  1ce2a43.
+  45.1 s (partition) and 42.7 s (top) together in the sign-off runs of
+  9702844 (31.9 and 35.9 s at 1ce2a43 on an earlier machine), over the
+  40 s that the sign-off command advises for its gate-level and mutant
+  runs; the pairs run's cases at time_shift 0 add about 0.8 s of it.
 - Flat timing's worst setup is +7.7 ps (func SS) at 1ce2a43. At f1b408a
   the top's timing model differed most at map_ready's hold arc (-5.77 ps
   at SS), whose cause was not looked into; at 1ce2a43 the largest
