@@ -169,8 +169,9 @@ What is open or not checked:
   identical to those that make signoff of 1ce2a43 signed off. The
   threshold stage takes most of each level's flow (596 s for the
   partition and 580 s for the top to GDS), and CI leaves the top's clock
-  group to make signoff. `make ci` on cdfd0df, in a build whose layout
-  stages were up to date, passed 20 of 20 steps in 1,195 s.
+  group to make signoff. `make ci` on a2bad35, in a build whose layout
+  stages were up to date, passed 20 of 20 steps in 1,780 s on the
+  machine of record 31 (1,195 s for cdfd0df on an earlier machine).
 - No timing model of the shift mode is handed over, only its constraints.
   A trial model was up to 82 ps off the layout at map_ready and the raw
   resets (record 17).
